@@ -1,0 +1,65 @@
+{
+  "top": "jtx_lane",
+  "files": [
+    "rtl/jtx_sram_256x128.sv",
+    "rtl/jtx_clock_gate.sv",
+    "rtl/jtx_lane_ingress.sv",
+    "rtl/jtx_desc_table.sv",
+    "rtl/jtx_fmt_decimal.sv",
+    "rtl/jtx_fmt_base64.sv",
+    "rtl/jtx_fmt_escape.sv",
+    "rtl/jtx_token_asm.sv",
+    "rtl/jtx_text_packer.sv",
+    "rtl/jtx_text_scatter.sv",
+    "rtl/jtx_text_ring.sv",
+    "rtl/jtx_lane_egress.sv",
+    "rtl/jtx_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "jtx_lane_tb",
+    "files": [
+      "tb/jtx_lane_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=kinds"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/jtx_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/jtx_lane/config.mk",
+    "sdc": [
+      "constraints/jtx_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_text_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

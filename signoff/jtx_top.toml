@@ -1,0 +1,36 @@
+# Top level: spine logic and eight jtx_lane partitions
+include = "signoff/jtx_top.limits.toml"
+design = "designs/jtx_top.json"
+patience = 6
+
+[files]
+synth = "build/jtx_top/out/synth.v"
+odb = "build/jtx_top/out/final.odb"
+gds = "build/jtx_top/out/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jtx_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jtx_top.shift.sdc"]
+
+# Hardened lane partition
+[[macro]]
+name = "jtx_lane"
+lef = "build/jtx_lane/out/jtx_lane.lef"
+gds = "build/jtx_lane/out/final.gds"
+lib = { slow = "build/jtx_lane/out/jtx_lane_SS.lib", typical = "build/jtx_lane/out/jtx_lane_TT.lib", fast = "build/jtx_lane/out/jtx_lane_FF.lib" }
+
+# SRAM macro inside every lane, simulated with the overwrite model
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops and stitched by placement after synthesis"
