@@ -14,6 +14,8 @@
     "rtl/jtx_text_ring.sv",
     "rtl/jtx_lane_egress.sv",
     "rtl/jtx_lane.sv",
+    "rtl/jtx_fifo.sv",
+    "rtl/jtx_span.sv",
     "rtl/jtx_reset_tree.sv",
     "rtl/jtx_ingress_port.sv",
     "rtl/jtx_desc_broadcast.sv",

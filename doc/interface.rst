@@ -278,12 +278,12 @@ Config write against a lookup of the same entry
   to back at a message boundary, no message sees a half-written entry.
 
 Writer against reader on a text bank
-  The four text banks share their single port between the ring writer and
-  the egress reader by a fixed even/odd schedule, so they never meet on one
-  bank in one cycle. A word is written only when it is complete, or when
-  the reader needs the tail of a message or of aged text. A word written
-  early is written again once complete, and the reader reads only bytes
-  that were committed before its read.
+  Text is kept in 32-byte blocks, and block ``b`` lives in bank pair
+  ``b mod 2``. The two pairs are shared between the ring writer and the
+  egress reader by a fixed even/odd schedule, so they never meet on one
+  bank in one cycle. A block is written once, when it is full, at a message
+  end, or when its first byte has waited 4 cycles, and the reader reads it
+  only after that write. The rest of a block cut early is left unused.
 
 The two lanes of a stream at the merge
   Messages of stream ``s`` alternate between lane ``2s`` (even messages,
@@ -294,10 +294,15 @@ The two lanes of a stream at the merge
 
 Reset against traffic
   A transfer in the cycle at which ``rst_n`` is first sampled low is lost.
-  From the next cycle no port accepts or offers a transfer until the reset
-  has ended everywhere. Reset discards every record and all text in flight,
+  From the next cycle no ingress port accepts a record. An egress port can
+  still complete one beat in that next cycle, because its enable starts one
+  register stage from the pin at the far edge of the die. From the cycle
+  after that no port accepts or offers a transfer until the reset has ended
+  everywhere. Reset discards every record and all text in flight,
   and the first message on stream ``s`` after reset goes to lane ``2s``.
-  Descriptor entries are kept.
+  Descriptor entries are kept. A reset that falls between the two records
+  of a descriptor write can leave one half written, so the source must
+  write again every entry whose config message was in flight.
 
 Reset
 -----
@@ -309,6 +314,12 @@ register stages, so the whole block leaves reset on one edge. Every
 of cycles after ``rst_n`` is sampled high, given in the specification. A
 record offered from the first cycle after reset is accepted in the first
 cycle that ``ready`` is high.
+
+These rules hold at the top's ports. A lane registers its own ``rst_n``
+through two more flops, so at the lane's pins ``rec_ready`` and
+``text_valid`` fall two cycles after the lane's ``rst_n`` is sampled low.
+The top's reset tree feeds each lane's ``rst_n`` two stages early, so the
+lanes and the spine still leave reset on the same edge.
 
 Latency and rate
 ----------------

@@ -1,0 +1,92 @@
+// Pipelined synchronous reset for the spine and the lanes.
+// rst_n is registered once at the west edge and then runs in one branch to
+// the west-edge units, one to each column and one to the east edge. Every
+// spine leaf is the fourth register from the port. Lanes add two stages of
+// their own, so their rst_n pins are fed from the second stage and the whole
+// block leaves reset on one edge. The port enables fall in the cycle after
+// rst_n is sampled low and stay low while a reset is on its way to the leaves.
+module jtx_reset_tree (
+    input  logic       clk,
+    input  logic       rst_n,
+
+    output logic [3:0] ingress_rst_n,
+    output logic       broadcast_rst_n,
+    output logic [3:0] station_rst_n,
+    output logic [3:0] egress_rst_n,
+    output logic [7:0] lane_rst_n,
+
+    output logic       west_enable,
+    output logic       east_enable
+);
+
+    // The branch registers are logically equal but sit far apart, so each is
+    // kept as its own register instead of being merged by synthesis.
+
+    // Stage 1, west edge
+    logic port_stage;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        port_stage <= rst_n;
+    end
+
+    // West edge
+    logic west_stage2;
+    logic west_stage3;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        west_stage2 <= port_stage;
+        west_stage3 <= west_stage2;
+        broadcast_rst_n <= west_stage3;
+    end
+
+    for (genvar s = 0; s < 4; s++) begin : g_ingress
+        (* keep *)
+        always_ff @(posedge clk) begin
+            ingress_rst_n[s] <= west_stage3;
+        end
+    end
+
+    // Columns, with the lane pins two stages ahead of the station
+    for (genvar s = 0; s < 4; s++) begin : g_column
+        logic column_stage2;
+        logic column_stage3;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            column_stage2 <= port_stage;
+            column_stage3 <= column_stage2;
+            station_rst_n[s] <= column_stage3;
+        end
+
+        assign lane_rst_n[2*s] = column_stage2;
+        assign lane_rst_n[2*s+1] = column_stage2;
+    end
+
+    // East edge
+    logic east_stage2;
+    logic east_stage3;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        east_stage2 <= port_stage;
+        east_stage3 <= east_stage2;
+    end
+
+    for (genvar s = 0; s < 4; s++) begin : g_egress
+        (* keep *)
+        always_ff @(posedge clk) begin
+            egress_rst_n[s] <= east_stage3;
+        end
+    end
+
+    // Port enables
+    // The east enable starts from the first stage, not the pin, because the
+    // pin's 470 ps input budget leaves too little of the cycle to cross the
+    // die. So egress may finish one more beat in the cycle after rst_n is
+    // first sampled low.
+    assign west_enable = rst_n && port_stage && west_stage2 && west_stage3;
+    assign east_enable = port_stage && east_stage2 && east_stage3;
+
+endmodule
