@@ -39,7 +39,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=kinds"
+      "+test=kinds +seed=1",
+      "+test=arrays +seed=1",
+      "+test=pacing +seed=1",
+      "+test=ring_full +seed=1",
+      "+test=rewrite +seed=1",
+      "+test=reset +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=workload +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

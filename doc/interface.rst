@@ -325,7 +325,23 @@ Latency and rate
 ----------------
 
 The last text byte of a record leaves egress at most 36 cycles after the
-record is accepted at ingress, when egress is ready throughout and the
-stream's ingress has not been held back. Each stream sustains one record and
-32 text bytes a cycle. A lane with its text bus always ready sustains at
-least 30 bytes a cycle on tokens of 24 to 41 bytes.
+record is accepted at ingress, when it meets no contention. That means its
+stream's egress is ready throughout, its ingress is never held back, and the
+text of the records that the stream offered in the 40 cycles up to it
+averages at most 32 bytes a cycle. Text above that rate queues in the lane at
+one 32-byte beat a cycle. For example, five records of 16 control characters
+under a 30-byte key make 671 bytes in five cycles, so the last of them waits
+for 21 beats and can take 38 cycles.
+
+Each stream sustains one record and 32 text bytes a cycle. Every message
+ends its last beat, so a message of ``n`` bytes takes ``ceil(n / 32)`` beats.
+The rate goals are stated on messages of about 1 KB with mixed tokens: a
+lane with its text bus always ready sends at least 30 bytes a cycle on
+24/40, 36 and 41-byte tokens, and the block at least 120 of 128 bytes a cycle
+on its four streams.
+
+A lane keeps at most 8 blocks that were closed early (at a message end or
+by the age limit) and not yet sent, so under a long egress stall it stops
+taking records after 8 short messages. An age cut comes at least 4 cycles
+after the block's first byte, and later when the lane already holds 8 such
+blocks.
