@@ -47,7 +47,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=kinds"
+      "+test=kinds +seed=1",
+      "+test=kinds +seed=2",
+      "+test=latency +seed=1",
+      "+test=config +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=wrap +seed=1",
+      "+test=reset +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=workload +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

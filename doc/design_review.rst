@@ -181,11 +181,11 @@ queue's credits and deadlock held in every case worked.
        turns can leave a one-cycle hole in the lane's output. Under a
        ``tready`` pattern of 1,1,1,0 a lane sends 2 beats in 4 cycles.
      - minor
-     - None at the lane. The station gives ``text_ready`` to the next lane
-       in the cycle of the switch, so the merge itself loses no cycle, and
-       the block's rate goal holds with an ideal merge (122 of 128 in the
-       reviewer's model).
-     - ``top:workload`` against the 120 goal.
+     - The egress keeps three hold entries and issues a read from
+       registered state alone, so ``text_ready`` no longer reaches the bank
+       reads and no hole is left (two entries still left one under
+       1,1,1,1,0).
+     - Unit test ``ready_pattern`` of the back end; ``top:workload``.
    * - B2
      - A burst of long escaped strings (five 131 to 147-byte tokens in five
        cycles) cannot leave within 36 cycles, whatever the ring, because

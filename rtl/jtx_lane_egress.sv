@@ -2,11 +2,13 @@
 //
 // Every message and every beat starts on a 32-byte block, so a beat is one
 // block read whole from its bank pair. We read block R once it is committed,
-// in a cycle in which the reader owns its pair, and only if the one-block hold
-// register will be free, because the data arrives a cycle later whether or
-// not text_ready is high then. A cut block takes its byte count, tlast and
-// tuser from the head of the cut queue, and any other block is a full beat
-// inside a message.
+// in a cycle in which the reader owns its pair, and only if the output
+// register, the three-entry hold queue and the read in flight hold at most
+// three beats, so the data finds room a cycle later even if text_ready stays
+// low. That test uses registers alone, and text_ready only steers the output
+// register's load and the hold queue's pointers. A cut block takes its byte
+// count, tlast and tuser from the head of the cut queue, and any other block
+// is a full beat inside a message.
 module jtx_lane_egress #(
     parameter int CUT_SLOTS = 8
 ) (
@@ -38,6 +40,11 @@ module jtx_lane_egress #(
 
     localparam int CUT_INDEX = $clog2(CUT_SLOTS);
 
+    // A read that is held back waits two cycles for its pair's next turn.
+    // Four beats in hand (output register and three held) cover those two
+    // cycles right after a stall, so text_valid does not drop.
+    localparam int HOLD_SLOTS = 3;
+
     // Cut queue, with a wrap bit on its pointers
     logic [CUT_SLOTS*10-1:0] queue_block;
     logic [CUT_SLOTS*6-1:0]  queue_count;
@@ -50,9 +57,9 @@ module jtx_lane_egress #(
     logic                    cut_here;
 
     // Read issue
+    logic [2:0]   beats_held;
     logic         committed;
-    logic         out_load;
-    logic         hold_free;
+    logic         room;
     logic         issue;
 
     // Beat whose data is on the bank outputs this cycle
@@ -64,17 +71,28 @@ module jtx_lane_egress #(
     logic [255:0] fresh_data;
     logic [31:0]  fresh_keep;
 
-    // Beat waiting for text_ready
-    logic         hold_valid;
-    logic [255:0] hold_data;
-    logic [31:0]  hold_keep;
-    logic         hold_last;
-    logic         hold_user;
-
-    logic         out_fill;
+    // Hold queue
+    logic [255:0] hold_data [HOLD_SLOTS];
+    logic [5:0]   hold_count [HOLD_SLOTS];
+    logic         hold_last [HOLD_SLOTS];
+    logic         hold_user [HOLD_SLOTS];
+    logic [1:0]   hold_used;
+    logic [1:0]   used_if_load;
+    logic [1:0]   used_if_stall;
+    logic [1:0]   hold_write;
+    logic [1:0]   hold_read;
     logic         hold_fill;
+    logic         hold_take;
+
+    // Output register
+    logic         out_load;
+    logic         out_fill;
     logic         out_clk;
-    logic         hold_clk;
+    logic [255:0] next_data;
+    logic [5:0]   next_count;
+    logic [31:0]  next_keep;
+    logic         next_last;
+    logic         next_user;
 
     // Cut queue
     assign queue_head = queue_read[CUT_INDEX-1:0];
@@ -108,11 +126,11 @@ module jtx_lane_egress #(
         end
     end
 
-    // Read issue: the hold register must be free after this edge
+    // Read issue
+    assign beats_held = 3'(text_valid) + 3'(hold_used) + 3'(fresh_valid);
+    assign room = (beats_held <= 3'(HOLD_SLOTS));
     assign committed = (commit_block != read_block);
-    assign out_load = ~text_valid | text_ready;
-    assign hold_free = hold_valid ? (out_load & ~fresh_valid) : (out_load | ~fresh_valid);
-    assign issue = committed & (read_block[0] != bank_phase) & hold_free;
+    assign issue = committed & (read_block[0] != bank_phase) & room;
 
     always_comb begin
         read_enable = 2'd0;
@@ -160,59 +178,119 @@ module jtx_lane_egress #(
         end
     end
 
-    // Output register and the hold register behind it
-    assign out_fill = out_load & (hold_valid | fresh_valid);
-    assign hold_fill = fresh_valid & (hold_valid | ~out_load);
+    // Hold queue
+    assign out_load = ~text_valid | text_ready;
+    assign hold_take = out_load & (hold_used != 2'd0);
+    assign hold_fill = fresh_valid & ((hold_used != 2'd0) | ~out_load);
+
+    // Both outcomes come from registers, and text_ready only picks one
+    assign used_if_load = (hold_used != 2'd0 && !fresh_valid) ? hold_used - 2'd1 : hold_used;
+    assign used_if_stall = hold_used + 2'(fresh_valid);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            hold_used <= 2'd0;
+            hold_write <= 2'd0;
+            hold_read <= 2'd0;
+        end else begin
+            if (hold_fill) begin
+                hold_write <= (hold_write == 2'(HOLD_SLOTS - 1)) ? 2'd0 : hold_write + 2'd1;
+            end
+            if (hold_take) begin
+                hold_read <= (hold_read == 2'(HOLD_SLOTS - 1)) ? 2'd0 : hold_read + 2'd1;
+            end
+            hold_used <= out_load ? used_if_load : used_if_stall;
+        end
+    end
+
+    for (genvar slot = 0; slot < HOLD_SLOTS; slot++) begin : g_hold
+        logic         slot_clk;
+        logic [255:0] slot_data;
+        logic [5:0]   slot_count;
+        logic         slot_last;
+        logic         slot_user;
+
+        assign hold_data[slot] = slot_data;
+        assign hold_count[slot] = slot_count;
+        assign hold_last[slot] = slot_last;
+        assign hold_user[slot] = slot_user;
+
+        jtx_clock_gate u_slot_gate (
+            .clk     (clk),
+            .enable  (hold_fill & (hold_write == 2'(slot))),
+            .scan_en (scan_en),
+            .gclk    (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+            slot_data <= fresh_data;
+            slot_count <= fresh_count;
+            slot_last <= fresh_last;
+            slot_user <= fresh_user;
+        end
+    end
+
+    // Next beat: the oldest held one, else the fresh one
+    always_comb begin
+        next_data = fresh_data;
+        next_count = fresh_count;
+        next_last = fresh_last;
+        next_user = fresh_user;
+        for (int slot = 0; slot < HOLD_SLOTS; slot++) begin
+            if (hold_used != 2'd0 && hold_read == 2'(slot)) begin
+                next_data = hold_data[slot];
+                next_count = hold_count[slot];
+                next_last = hold_last[slot];
+                next_user = hold_user[slot];
+            end
+        end
+        for (int i = 0; i < 32; i++) begin
+            next_keep[i] = (i < next_count);
+        end
+    end
+
+    // Output register
+    assign out_fill = out_load & ((hold_used != 2'd0) | fresh_valid);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             text_valid <= 1'b0;
-            text_tkeep <= 32'd0;
-            text_tlast <= 1'b0;
-            text_tuser <= 1'b0;
-            hold_valid <= 1'b0;
-        end else begin
-            if (out_load) begin
-                text_valid <= hold_valid | fresh_valid;
-            end
-            if (out_fill) begin
-                text_tkeep <= hold_valid ? hold_keep : fresh_keep;
-                text_tlast <= hold_valid ? hold_last : fresh_last;
-                text_tuser <= hold_valid ? hold_user : fresh_user;
-            end
-            hold_valid <= hold_fill | (hold_valid & ~out_load);
+        end else if (out_load) begin
+            text_valid <= (hold_used != 2'd0) | fresh_valid;
         end
     end
 
+    // The gate also opens in reset, so that tkeep, tlast and tuser are
+    // cleared. Keeping them off enable muxes leaves text_ready only the gate
+    // enable to reach.
     jtx_clock_gate u_out_gate (
         .clk     (clk),
-        .enable  (out_fill),
+        .enable  (out_fill | ~rst_n),
         .scan_en (scan_en),
         .gclk    (out_clk)
     );
 
     always_ff @(posedge out_clk) begin
-        text_tdata <= hold_valid ? hold_data : fresh_data;
+        if (!rst_n) begin
+            text_tkeep <= 32'd0;
+            text_tlast <= 1'b0;
+            text_tuser <= 1'b0;
+        end else begin
+            text_tkeep <= next_keep;
+            text_tlast <= next_last;
+            text_tuser <= next_user;
+        end
     end
 
-    jtx_clock_gate u_hold_gate (
-        .clk     (clk),
-        .enable  (hold_fill),
-        .scan_en (scan_en),
-        .gclk    (hold_clk)
-    );
-
-    always_ff @(posedge hold_clk) begin
-        hold_data <= fresh_data;
-        hold_keep <= fresh_keep;
-        hold_last <= fresh_last;
-        hold_user <= fresh_user;
+    always_ff @(posedge out_clk) begin
+        text_tdata <= next_data;
     end
 
     // The fresh beat always finds room, and the cut queue never overflows
     always_ff @(posedge clk) begin
         if (rst_n) begin
-            assert (!(fresh_valid && hold_valid && !out_load));
+            assert (!(hold_fill && !hold_take && hold_used == 2'(HOLD_SLOTS)));
+            assert (!(hold_used != 2'd0 && !text_valid));
             assert (!(cut_valid && (queue_write ^ queue_read) == (CUT_INDEX+1)'(CUT_SLOTS)));
         end
     end

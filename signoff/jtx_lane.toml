@@ -27,3 +27,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops and stitched by placement after synthesis"
+
+# Activity for power: the lane workload
+[power]
+workload = "test=workload,seed=1"

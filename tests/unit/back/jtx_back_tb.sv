@@ -159,6 +159,16 @@ module jtx_back_tb;
     // Text_ready pattern
     int           ready_percent;
     int           ready_low_left;
+    string        ready_bits;
+    int           ready_step;
+
+    // Hole count under a fixed text_ready pattern
+    bit           measuring;
+    int           measured_cycles;
+    int           measured_ready;
+    int           measured_beats;
+    int           measured_holes;
+    int           measured_short;
 
     // Output hold check
     bit           held;
@@ -267,6 +277,7 @@ module jtx_back_tb;
     longint seen_full_end;
     longint seen_slot_wait;
     longint seen_hold;
+    longint seen_hold_full;
     longint seen_room_full;
     longint seen_no_credit;
     longint seen_queue_full;
@@ -278,7 +289,8 @@ module jtx_back_tb;
             if (send_valid && send_last) seen_end_cut++;
             if (send_valid && send_last && send_count == 6'd32) seen_full_end++;
             if (slot_valid[bank_phase ? 0 : 1]) seen_slot_wait++;
-            if (u_egress.hold_valid) seen_hold++;
+            if (u_egress.hold_used != 2'd0) seen_hold++;
+            if (u_egress.hold_used == 2'd3) seen_hold_full++;
             if (!u_packer.room_ok) seen_room_full++;
             if (!u_packer.credit_ok) seen_no_credit++;
             if (u_packer.queue_used == 2'd2) seen_queue_full++;
@@ -375,8 +387,22 @@ module jtx_back_tb;
         if (ready_low_left > 0) begin
             text_ready = 1'b0;
             ready_low_left--;
+        end else if (ready_bits.len() > 0) begin
+            text_ready = (ready_bits[ready_step] == "1");
+            ready_step = (ready_step + 1) % ready_bits.len();
         end else begin
             text_ready = ($urandom_range(0, 99) < ready_percent);
+        end
+    end
+
+    // A cycle with text_ready high and no beat offered is a hole
+    always @(posedge clk) begin
+        if (rst_n && measuring) begin
+            measured_cycles++;
+            if (text_ready) measured_ready++;
+            if (text_ready && text_valid) measured_beats++;
+            if (text_ready && !text_valid) measured_holes++;
+            if (expect_data.size() < 1024) measured_short++;
         end
     end
 
@@ -407,13 +433,17 @@ module jtx_back_tb;
         drain(5000);
     endtask
 
-    // Text_ready held low until the ring is full, four times over several laps
+    // Text_ready held low until the ring is full, four times over several laps.
+    // Each stall starts from a drained ring, because with eight cut blocks
+    // still queued the packer rightly stops at the next cut long before the
+    // ring is full.
     task automatic test_stall();
         longint fill_start;
         longint stuck;
         ready_percent = 60;
         for (int round = 0; round < 4; round++) begin
             random_pieces(200, 10, 5);
+            drain(10000);
             ready_low_left = 1000000;
             fill_start = bytes_in;
             stuck = 0;
@@ -551,6 +581,67 @@ module jtx_back_tb;
         drain(5000);
     endtask
 
+    // A long message offered at 36 bytes a cycle under a fixed text_ready
+    // pattern. Once 2 KB wait, every cycle with text_ready high must take a
+    // beat, so beats per cycle equal the pattern's duty.
+    task automatic pattern_run(input string bits, input int offset);
+        ready_bits = "";
+        idle(offset);
+        ready_step = 0;
+        ready_bits = bits;
+        measured_cycles = 0;
+        measured_ready = 0;
+        measured_beats = 0;
+        measured_holes = 0;
+        measured_short = 0;
+        fork
+            begin
+                forever begin
+                    offer(36, 1'b0, 1'b0);
+                end
+            end
+            begin
+                while (expect_data.size() < 2048) begin
+                    @(negedge clk);
+                end
+                measuring = 1'b1;
+                idle(400);
+                measuring = 1'b0;
+            end
+        join_any
+        disable fork;
+        tok_valid = 1'b0;
+        $display("pattern %s offset %0d: %0d beats in %0d cycles, duty %0.3f, beats per cycle %0.3f, %0d holes",
+                 bits, offset, measured_beats, measured_cycles, real'(measured_ready) / real'(measured_cycles),
+                 real'(measured_beats) / real'(measured_cycles), measured_holes);
+        if (measured_short != 0) begin
+            fail($sformatf("pattern %s: text ran short in %0d measured cycles", bits, measured_short));
+        end
+        if (measured_holes != 0) begin
+            fail($sformatf("pattern %s: %0d cycles with text_ready high and no beat", bits, measured_holes));
+        end
+        offer(1, 1'b1, 1'b0);
+        drain(5000);
+    endtask
+
+    task automatic test_ready_pattern();
+        string patterns [4];
+        string scattered;
+        patterns = '{"1110", "10", "11110", "1100"};
+        foreach (patterns[i]) begin
+            pattern_run(patterns[i], 0);
+            pattern_run(patterns[i], 1);
+        end
+
+        // A 37-cycle pattern at random, about 70% high
+        scattered = "";
+        for (int i = 0; i < 37; i++) begin
+            scattered = {scattered, ($urandom_range(0, 99) < 70) ? "1" : "0"};
+        end
+        pattern_run(scattered, 0);
+        ready_bits = "";
+    endtask
+
     initial begin
         int seed;
         test_name = "random";
@@ -568,6 +659,7 @@ module jtx_back_tb;
         seen_full_end = 0;
         seen_slot_wait = 0;
         seen_hold = 0;
+        seen_hold_full = 0;
         seen_room_full = 0;
         seen_no_credit = 0;
         seen_queue_full = 0;
@@ -581,6 +673,9 @@ module jtx_back_tb;
         held = 1'b0;
         ready_percent = 100;
         ready_low_left = 0;
+        ready_bits = "";
+        ready_step = 0;
+        measuring = 1'b0;
         piece_ready = 1'b0;
         scan_en = 1'b0;
         tok_valid = 1'b0;
@@ -601,13 +696,14 @@ module jtx_back_tb;
             "rate": test_rate();
             "latency": test_latency();
             "tiny": test_tiny();
+            "ready_pattern": test_ready_pattern();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
 
         $display("test %s: %0d bytes in %0d beats over %0d cycles, longest wait %0d cycles",
                  test_name, bytes_out, beats_out, cycle, latency_max);
-        $display("EVENTS age_cut %0d end_cut %0d full_end %0d slot_wait %0d hold %0d room_full %0d no_credit %0d queue_full %0d lap %0d",
-                 seen_age_cut, seen_end_cut, seen_full_end, seen_slot_wait, seen_hold, seen_room_full,
+        $display("EVENTS age_cut %0d end_cut %0d full_end %0d slot_wait %0d hold %0d hold_full %0d room_full %0d no_credit %0d queue_full %0d lap %0d",
+                 seen_age_cut, seen_end_cut, seen_full_end, seen_slot_wait, seen_hold, seen_hold_full, seen_room_full,
                  seen_no_credit, seen_queue_full, seen_lap);
         if (errors == 0 && bytes_in == bytes_out) begin
             $display("BENCH PASS");

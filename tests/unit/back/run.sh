@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # Build and run the back-half unit testbench with Verilator
-# usage: run.sh [TEST ...]   (default: every test)
+# usage: [SEEDS=N] [BACK_BUILD=DIR] run.sh [TEST ...]   (default: every test, seed 1)
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/back/sim
+out=${BACK_BUILD:-$root/build/back}/sim
 mkdir -p "$out"
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-LATCH -Wno-MULTIDRIVEN \
@@ -20,23 +20,37 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-LATCH -Wno-MULTIDRIVEN \
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-    tests=(random ready_high stall rate latency tiny)
+    tests=(random ready_high stall rate latency tiny ready_pattern)
 fi
+seeds=${SEEDS:-1}
 
+# Figures from seed 1, and every seed that fails
 status=0
 for test in "${tests[@]}"; do
-    log=$out/$test.log
-    "$out/obj/jtx_back_tb" "+test=$test" +seed=1 > "$log" 2>&1 || true
-    verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)
-    if grep -q "Assertion failed\|%Error" "$log"; then
-        verdict="BENCH FAIL (assertion or error)"
+    passed=0
+    for seed in $(seq 1 "$seeds"); do
+        log=$out/$test.$seed.log
+        "$out/obj/jtx_back_tb" "+test=$test" "+seed=$seed" > "$log" 2>&1 || true
+        verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1 || true)
+        if grep -q "Assertion failed\|%Error" "$log"; then
+            verdict="BENCH FAIL (assertion or error)"
+        fi
+        if [ "$seed" -eq 1 ]; then
+            echo "$test: $verdict"
+            grep -E "^FIGURE|^stall round|^EVENTS|^pattern" "$log" || true
+        fi
+        case $verdict in
+            "BENCH PASS") passed=$((passed + 1)) ;;
+            *)
+                status=1
+                [ "$seed" -eq 1 ] || echo "$test seed $seed: $verdict"
+                grep -m5 "FAIL\|Assertion\|Error" "$log" || true
+                ;;
+        esac
+    done
+    if [ "$seeds" -gt 1 ]; then
+        echo "$test: $passed of $seeds seeds pass"
     fi
-    echo "$test: $verdict"
-    grep -E "^FIGURE|^stall round|^EVENTS" "$log" || true
-    case $verdict in
-        "BENCH PASS") ;;
-        *) status=1; grep -m5 "FAIL\|Assertion\|Error" "$log" || true ;;
-    esac
 done
 # The bench must reject a run in which one expected byte is wrong
 if [ ${#@} -eq 0 ]; then

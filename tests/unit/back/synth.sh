@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Trial synthesis of the lane's back half at SS, with ideal wires and clock
-# usage: synth.sh [MODULE ...]   (default: the four back-half modules)
+# Trial synthesis of the lane's back half at SS, with ideal wires and clock, 30 ps uncertainty and 5% late derate
+# usage: [BACK_BUILD=DIR] synth.sh [MODULE ...]   (default: the four back-half modules and their trial top)
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/back
+build=${BACK_BUILD:-$root/build/back}
 lib=$build/lib
 mkdir -p "$lib"
 
@@ -138,21 +138,31 @@ foreach l [glob $lib/*.lib] {
 read_verilog $out/netlist.v
 link_design $top
 create_clock -name clk -period 941 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_timing_derate -late 1.05
 set_input_delay 0 -clock clk [delete_from_list [all_inputs] [get_ports clk]]
 set_output_delay 0 -clock clk [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [delete_from_list [all_inputs] [get_ports clk]]
 set_load 3.898 [all_outputs]
-if {[llength [get_ports -quiet text_ready]] > 0 && [llength [get_ports -quiet tok_valid]] > 0} {
-    set_input_delay 450 -clock clk [get_ports text_ready]
+if {[llength [get_ports -quiet tok_valid]] > 0} {
     set_input_delay 100 -clock clk [get_ports tok_*]
     set_output_delay 450 -clock clk [get_ports text_*]
     set_output_delay 450 -clock clk [get_ports tok_ready]
+}
+set macros [get_cells -quiet -hierarchical -filter "ref_name == fakeram_256x128"]
+if {[llength [get_ports -quiet text_ready]] > 0} {
+    set_input_delay 450 -clock clk [get_ports text_ready]
     puts "== text_ready at 450 ps"
     report_checks -path_delay max -from [get_ports text_ready] -format full -digits 1
+    puts "== text_ready endpoints"
+    report_checks -path_delay max -from [get_ports text_ready] -group_path_count 200 -endpoint_path_count 1 -format end -digits 1
+    if {[llength \$macros] > 0} {
+        puts "== text_ready into the banks"
+        report_checks -path_delay max -from [get_ports text_ready] -to [get_pins -of_objects \$macros -filter "direction == input"] -format full -digits 1
+    }
 }
 puts "== register to register"
 report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] -format full -digits 1
-set macros [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]
 if {[llength \$macros] > 0} {
     puts "== into the banks"
     report_checks -path_delay max -to [get_pins -of_objects \$macros -filter "direction == input"] -format full -digits 1
@@ -171,4 +181,13 @@ TCL
     gates=$(grep -cE "ICGx1_ASAP7_75t_R" "$out/netlist.v" || true)
     echo "$top cells=$cells flops=$flops clock_gates=$gates"
     awk '/^== /{section=$0} /data arrival time/{if (!seen[section]++) print "  " section, $1} /slack \(/{if (!slack[section]++) print "  " section, "slack", $1}' "$out/sta.log"
+
+    # Cells on the worst text_ready path, counting buffers, and where it ends
+    awk '/^== /{section=$0; count=0}
+        section == "== text_ready at 450 ps" && /^Endpoint:/{endpoint=$2}
+        section == "== text_ready at 450 ps" && /[v^] [^ ]+\/[A-Za-z0-9_]+ \(/{count++}
+        section == "== text_ready at 450 ps" && /data arrival time/ && !done++{print "  text_ready depth", count - 1, "cells to", endpoint}
+        section == "== text_ready endpoints" && /\(MET\)|\(VIOLATED\)/{endpoints++}
+        section == "== text_ready into the banks" && /No paths found/{print "  text_ready into the banks: no path"}
+        END{if (endpoints) print "  text_ready endpoints", endpoints}' "$out/sta.log"
 done
