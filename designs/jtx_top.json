@@ -62,7 +62,8 @@
   "spec": "doc/spec.rst",
   "model": "model/jtx_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "jtx_lane"
   ],
   "platform": "asap7",
   "flow": {

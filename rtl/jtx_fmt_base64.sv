@@ -2,8 +2,8 @@
 // Stage 1 picks the chunk's last two bytes and its length mod 3, stage 2
 // holds the carry loop, the stage before last joins the carried bytes to
 // the chunk and the last stage encodes up to six groups with padding.
-// Only the carry count and two bytes sit in the loop, so it stays a few
-// gates long whatever the chunk length.
+// Only the two-bit carry count feeds back, so the loop stays a few gates
+// long whatever the chunk length.
 module jtx_fmt_base64 #(
     parameter int STAGES = 6
 ) (
@@ -21,19 +21,19 @@ module jtx_fmt_base64 #(
 );
 
     function automatic logic [7:0] alphabet(input logic [5:0] sextet);
+        logic [7:0] symbol;
         if (sextet < 6'd26) begin
-            return 8'd65 + 8'(sextet);
+            symbol = 8'd65 + 8'(sextet);
+        end else if (sextet < 6'd52) begin
+            symbol = 8'd71 + 8'(sextet);
+        end else if (sextet < 6'd62) begin
+            symbol = 8'(sextet) - 8'd4;
+        end else if (sextet == 6'd62) begin
+            symbol = 8'h2b;
+        end else begin
+            symbol = 8'h2f;
         end
-        if (sextet < 6'd52) begin
-            return 8'd71 + 8'(sextet);
-        end
-        if (sextet < 6'd62) begin
-            return 8'(sextet) - 8'd4;
-        end
-        if (sextet == 6'd62) begin
-            return 8'h2b;
-        end
-        return 8'h2f;
+        return symbol;
     endfunction
 
     logic gclk;
@@ -94,27 +94,11 @@ module jtx_fmt_base64 #(
     assign joined_mod3_sum = {1'b0, carried} + {1'b0, count_mod3_1};
     assign joined_mod3 = (joined_mod3_sum >= 3'd3) ? 2'(joined_mod3_sum - 3'd3) : joined_mod3_sum[1:0];
 
-    // The bytes left over are the last joined_mod3 bytes of carry and
-    // chunk. A single carried byte is always kept in the early slot.
-    always_comb begin
-        next_count = joined_mod3;
-        next_early = carry_early;
-        next_late = carry_late;
-        if (last_1) begin
-            next_count = 2'd0;
-        end else if (joined_mod3 == 2'd1) begin
-            if (count_1 != 5'd0) begin
-                next_early = tail_last_1;
-            end
-        end else if (joined_mod3 == 2'd2) begin
-            if (count_1 >= 5'd2) begin
-                next_early = tail_prev_1;
-                next_late = tail_last_1;
-            end else if (count_1 == 5'd1) begin
-                next_late = tail_last_1;
-            end
-        end
-    end
+    // Only the last chunk of a value may hold fewer than 16 bytes, so the
+    // bytes left over by any other chunk are the chunk's own last one or two.
+    assign next_count = last_1 ? 2'd0 : joined_mod3;
+    assign next_early = (joined_mod3 == 2'd2) ? tail_prev_1 : tail_last_1;
+    assign next_late = tail_last_1;
 
     always_ff @(posedge gclk) begin
         if (!rst_n) begin
@@ -127,69 +111,67 @@ module jtx_fmt_base64 #(
     end
 
     // Record state after the loop, delayed to the join stage
-    typedef struct packed {
-        logic         valid;
-        logic [127:0] bytes;
-        logic [4:0]   count;
-        logic [1:0]   carried;
-        logic [7:0]   early;
-        logic [7:0]   late;
-        logic [1:0]   leftover;
-        logic         last;
-    } chunk_t;
-
-    chunk_t [STAGES-2:2] chunk_q;
+    logic [STAGES-2:2]        valid_q;
+    logic [STAGES-2:2][127:0] bytes_q;
+    logic [STAGES-2:2][4:0]   count_q;
+    logic [STAGES-2:2][1:0]   carried_q;
+    logic [STAGES-2:2][7:0]   early_q;
+    logic [STAGES-2:2][7:0]   late_q;
+    logic [STAGES-2:2][1:0]   leftover_q;
+    logic [STAGES-2:2]        last_q;
 
     always_ff @(posedge gclk) begin
         if (!rst_n) begin
-            chunk_q[2].valid <= 1'b0;
+            valid_q[2] <= 1'b0;
         end else begin
-            chunk_q[2].valid <= valid_1;
+            valid_q[2] <= valid_1;
         end
-        chunk_q[2].bytes <= bytes_1;
-        chunk_q[2].count <= count_1;
-        chunk_q[2].carried <= carried;
-        chunk_q[2].early <= carry_early;
-        chunk_q[2].late <= carry_late;
-        chunk_q[2].leftover <= joined_mod3;
-        chunk_q[2].last <= last_1;
+        bytes_q[2] <= bytes_1;
+        count_q[2] <= count_1;
+        carried_q[2] <= carried;
+        early_q[2] <= carry_early;
+        late_q[2] <= carry_late;
+        leftover_q[2] <= joined_mod3;
+        last_q[2] <= last_1;
         for (int k = 3; k <= STAGES - 2; k++) begin
             if (!rst_n) begin
-                chunk_q[k].valid <= 1'b0;
+                valid_q[k] <= 1'b0;
             end else begin
-                chunk_q[k].valid <= chunk_q[k - 1].valid;
+                valid_q[k] <= valid_q[k - 1];
             end
-            chunk_q[k].bytes <= chunk_q[k - 1].bytes;
-            chunk_q[k].count <= chunk_q[k - 1].count;
-            chunk_q[k].carried <= chunk_q[k - 1].carried;
-            chunk_q[k].early <= chunk_q[k - 1].early;
-            chunk_q[k].late <= chunk_q[k - 1].late;
-            chunk_q[k].leftover <= chunk_q[k - 1].leftover;
-            chunk_q[k].last <= chunk_q[k - 1].last;
+            bytes_q[k] <= bytes_q[k - 1];
+            count_q[k] <= count_q[k - 1];
+            carried_q[k] <= carried_q[k - 1];
+            early_q[k] <= early_q[k - 1];
+            late_q[k] <= late_q[k - 1];
+            leftover_q[k] <= leftover_q[k - 1];
+            last_q[k] <= last_q[k - 1];
         end
     end
 
     // Join: carried bytes ahead of the chunk, zeros past the end
-    chunk_t       join_in;
+    logic [127:0] join_bytes;
+    logic [1:0]   join_carried;
     logic [4:0]   joined_count;
     logic [143:0] joined;
     logic [2:0]   whole_groups;
 
-    assign join_in = chunk_q[STAGES - 2];
-    assign joined_count = 5'(join_in.carried) + join_in.count;
+    assign join_bytes = bytes_q[STAGES - 2];
+    assign join_carried = carried_q[STAGES - 2];
+    assign joined_count = 5'(join_carried) + count_q[STAGES - 2];
 
     always_comb begin
         for (int k = 0; k < 18; k++) begin
             if (k >= int'(joined_count)) begin
                 joined[8 * k +: 8] = 8'd0;
-            end else if (k < int'(join_in.carried)) begin
-                joined[8 * k +: 8] = (k == 0) ? join_in.early : join_in.late;
-            end else if (join_in.carried == 2'd2) begin
-                joined[8 * k +: 8] = join_in.bytes[8 * (k - 2) +: 8];
-            end else if (join_in.carried == 2'd1) begin
-                joined[8 * k +: 8] = join_in.bytes[8 * (k - 1) +: 8];
+            end else if (k < int'(join_carried)) begin
+                joined[8 * k +: 8] = (k == 0) ? early_q[STAGES - 2] : late_q[STAGES - 2];
+            end else if (join_carried == 2'd2) begin
+                joined[8 * k +: 8] = join_bytes[8 * (k - 2) +: 8];
+            end else if (join_carried == 2'd1) begin
+                joined[8 * k +: 8] = join_bytes[8 * (k - 1) +: 8];
             end else begin
-                joined[8 * k +: 8] = join_in.bytes[8 * k +: 8];
+                joined[8 * k +: 8] = join_bytes[8 * k +: 8];
             end
         end
     end
@@ -206,12 +188,12 @@ module jtx_fmt_base64 #(
         if (!rst_n) begin
             valid_j <= 1'b0;
         end else begin
-            valid_j <= join_in.valid;
+            valid_j <= valid_q[STAGES - 2];
         end
         joined_j <= joined;
         whole_groups_j <= whole_groups;
-        leftover_j <= join_in.leftover;
-        last_j <= join_in.last;
+        leftover_j <= leftover_q[STAGES - 2];
+        last_j <= last_q[STAGES - 2];
     end
 
     // Last stage: encode, pad the final group

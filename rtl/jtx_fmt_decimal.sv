@@ -1,12 +1,12 @@
-// Decimal text of a 64-bit integer field (INT, UINT, SINT and ENUM values).
-// The first stage takes the sign and magnitude, the stages run a double
-// dabble over the 64 magnitude bits, and the last stage drops leading zeros,
-// places the sign and left-aligns the text. Each digit is held as 2a + b, b
-// being the carry it took in the step before and a in a 3-bit code of 0..4,
-// so a step needs only the digit's own four bits and carries never ripple.
-// We chose the dabble over digit groups split off by reciprocal multipliers
-// because it needs no multipliers, and that code maps to fewer and faster
-// cells than the usual add-3 form.
+// Decimal text of a 64-bit integer field (INT, UINT, SINT and ENUM). The
+// first stage forms the sign and magnitude, a double dabble then shifts the
+// 64 magnitude bits into 20 digits over the stages, and the last stage drops
+// leading zeros, places the '-' and left-aligns the text. Each digit is kept
+// as 2a + b, where b is the carry it took in the step before and a is 0 to 4
+// in a 3-bit code, so a step reads only the digit's own four bits and no
+// carry ripples. We use the dabble rather than digit groups split off by
+// reciprocal multipliers because it needs no multipliers, and this code maps
+// to fewer and faster cells than the add-3 form.
 module jtx_fmt_decimal #(
     parameter int STAGES = 6
 ) (
@@ -95,7 +95,7 @@ module jtx_fmt_decimal #(
         return work;
     endfunction
 
-    // BCD value and nonzero flag of one digit
+    // BCD value of one digit
     function automatic logic [3:0] to_bcd(input logic [3:0] digit);
         logic [3:0] result;
         result[3] = digit[3] & digit[2];
@@ -191,7 +191,7 @@ module jtx_fmt_decimal #(
     logic [15:0] count_4;
     logic [3:0]  found_8;
     logic [11:0] count_8;
-    logic [1:0]  found_16;
+    logic        found_16;
     logic [7:0]  count_16;
 
     always_comb begin
@@ -207,11 +207,11 @@ module jtx_fmt_decimal #(
             found_8[i] = found_4[2 * i] | found_4[2 * i + 1];
             count_8[3 * i +: 3] = found_4[2 * i] ? {1'b0, count_4[4 * i +: 2]} : {1'b1, count_4[4 * i + 2 +: 2]};
         end
+        found_16 = found_8[0] | found_8[1];
         for (int i = 0; i < 2; i++) begin
-            found_16[i] = found_8[2 * i] | found_8[2 * i + 1];
             count_16[4 * i +: 4] = found_8[2 * i] ? {1'b0, count_8[6 * i +: 3]} : {1'b1, count_8[6 * i + 3 +: 3]};
         end
-        lead = found_16[0] ? {1'b0, count_16[3:0]} : {1'b1, count_16[7:4]};
+        lead = found_16 ? {1'b0, count_16[3:0]} : {1'b1, count_16[7:4]};
     end
 
     assign aligned = ordered >> (4 * lead);

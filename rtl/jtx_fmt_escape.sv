@@ -43,14 +43,21 @@ module jtx_fmt_escape #(
     // Input delay, so the wide stages sit at the end
     localparam int RAW_WIDTH = ESC_BYTES * 8 + 5;
 
-    logic [STAGES-4:0][RAW_WIDTH-1:0] raw;
+    logic [RAW_WIDTH-1:0] raw_last;
 
-    assign raw[0] = {in_count, in_bytes};
+    if (STAGES > 4) begin : g_delay
+        logic [STAGES-4:1][RAW_WIDTH-1:0] raw_q;
 
-    always_ff @(posedge gclk) begin
-        for (int k = 1; k <= STAGES - 4; k++) begin
-            raw[k] <= raw[k - 1];
+        always_ff @(posedge gclk) begin
+            raw_q[1] <= {in_count, in_bytes};
+            for (int k = 2; k <= STAGES - 4; k++) begin
+                raw_q[k] <= raw_q[k - 1];
+            end
         end
+
+        assign raw_last = raw_q[STAGES - 4];
+    end else begin : g_direct
+        assign raw_last = {in_count, in_bytes};
     end
 
     // Classify. A control byte keeps its low hex digit as its last
@@ -61,7 +68,7 @@ module jtx_fmt_escape #(
     logic [ESC_BYTES-1:0]      is_pair;
     logic [ESC_BYTES-1:0]      is_control;
 
-    assign {raw_count, raw_bytes} = raw[STAGES - 4];
+    assign {raw_count, raw_bytes} = raw_last;
 
     always_comb begin
         for (int i = 0; i < ESC_BYTES; i++) begin
@@ -75,29 +82,46 @@ module jtx_fmt_escape #(
         end
     end
 
+    // The first two prefix levels, the extra length of each byte and the
+    // three before it, are summed here to shorten the next stage
+    logic [ESC_BYTES-1:0][4:0] window_extra;
+
+    always_comb begin
+        for (int i = 0; i < ESC_BYTES; i++) begin
+            window_extra[i] = '0;
+            for (int back = 0; back < 4; back++) begin
+                if (i >= back) begin
+                    window_extra[i] = window_extra[i] + (is_control[i - back] ? 5'd5 : {4'd0, is_pair[i - back]});
+                end
+            end
+        end
+    end
+
     logic [ESC_BYTES-1:0][7:0] class_char;
     logic [ESC_BYTES-1:0]      class_pair;
     logic [ESC_BYTES-1:0]      class_control;
+    logic [ESC_BYTES-1:0][4:0] class_extra;
     logic [4:0]                class_count;
 
     always_ff @(posedge gclk) begin
         class_char <= last_char;
         class_pair <= is_pair;
         class_control <= is_control;
+        class_extra <= window_extra;
         class_count <= raw_count;
     end
 
     // Kogge-Stone prefix sum of the extra length of each escape. Each shift
     // is cut to the bits it can use, so the network drops moves that never
     // happen.
-    logic [ESC_BYTES-1:0][6:0] partial [PREFIX_LEVELS+1];
+    logic [ESC_BYTES-1:0][6:0] partial [2:PREFIX_LEVELS];
     logic [ESC_BYTES-1:0][6:0] shift;
 
     always_comb begin
         for (int i = 0; i < ESC_BYTES; i++) begin
-            partial[0][i] = class_control[i] ? 7'd5 : {6'd0, class_pair[i]};
+            partial[2][i] = 7'(class_extra[i]);
         end
-        for (int level = 1; level <= PREFIX_LEVELS; level++) begin
+        for (int level = 3; level <= PREFIX_LEVELS; level++) begin
             for (int i = 0; i < ESC_BYTES; i++) begin
                 if (i >= (1 << (level - 1))) begin
                     partial[level][i] = partial[level - 1][i] + partial[level - 1][i - (1 << (level - 1))];
@@ -113,34 +137,35 @@ module jtx_fmt_escape #(
 
     // Shift network, one level per shift bit from the top. A byte that
     // moves leaves its flags and shift cleared behind it, so a stale copy
-    // never moves again or adds fixed characters.
-    typedef struct packed {
-        logic [7:0] char;
-        logic       pair;
-        logic       control;
-        logic [6:0] shift;
-    } place_t;
+    // never moves again or adds fixed characters. Place p holds bits
+    // 17p+16:17p as {last character, pair, control, shift[6:0]}.
+    localparam int PLACE_BITS = 17;
+    localparam int PAIR_BIT = 8;
+    localparam int CONTROL_BIT = 7;
 
-    function automatic logic [PLACES-1:0][17:0] spread(
-        input logic [PLACES-1:0][17:0] places,
-        input int                      first_bit,
-        input int                      last_bit
+    function automatic logic [PLACES*PLACE_BITS-1:0] spread(
+        input logic [PLACES*PLACE_BITS-1:0] places,
+        input int                           first_bit,
+        input int                           last_bit
     );
-        logic [PLACES-1:0][17:0] work;
-        logic [PLACES-1:0][17:0] next;
-        place_t here;
-        place_t from;
+        logic [PLACES*PLACE_BITS-1:0] work;
+        logic [PLACES*PLACE_BITS-1:0] next;
+        logic [PLACE_BITS-1:0]        here;
+        logic [PLACE_BITS-1:0]        from;
         work = places;
         for (int bit_index = first_bit; bit_index >= last_bit; bit_index--) begin
             for (int p = 0; p < PLACES; p++) begin
-                here = work[p];
-                from = (p >= (1 << bit_index)) ? work[p - (1 << bit_index)] : '0;
-                if (from.shift[bit_index]) begin
-                    next[p] = from;
-                end else if (here.shift[bit_index]) begin
-                    next[p] = {here.char, 2'b00, 7'd0};
+                here = work[PLACE_BITS * p +: PLACE_BITS];
+                from = '0;
+                if (p >= (1 << bit_index)) begin
+                    from = work[PLACE_BITS * (p - (1 << bit_index)) +: PLACE_BITS];
+                end
+                if (from[bit_index]) begin
+                    next[PLACE_BITS * p +: PLACE_BITS] = from;
+                end else if (here[bit_index]) begin
+                    next[PLACE_BITS * p +: PLACE_BITS] = {here[PLACE_BITS-1:PAIR_BIT+1], 9'd0};
                 end else begin
-                    next[p] = here;
+                    next[PLACE_BITS * p +: PLACE_BITS] = here;
                 end
             end
             work = next;
@@ -148,39 +173,41 @@ module jtx_fmt_escape #(
         return work;
     endfunction
 
-    logic [PLACES-1:0][17:0] start;
-    logic [PLACES-1:0][17:0] start_q;
-    logic [7:0]              length_q;
+    logic [PLACES*PLACE_BITS-1:0] start;
+    logic [PLACES*PLACE_BITS-1:0] start_q;
+    logic [6:0]                   extra_q;
+    logic [4:0]                   count_q;
 
     always_comb begin
         start = '0;
         for (int i = 0; i < ESC_BYTES; i++) begin
-            start[i] = {class_char[i], class_pair[i], class_control[i], shift[i]};
+            start[PLACE_BITS * i +: PLACE_BITS] = {class_char[i], class_pair[i], class_control[i], shift[i]};
         end
     end
 
     // Places that no byte reaches hold constants and lose their registers
     always_ff @(posedge gclk) begin
         start_q <= start;
-        length_q <= 8'(class_count) + 8'(shift[ESC_BYTES - 1]);
+        extra_q <= shift[ESC_BYTES - 1];
+        count_q <= class_count;
     end
 
     // The large steps move few bytes, so they go in the stage before last
     // and leave four levels for the last
     localparam int TOP_BITS = (SHIFT_BITS > 5) ? SHIFT_BITS - 4 : 1;
 
-    logic [PLACES-1:0][17:0] upper_q;
-    logic [7:0]              upper_length_q;
+    logic [PLACES*PLACE_BITS-1:0] upper_q;
+    logic [7:0]                   upper_length_q;
 
     always_ff @(posedge gclk) begin
         upper_q <= spread(start_q, SHIFT_BITS - 1, SHIFT_BITS - TOP_BITS);
-        upper_length_q <= length_q;
+        upper_length_q <= 8'(count_q) + 8'(extra_q);
     end
 
-    logic [PLACES-1:0][17:0] final_places;
-    logic [PLACES+4:0]       pair_at;
-    logic [PLACES+4:0]       control_at;
-    logic [PLACES+4:0][7:0]  char_at;
+    logic [PLACES*PLACE_BITS-1:0] final_places;
+    logic [PLACES+4:0]            pair_at;
+    logic [PLACES+4:0]            control_at;
+    logic [8*PLACES+7:0]          char_at;
 
     assign final_places = spread(upper_q, SHIFT_BITS - TOP_BITS - 1, 0);
 
@@ -189,11 +216,9 @@ module jtx_fmt_escape #(
         control_at = '0;
         char_at = '0;
         for (int p = 0; p < PLACES; p++) begin
-            place_t slot;
-            slot = final_places[p];
-            pair_at[p] = slot.pair;
-            control_at[p] = slot.control;
-            char_at[p] = slot.char;
+            pair_at[p] = final_places[PLACE_BITS * p + PAIR_BIT];
+            control_at[p] = final_places[PLACE_BITS * p + CONTROL_BIT];
+            char_at[8 * p +: 8] = final_places[PLACE_BITS * p + PAIR_BIT + 1 +: 8];
         end
     end
 
@@ -220,8 +245,8 @@ module jtx_fmt_escape #(
             text[8 * p +: 8] <= ({8{put_backslash[p]}} & 8'h5c)
                               | ({8{put_u[p]}} & 8'h75)
                               | ({8{put_zero[p]}} & 8'h30)
-                              | ({8{put_high[p]}} & {7'b0011000, char_at[p + 1][7]})
-                              | ({8{put_char[p]}} & {char_at[p][7] & ~control_at[p], char_at[p][6:0]});
+                              | ({8{put_high[p]}} & {7'b0011000, char_at[8 * p + 15]})
+                              | ({8{put_char[p]}} & {char_at[8 * p + 7] & ~control_at[p], char_at[8 * p +: 7]});
         end
         length <= upper_length_q;
     end

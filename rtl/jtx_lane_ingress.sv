@@ -82,8 +82,6 @@ module jtx_lane_ingress #(
     logic    tail_clk;
 
     logic    pop;
-    logic    keep_head;
-    logic    in_moves;
     logic    head_load;
     logic    tail_load;
     logic    head_next_valid;
@@ -115,14 +113,25 @@ module jtx_lane_ingress #(
     end
 
     // Queue moves
-    assign keep_head       = head_valid & ~pop;
-    assign in_moves        = in_valid & ~(keep_head & tail_valid);
-    assign head_load       = ~keep_head & (tail_valid | in_valid);
-    assign tail_load       = in_valid & (keep_head ^ tail_valid);
-    assign head_next_valid = keep_head | tail_valid | in_valid;
-    assign tail_next_valid = (keep_head & tail_valid) | (in_valid & (keep_head | tail_valid));
-    assign in_held         = in_valid & ~in_moves;
-    assign in_next_valid   = rec_ready ? rec_valid : in_held;
+    // Both outcomes are formed from flops and pop picks one, because pop
+    // follows advance, which arrives late.
+    always_comb begin
+        if (pop) begin
+            head_load       = tail_valid | in_valid;
+            tail_load       = in_valid & tail_valid;
+            head_next_valid = tail_valid | in_valid;
+            tail_next_valid = tail_valid & in_valid;
+            in_held         = 1'b0;
+        end else begin
+            head_load       = ~head_valid & (tail_valid | in_valid);
+            tail_load       = in_valid & (head_valid ^ tail_valid);
+            head_next_valid = head_valid | tail_valid | in_valid;
+            tail_next_valid = (head_valid & tail_valid) | (in_valid & (head_valid | tail_valid));
+            in_held         = in_valid & head_valid & tail_valid;
+        end
+    end
+
+    assign in_next_valid = rec_ready ? rec_valid : in_held;
 
     jtx_clock_gate u_head_gate (
         .clk     (clk),

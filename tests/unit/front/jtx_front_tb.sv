@@ -640,8 +640,13 @@ module jtx_front_tb;
                 repeat (20) @(posedge clk);
                 $display("messages %0d pieces %0d text bytes %0d", messages_done, pieces, text_bytes);
                 $display("latency from accept to first byte: min %0d max %0d cycles", latency_min, latency_max);
-                $display("FIGURE %s_per_cycle %0.3f", LANE ? "beats" : "pieces",
-                         real'(pieces) / real'(last_piece_cycle - first_piece_cycle + 1));
+                if (LANE) begin
+                    $display("FIGURE beats_per_cycle %0.3f",
+                             real'(pieces) / real'(last_piece_cycle - first_piece_cycle + 1));
+                end else begin
+                    $display("FIGURE pieces_per_cycle %0.3f",
+                             real'(pieces) / real'(last_piece_cycle - first_piece_cycle + 1));
+                end
                 $display("FIGURE text_bytes_per_cycle %0.2f",
                          real'(text_bytes) / real'(last_piece_cycle - first_piece_cycle + 1));
                 if (got.size() != 0) begin

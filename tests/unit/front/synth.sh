@@ -31,6 +31,7 @@ rtl=$(ls rtl/jtx_*.sv | grep -v -e jtx_top.sv -e jtx_station -e jtx_ingress_port
 
 # A formatter not yet in rtl/ becomes a one-register stub, so the lane still
 # links and times. Its cells are not counted as the formatter's.
+rm -f "$out"/stub_fmt_*.sv
 if [ ! -f rtl/jtx_fmt_base64.sv ]; then
     cat > "$out/stub_fmt_base64.sv" <<'STUB'
 module jtx_fmt_base64 (
