@@ -327,11 +327,12 @@ Latency and rate
 The last text byte of a record leaves egress at most 36 cycles after the
 record is accepted at ingress, when it meets no contention. That means its
 stream's egress is ready throughout, its ingress is never held back, and the
-text of the records that the stream offered in the 40 cycles up to it
-averages at most 32 bytes a cycle. Text above that rate queues in the lane at
-one 32-byte beat a cycle. For example, five records of 16 control characters
-under a 30-byte key make 671 bytes in five cycles, so the last of them waits
-for 21 beats and can take 38 cycles.
+text of the records that the stream offered before it, drained at 32 bytes
+a cycle, never leaves more than 160 bytes (about one longest token) waiting.
+Text above that rate queues in the lane at one 32-byte beat a cycle. For
+example, five records of 16 control characters under a 30-byte key make 671
+bytes in five cycles, so the last of them waits for 21 beats and can take 38
+cycles.
 
 Each stream sustains one record and 32 text bytes a cycle. Every message
 ends its last beat, so a message of ``n`` bytes takes ``ceil(n / 32)`` beats.

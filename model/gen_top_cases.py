@@ -502,6 +502,15 @@ def longest_tokens():
             nest + jm.bytes_field(ATTACHMENTS, bytes(range(240, 256)))]
 
 
+def escape_sweep():
+    """Chunks of k control bytes then plain and high bytes, so that bytes move by every shift."""
+    chunks = []
+    for k in range(17):
+        tail = bytes((0x61 + n) if n % 2 else (0xe0 + n) for n in range(16 - k))
+        chunks.append(jm.string_field(NAME, bytes(range(k)) + tail))
+    return chunks
+
+
 def escape_mix(rng):
     """One chunk of control, quote, high and plain bytes, so that every escape output place is used."""
     out = bytearray()
@@ -542,6 +551,9 @@ def case_kinds():
             case.send(s, records)
         for _ in range(16):
             case.send(s, escape_mix(case.rng), gap=case.rng.choice((0, 1)))
+        for _ in range(2):
+            for records in escape_sweep():
+                case.send(s, records)
         for _ in range(12):
             case.send(s, random_message(case.rng), gap=case.rng.choice((0, 2)))
     case.send(2, too_deep_message(), gap=4)
@@ -653,27 +665,28 @@ def case_config():
             case.send(s, uses(100 * s + 95 + number), gap=200 if first else 2,
                       wait=(WAIT_TAKEN, 0, rewrite) if first else None)
 
-    # twelve writes while every other station sits inside a long message, so the
-    # broadcast fills to its credit limit and holds stream 0
-    case.send(0, jm.scalar(jm.INT, ID, 1000))
-    start = case.streams[0].position()
-    long_start = {}
-    for s in (1, 2, 3):
-        long_start[s] = case.streams[s].position()
+    # Writes while one station at a time sits inside a long message and the other two are idle, so
+    # that station alone limits the broadcast credits and holds stream 0
+    flood_names = iter(range(100))
+    for busy in (1, 2, 3):
+        case.barrier()
+        start = case.streams[0].position()
+        long_start = case.streams[busy].position()
         fields = []
         for number in range(40):
             fields += jm.scalar(jm.INT, ITEMS, number)
-        case.send(s, fields, gaps=lambda number: 6 if number else 0, wait=(WAIT_TAKEN, 0, start))
-    flood = {index: jm.entry_halves(jm.key_text("flood_field_%02d" % index), False, jm.INT) for index in FLOOD}
-    flood_end = case.config(flood, wait=(WAIT_TAKEN, 3, long_start[3] + 3))
-    case.streams[0].entries = dict(case.entries)
-    fields = []
-    for index in FLOOD:
-        fields += jm.scalar(jm.INT, index, index)
-    case.send(0, fields)
-    case.settle()
-    for s in (1, 2, 3):
-        case.send(s, fields, gap=100, wait=(WAIT_TAKEN, 0, flood_end))
+        case.send(busy, fields, gaps=lambda number: 6 if number else 0, wait=(WAIT_TAKEN, 0, start))
+        flood = {index: jm.entry_halves(jm.key_text("flood_%d_field_%02d" % (busy, next(flood_names))),
+                                        False, jm.INT) for index in FLOOD}
+        flood_end = case.config(flood, wait=(WAIT_TAKEN, busy, long_start + 3))
+        case.streams[0].entries = dict(case.entries)
+        fields = []
+        for index in FLOOD:
+            fields += jm.scalar(jm.INT, index, index)
+        case.send(0, fields)
+        case.settle()
+        for s in (1, 2, 3):
+            case.send(s, fields, gap=100, wait=(WAIT_TAKEN, 0, flood_end))
     return case
 
 

@@ -3,10 +3,47 @@ include = "signoff/jtx_lane.limits.toml"
 design = "designs/jtx_lane.json"
 patience = 3
 
+# The lane's single constraint set, the same in all eight placements
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [-0.050, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+against = "mean"
+
+[[timing.port]]
+name = "text_*"
+modes = ["func"]
+input_ns = [-0.050, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [-0.050, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+against = "mean"
+
+[[timing.port]]
+name = "text_*"
+modes = ["shift"]
+input_ns = [-0.050, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+against = "mean"
+
 [files]
-synth = "build/jtx_lane/out/synth.v"
-odb = "build/jtx_lane/out/final.odb"
-gds = "build/jtx_lane/out/final.gds"
+synth = "build/jtx_lane/synth.v"
+odb = "build/jtx_lane/final.odb"
+gds = "build/jtx_lane/final.gds"
 
 [[mode]]
 name = "func"

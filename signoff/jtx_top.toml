@@ -4,9 +4,9 @@ design = "designs/jtx_top.json"
 patience = 6
 
 [files]
-synth = "build/jtx_top/out/synth.v"
-odb = "build/jtx_top/out/final.odb"
-gds = "build/jtx_top/out/final.gds"
+synth = "build/jtx_top/synth.v"
+odb = "build/jtx_top/final.odb"
+gds = "build/jtx_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -19,9 +19,9 @@ sdc = ["constraints/jtx_top.shift.sdc"]
 # Hardened lane partition
 [[macro]]
 name = "jtx_lane"
-lef = "build/jtx_lane/out/jtx_lane.lef"
-gds = "build/jtx_lane/out/final.gds"
-lib = { slow = "build/jtx_lane/out/jtx_lane_SS.lib", typical = "build/jtx_lane/out/jtx_lane_TT.lib", fast = "build/jtx_lane/out/jtx_lane_FF.lib" }
+lef = "build/jtx_lane/views/jtx_lane.lef"
+gds = "build/jtx_lane/final.gds"
+lib = { slow = "build/jtx_lane/views/jtx_lane_slow.lib", typical = "build/jtx_lane/views/jtx_lane_typical.lib", fast = "build/jtx_lane/views/jtx_lane_fast.lib" }
 
 # SRAM macro inside every lane, simulated with the overwrite model
 [[macro]]

@@ -25,5 +25,11 @@ iverilog -g2012 -o "$build/jtx_top_x_tb.vvp" -s jtx_top_x_tb \
     exit 1
 }
 vvp -n "$build/jtx_top_x_tb.vvp" > "$build/run.log" 2>&1 || true
-grep -E '^(ERROR|stream|ingress|FOURSTATE)' "$build/run.log"
+
+# The design's own assertion messages are counted, not listed
+assertions=$(grep -c -E '^ERROR: [^ ]+\.s?v:[0-9]+:' "$build/run.log" || true)
+grep -v -E '^ERROR: [^ ]+\.s?v:[0-9]+:' "$build/run.log" | grep -E '^(ERROR|stream|ingress|FOURSTATE)'
+if [ "$assertions" -gt 0 ]; then
+    echo "$assertions assertion messages from the design, in $build/run.log"
+fi
 grep -qx "FOURSTATE PASS" "$build/run.log"

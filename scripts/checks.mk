@@ -1,0 +1,33 @@
+# Checks that CI runs on every landing (make test)
+
+SIGNOFF ?= signoff
+CI_OUT := $(BUILD)/ci
+
+.PHONY: test test-lane-function test-top-function test-fourstate test-flow test-early
+
+# The four independent groups run side by side; the early checks need the placed lane.
+test:
+	$(MAKE) --no-print-directory -j 4 --output-sync=target test-lane-function test-top-function test-fourstate test-flow
+	$(MAKE) --no-print-directory test-early
+	@echo "make test: every check passed"
+
+# Sign-off's function checks on the sources of each level
+test-lane-function:
+	$(SIGNOFF) run signoff/jtx_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out $(CI_OUT)/jtx_lane.function
+
+test-top-function:
+	$(SIGNOFF) run signoff/jtx_top.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/jtx_top.function
+
+# No control output unknown after reset
+test-fourstate:
+	$(MAKE) --no-print-directory fourstate
+
+# The lane through placement with its constraint, log and floorplan checks, and the check's reject test
+test-flow:
+	$(MAKE) --no-print-directory ci-flow
+
+# Constraints and taps before routing, on the lane's placed database and the top's netlist
+test-early:
+	$(MAKE) --no-print-directory top-synth
+	$(SIGNOFF) run signoff/jtx_lane.toml --early $(BUILD)/jtx_lane/place.odb -j 8 --out $(CI_OUT)/jtx_lane.early
+	$(SIGNOFF) run signoff/jtx_top.toml --early $(BUILD)/jtx_top/synth.v -j 8 --out $(CI_OUT)/jtx_top.early
