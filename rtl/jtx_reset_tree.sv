@@ -1,5 +1,5 @@
 // Pipelined synchronous reset for the spine and the lanes.
-// rst_n is registered once at the west edge and then runs in one branch to
+// rst_n is registered at the west edge and then runs in one branch to
 // the west-edge units, one to each column and one to the east edge. Every
 // spine leaf is the fourth register from the port. Lanes add two stages of
 // their own, so their rst_n pins are fed from the second stage and the whole
@@ -23,11 +23,23 @@ module jtx_reset_tree (
     // kept as its own register instead of being merged by synthesis.
 
     // Stage 1, west edge
-    logic port_stage;
+    // Each branch gets its own first stage beside the pin, so no single
+    // flop is pulled toward the middle of the die by loads at both edges.
+    (* keep *) logic       west_port_stage;
+    (* keep *) logic [3:0] column_port_stage;
+    (* keep *) logic       east_port_stage;
 
     (* keep *)
     always_ff @(posedge clk) begin
-        port_stage <= rst_n;
+        west_port_stage <= rst_n;
+        east_port_stage <= rst_n;
+    end
+
+    for (genvar s = 0; s < 4; s++) begin : g_column_port
+        (* keep *)
+        always_ff @(posedge clk) begin
+            column_port_stage[s] <= rst_n;
+        end
     end
 
     // West edge
@@ -36,7 +48,7 @@ module jtx_reset_tree (
 
     (* keep *)
     always_ff @(posedge clk) begin
-        west_stage2 <= port_stage;
+        west_stage2 <= west_port_stage;
         west_stage3 <= west_stage2;
         broadcast_rst_n <= west_stage3;
     end
@@ -55,7 +67,7 @@ module jtx_reset_tree (
 
         (* keep *)
         always_ff @(posedge clk) begin
-            column_stage2 <= port_stage;
+            column_stage2 <= column_port_stage[s];
             column_stage3 <= column_stage2;
             station_rst_n[s] <= column_stage3;
         end
@@ -70,7 +82,7 @@ module jtx_reset_tree (
 
     (* keep *)
     always_ff @(posedge clk) begin
-        east_stage2 <= port_stage;
+        east_stage2 <= east_port_stage;
         east_stage3 <= east_stage2;
     end
 
@@ -86,7 +98,7 @@ module jtx_reset_tree (
     // pin's 470 ps input budget leaves too little of the cycle to cross the
     // die. So egress may finish one more beat in the cycle after rst_n is
     // first sampled low.
-    assign west_enable = rst_n && port_stage && west_stage2 && west_stage3;
-    assign east_enable = port_stage && east_stage2 && east_stage3;
+    assign west_enable = rst_n && west_port_stage && west_stage2 && west_stage3;
+    assign east_enable = east_port_stage && east_stage2 && east_stage3;
 
 endmodule

@@ -31,3 +31,12 @@ test-early:
 	$(MAKE) --no-print-directory top-synth
 	$(SIGNOFF) run signoff/jtx_lane.toml --early $(BUILD)/jtx_lane/place.odb -j 8 --out $(CI_OUT)/jtx_lane.early
 	$(SIGNOFF) run signoff/jtx_top.toml --early $(BUILD)/jtx_top/synth.v -j 8 --out $(CI_OUT)/jtx_top.early
+
+# Layout pictures for the documents (generated; committed with this generator)
+.PHONY: images
+images: doc/images/jtx_lane_place.png doc/images/jtx_top_place.png
+
+doc/images/%_place.png: $(BUILD)/%/place.odb scripts/layout_dump.tcl scripts/layout_image.py
+	@mkdir -p $(BUILD)/image doc/images
+	IMAGE_ODB=$< IMAGE_TSV=$(BUILD)/image/$*.tsv openroad -no_init -no_splash -exit scripts/layout_dump.tcl > $(BUILD)/image/$*.log 2>&1
+	python3 scripts/layout_image.py $(BUILD)/image/$*.tsv $@

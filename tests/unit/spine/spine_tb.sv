@@ -117,6 +117,7 @@ module spine_tb #(
     logic [255:0] held_tdata [4];
     logic [31:0]  held_tkeep [4];
     logic         in_reset;
+    logic         reset_first;
     int           versions_checked [2];
     int           reset_hold;
     logic         reset_seen;
@@ -349,7 +350,7 @@ module spine_tb #(
             end
 
             // AXI4-Stream hold
-            if (rst_n && held[s] && (!egress_tvalid[s] || egress_tdata[s] != held_tdata[s] ||
+            if (rst_n && !in_reset && !reset_edge && held[s] && (!egress_tvalid[s] || egress_tdata[s] != held_tdata[s] ||
                                      egress_tkeep[s] != held_tkeep[s])) begin
                 fail($sformatf("stream %0d: beat changed or withdrawn before it was taken", s));
             end
@@ -357,19 +358,22 @@ module spine_tb #(
             held_tdata[s] = egress_tdata[s];
             held_tkeep[s] = egress_tkeep[s];
 
-            if (rst_n && egress_tvalid[s] && egress_tready[s]) begin
+            if (rst_n && !in_reset && !reset_edge && egress_tvalid[s] && egress_tready[s]) begin
                 check_beat(s, egress_tdata[s], egress_tkeep[s], egress_tlast[s], egress_tuser[s]);
             end
         end
 
-        // Reset: nothing is offered or accepted from the next cycle on, and
-        // the readies rise together a fixed time after release
+        // Reset: no record is accepted from the next cycle on and no beat is
+        // offered from the cycle after, and the readies rise together a
+        // fixed time after release. The east enable starts one stage from
+        // the pin, so egress may still finish a beat in the first cycle.
         if (reset_edge) begin
             forget_traffic();
             reset_seen = 1'b1;
             in_reset = 1'b1;
+            reset_first = 1'b1;
         end else if (in_reset) begin
-            if (ingress_ready != '0 || egress_tvalid != '0) begin
+            if (ingress_ready != '0 || (egress_tvalid != '0 && !reset_first)) begin
                 if (!rst_n || release_edge < 0) begin
                     fail($sformatf("ready %b or tvalid %b high inside reset", ingress_ready, egress_tvalid));
                 end else if (ingress_ready != 4'hf) begin
@@ -386,6 +390,7 @@ module spine_tb #(
                     in_reset = 1'b0;
                 end
             end
+            reset_first = 1'b0;
             if (rst_n && !rst_prev) begin
                 release_edge = cycle;
             end
