@@ -1,0 +1,170 @@
+# Implementation flow for jtx_lane and jtx_top, from RTL through global placement
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+BUILD ?= build
+FLOW_DIR := flow
+export FLOW_HOME NUM_CORES BUILD FLOW_DIR
+
+FLOW_STAGES := synth floorplan pdn global_place place
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk
+
+.PHONY: lane-synth lane-floorplan lane-pdn lane-global_place lane-place lane-views lane-check lane-check-reject lane-esc-counts \
+        top-synth top-floorplan top-pdn top-global_place top-place top-check flow-counts ci-flow FORCE
+
+ifndef FLOW_BLOCK
+
+# Public targets
+$(addprefix lane-,$(FLOW_STAGES) views check check-reject esc-counts):
+	@$(FLOW_MAKE) FLOW_BLOCK=jtx_lane $(patsubst lane-%,%,$@)
+
+# The top is placed against the lane's abstract and timing views.
+top-synth:
+	@$(FLOW_MAKE) FLOW_BLOCK=jtx_top synth
+
+top-floorplan top-pdn top-global_place top-place top-check: lane-views
+	@$(FLOW_MAKE) FLOW_BLOCK=jtx_top $(patsubst top-%,%,$@)
+
+# Cell counts by unit for both levels and the lane's escape widths
+flow-counts: lane-synth top-synth lane-esc-counts
+	tclsh $(FLOW_DIR)/lib/cell_counts.tcl $(BUILD) > runs/synthesis_cells.rst
+
+# CI subset: the lane through global placement, with its constraint, log and floorplan checks.
+# Timing-driven global placement is left out to keep it near 15 minutes on 4 threads, as CI
+# judges constraints, macros, supplies and the floorplan rather than slack.
+ci-flow:
+	@$(FLOW_MAKE) FLOW_BLOCK=jtx_lane GPL_TIMING_DRIVEN=0 check check-reject
+
+else
+
+include $(FLOW_DIR)/$(FLOW_BLOCK)/config.mk
+
+DESIGN_JSON ?= designs/$(FLOW_BLOCK).json
+RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
+RUN_DIR := $(BUILD)/$(FLOW_BLOCK)
+BLOCK_DIR := $(FLOW_DIR)/$(FLOW_BLOCK)
+CORNERS := slow
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SYNTH_COUNT_ONLY := 0
+BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/views/$(block).lef \
+                 $(BUILD)/$(block)/views/$(block)_slow.lib $(BUILD)/$(block)/views/$(block)_fast.lib)
+LIB := $(FLOW_DIR)/lib
+
+SYNTH_VARIABLES := DESIGN_NAME CLOCK_PERIOD MACROS DONT_USE_CELLS SYNTH_FLATTEN_MODULES \
+                   SYNTH_BLACKBOXES SYNTH_PARAMETERS
+FLOORPLAN_VARIABLES := CORNERS VT_FLAVORS BLOCKS CORE_UTILIZATION ASPECT_RATIO CELL_GROWTH \
+                       HOLD_BUFFERS_PER_SRAM_INPUT CORE_MARGIN SRAM_CHANNEL MACRO_HALO PIN_LAYER CLOCK_PIN_LAYER \
+                       LANE_CHANNEL SPINE_HEIGHT DIE_MARGIN REGION_DENSITY EDGE_REGION_WIDTH REPEATER_STRIP \
+                       WEST_REGION_CELLS EAST_REGION_CELLS SCAN_ENABLE
+PDN_VARIABLES := VT_FLAVORS POWER_PIN_LAYER MACRO_HALO
+PLACE_VARIABLES := CORNERS VT_FLAVORS PLACE_DENSITY GPL_ROUTABILITY_DRIVEN GPL_TIMING_DRIVEN SCAN_CHAINS BLOCK_SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+export DESIGN_NAME SDC_FILE CLOCK_PERIOD MACROS BLOCKS RUN_DIR BLOCK_DIR CORNERS DONT_USE_CELLS \
+       SYNTH_COUNT_ONLY RTL_FILES $(SYNTH_VARIABLES) $(FLOORPLAN_VARIABLES) $(PDN_VARIABLES) \
+       $(PLACE_VARIABLES) SCAN_ENABLE
+
+OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+# A stage reruns only when the contents of its inputs or its settings change. Its stamp
+# holds their hashes and is rewritten only when they differ, so a touched file costs nothing.
+define stamp
+	@mkdir -p $(@D)
+	@( sha256sum $(1); $(foreach variable,$(2),echo '$(variable)=$($(variable))';) ) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+define run
+	@mkdir -p $(RUN_DIR)/logs
+	@echo "$(FLOW_BLOCK): $(1)"
+	@$(2) > $(RUN_DIR)/logs/$(1).log 2>&1 || { tail -40 $(RUN_DIR)/logs/$(1).log; exit 1; }
+endef
+
+.PHONY: $(FLOW_STAGES) views check check-reject esc-counts
+
+synth: $(RUN_DIR)/synth.v
+floorplan: $(RUN_DIR)/floorplan.odb
+pdn: $(RUN_DIR)/pdn.odb
+global_place: $(RUN_DIR)/global_place.odb
+place: $(RUN_DIR)/place.odb
+views: $(RUN_DIR)/views/$(DESIGN_NAME).lef
+
+# Synthesis
+$(RUN_DIR)/synth.stamp: FORCE
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(LIB)/synth.tcl,$(SYNTH_VARIABLES))
+
+$(RUN_DIR)/synth.v: $(RUN_DIR)/synth.stamp
+	$(call run,synth,yosys -c $(LIB)/synth.tcl)
+
+# Floorplan, taps and scan flops
+$(RUN_DIR)/floorplan.stamp: $(RUN_DIR)/synth.v $(BLOCK_VIEWS) FORCE
+	$(call stamp,$(RUN_DIR)/synth.v $(RUN_DIR)/units.tsv $(SDC_FILE) $(BLOCK_VIEWS) $(LIB)/setup.tcl \
+	  $(LIB)/floorplan.tcl $(LIB)/scan.tcl $(BLOCK_DIR)/floorplan.tcl,$(FLOORPLAN_VARIABLES))
+
+$(RUN_DIR)/floorplan.odb: $(RUN_DIR)/floorplan.stamp
+	$(call run,floorplan,$(OPENROAD) $(LIB)/floorplan.tcl)
+
+# Power grid
+$(RUN_DIR)/pdn.stamp: $(RUN_DIR)/floorplan.odb FORCE
+	$(call stamp,$(RUN_DIR)/floorplan.odb $(SDC_FILE) $(LIB)/setup.tcl $(LIB)/pdn.tcl $(BLOCK_DIR)/pdn.tcl,$(PDN_VARIABLES))
+
+$(RUN_DIR)/pdn.odb: $(RUN_DIR)/pdn.stamp
+	$(call run,pdn,$(OPENROAD) $(LIB)/pdn.tcl)
+
+# Global placement and scan chains
+$(RUN_DIR)/global_place.stamp: $(RUN_DIR)/pdn.odb FORCE
+	$(call stamp,$(RUN_DIR)/pdn.odb $(SDC_FILE) $(BLOCK_VIEWS) $(LIB)/setup.tcl $(LIB)/global_place.tcl \
+	  $(LIB)/scan.tcl,$(PLACE_VARIABLES))
+
+$(RUN_DIR)/global_place.odb: $(RUN_DIR)/global_place.stamp
+	$(call run,global_place,$(OPENROAD) $(LIB)/global_place.tcl)
+
+# Port buffers, repair and legalization
+$(RUN_DIR)/place.stamp: $(RUN_DIR)/global_place.odb FORCE
+	$(call stamp,$(RUN_DIR)/global_place.odb $(SDC_FILE) $(BLOCK_VIEWS) $(LIB)/setup.tcl $(LIB)/place.tcl \
+	  $(LIB)/report.tcl,$(PLACE_VARIABLES))
+
+$(RUN_DIR)/place.odb: $(RUN_DIR)/place.stamp
+	$(call run,place,$(OPENROAD) $(LIB)/place.tcl)
+
+# Abstract and timing views, one corner a session
+$(RUN_DIR)/views.stamp: $(RUN_DIR)/place.odb FORCE
+	$(call stamp,$(RUN_DIR)/place.odb $(SDC_FILE) $(LIB)/setup.tcl $(LIB)/views.tcl,)
+
+$(RUN_DIR)/views/$(DESIGN_NAME).lef: $(RUN_DIR)/views.stamp
+	$(call run,views_slow,env CORNERS=slow VIEW_CORNER=slow $(OPENROAD) $(LIB)/views.tcl)
+	$(call run,views_fast,env CORNERS=fast VIEW_CORNER=fast $(OPENROAD) $(LIB)/views.tcl)
+	$(call run,views_typical,env CORNERS=typical VIEW_CORNER=typical $(OPENROAD) $(LIB)/views.tcl)
+	$(call run,views_lef,env VIEW_CORNER= $(OPENROAD) $(LIB)/views.tcl)
+
+# Constraints, logs and floorplan of the placed block
+check: $(RUN_DIR)/place.odb
+	$(call run,check_constraints,$(OPENROAD) $(LIB)/check_constraints.tcl)
+	@tclsh $(LIB)/check_logs.tcl $(RUN_DIR)/logs/synth.log $(RUN_DIR)/logs/floorplan.log \
+	  $(RUN_DIR)/logs/pdn.log $(RUN_DIR)/logs/global_place.log $(RUN_DIR)/logs/place.log \
+	  $(RUN_DIR)/logs/check_constraints.log
+	$(call run,check_floorplan,$(OPENROAD) scripts/check_floorplan.tcl)
+	@cat $(RUN_DIR)/reports/check_floorplan_place.rpt
+
+# The floorplan check must reject a placed lane with known faults
+check-reject: $(RUN_DIR)/place.odb
+	$(call run,bad_floorplan,$(OPENROAD) tests/cases/bad_floorplan.tcl)
+	@if CHECK_ODB=$(RUN_DIR)/bad_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(RUN_DIR)/logs/check_reject.log 2>&1; then \
+	  echo "check_floorplan passed a faulty floorplan"; exit 1; fi
+	@grep "^FAIL" $(RUN_DIR)/logs/check_reject.log
+	@for fault in "not upright" "clk is on the south side" "chain .* splits or ends" "scan flops on no chain"; do \
+	  grep -q "$$fault" $(RUN_DIR)/logs/check_reject.log || { echo "missed: $$fault"; exit 1; }; done
+	@echo "check_floorplan rejects the faulty floorplan"
+
+# Cells at each escape width, counted without building a netlist
+esc-counts:
+	@for bytes in 8 12 16; do \
+	  mkdir -p $(RUN_DIR)/esc_$$bytes/logs; \
+	  echo "$(FLOW_BLOCK): synthesis count at ESC_BYTES=$$bytes"; \
+	  env RUN_DIR=$(RUN_DIR)/esc_$$bytes SYNTH_PARAMETERS=ESC_BYTES=$$bytes SYNTH_COUNT_ONLY=1 \
+	    yosys -c $(LIB)/synth.tcl > $(RUN_DIR)/esc_$$bytes/logs/synth.log 2>&1 || exit 1; \
+	done
+
+endif
+
+FORCE:

@@ -1,0 +1,42 @@
+# jtx_lane implementation settings
+
+DESIGN_NAME := jtx_lane
+SDC_FILE := constraints/jtx_lane.func.sdc
+CLOCK_PERIOD := 941
+MACROS := fakeram_256x128
+BLOCKS :=
+
+# Synthesis
+SYNTH_FLATTEN_MODULES := jtx_sram_256x128 jtx_clock_gate
+SYNTH_BLACKBOXES :=
+SYNTH_PARAMETERS :=
+
+# Floorplan
+# The outline is sized from the netlist: cells grow by scan, repair, the tree and hold
+# buffers, and the result at CORE_UTILIZATION gives the core at ASPECT_RATIO (width over height).
+CORE_UTILIZATION := 0.48
+ASPECT_RATIO := 2.0
+CELL_GROWTH := 0.12
+HOLD_BUFFERS_PER_SRAM_INPUT := 5
+CORE_MARGIN := 2.16
+SRAM_CHANNEL := 10.0
+MACRO_HALO := 2.0
+PIN_LAYER := M5
+
+# Power
+POWER_PIN_LAYER := M6
+
+# Routing
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M6
+
+# Scan
+SCAN_ENABLE := scan_en
+SCAN_CHAINS := 4
+
+# Placement
+# Repair may use SLVT. The specification caps it at 32% of the cells at each level.
+VT_FLAVORS := L R SL
+GPL_ROUTABILITY_DRIVEN := 1
+GPL_TIMING_DRIVEN := 1
+PLACE_DENSITY := 0.62

@@ -1,0 +1,31 @@
+# jtx_top power grid: rails and straps in the spine, M7 down to the lanes, M8 and M9 mesh
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Spine and channels
+define_pdn_grid -name core -voltage_domains CORE -pins $::env(POWER_PIN_LAYER)
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Whole die
+# M7 crosses the lanes and drops onto their M6 pins. M8 and M9 form the mesh that the
+# bumps feed. The cut pitches keep the upper vias to the kit's spacing rules.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Lanes
+define_pdn_grid -name lanes -macro -cells jtx_lane -voltage_domains CORE \
+    -halo [lrepeat 4 $::env(MACRO_HALO)] -grid_over_boundary
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
