@@ -28,7 +28,7 @@ test-flow:
 
 # Constraints and taps before routing, on the lane's placed database and the top's netlist
 test-early:
-	$(MAKE) --no-print-directory top-synth
+	$(MAKE) --no-print-directory top-synth lane-views
 	$(SIGNOFF) run signoff/jtx_lane.toml --early $(BUILD)/jtx_lane/place.odb -j 8 --out $(CI_OUT)/jtx_lane.early
 	$(SIGNOFF) run signoff/jtx_top.toml --early $(BUILD)/jtx_top/synth.v -j 8 --out $(CI_OUT)/jtx_top.early
 
