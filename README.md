@@ -10,7 +10,58 @@ SRAMs each) around a spine of shared logic (`jtx_top`), built in ASAP7 at
 
 ![Placed lane](doc/images/jtx_lane_place.png)
 
-STATUS_TABLE
+The picture shows the placed lane (276 x 140 um): the descriptor SRAMs at
+the west end, the four text banks at the east end, cells coloured by unit
+and the ports along the north edge.
+
+## Status
+
+The design is not signed off. RTL, testbenches, reference model, protocol
+models and both levels' flows through placement exist. Clock tree, routing,
+GDS and the first complete `signoff` run are the next work. RTL freeze has
+not been declared.
+
+Figures below come from a CI run of `make test` on a clean clone of commit
+`66ab3ef` (function checks and lane placement), unless the row names another
+run. Placement figures are at the slow corner with ideal clocks, scan flops,
+clock gates, 5% derates and 30 ps setup uncertainty.
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Lane text rate, egress always ready | at least 30 bytes/cycle | 31.2 | `signoff --only bench`, lane workload | met |
+| Block egress rate, four streams | at least 120 bytes/cycle | 126.07 | `signoff --only bench`, top workload | met |
+| Latency, record to last byte, no contention | 36 cycles | worst 29 (top bench), 22 (lane bench) | bench assertions | met in every run |
+| Lane placed timing (func, SS) | WNS no worse than -47 ps at placement | -7.0 ps, TNS -99 ps | CI lane placement | met for this stage |
+| Top placed timing (func, SS) | WNS no worse than -47 ps at placement | -505 ps (reset tree, since restructured) | flow run on the working tree before commit `3952b87` | open |
+| Lane utilization, outline | 48%, near 2:1 | 45.7%, 276.05 x 140.40 um die | CI lane placement | checked by `scripts/check_floorplan.tcl` |
+| SLVT share | at most 32% of cells at each level | lane 4.4% | CI lane placement | met at the lane |
+| Lane cells | planned 48,000; synthesis may hold 1.5 times | 63,895 placed, about 59,500 synthesized | CI lane placement | within the size bar |
+| Coverage, lane | 90% of lines and branches | pass | `signoff --only coverage` | met |
+| Mutants, lane and top | 26 of 30 and 14 of 20 | pass at both levels | `signoff --only mutants` | met, survivors listed below |
+| Clock insertion, skew, IR drop, DRC, LVS, flat timing | as specified | not run | | open (no clock tree or routing yet) |
+
+### Open items
+
+- The top does not yet meet placed timing. The worst paths were the reset
+  tree's first stage and scan inputs reaching flops across the die in
+  function mode. The reset tree now has one first stage per branch beside
+  the pin. The top has not been placed again on a committed tree.
+- Mutant survivors that still need a better test: lane
+  `jtx_lane_ingress.sv` count clamp (`count > 16`, a count the source rules
+  forbid), lane `jtx_lane_egress.sv` output clock-gate reset term, top
+  `jtx_token_asm.sv` `present != 0`. The lane's `slot_is_bytes` stuck at 1
+  changes the base64 unit only on slots whose output is not used, so no
+  legal input can show it.
+- `ESC_BYTES` is 16. The plan asked for the value nearest 24,000 lane cells
+  (8), but at 8 and at 12 the lane workload gives 27.66 bytes a cycle,
+  below the goal of 30, so the goal decides.
+- The decimal formatter's six stages leave it the lane's critical unit
+  (-7 ps at placement). A deeper formatter pipeline is the planned fix.
+- Hold is not repaired before the clock tree (-40 ps at the SRAM inputs).
+- The top's early sign-off run needs the lane's views, so CI builds them
+  from the placed lane.
+- CI takes about 35 minutes, over the 20-minute aim, mostly the top's
+  mutants (20 minutes on 8 threads).
 
 ## Documents
 
