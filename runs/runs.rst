@@ -69,6 +69,16 @@ which no run has reached yet.
      - not run
      - 8,329
      - this table
+   * - CI, commit ``86053ff`` (same RTL)
+     - lane
+     - placement
+     - -5.0
+     - -50
+     - -39.9
+     - not run
+     - not run
+     - 8,328
+     - this table
    * - First top placement with the lane's views
      - top
      - placement

@@ -10,9 +10,12 @@ SRAMs each) around a spine of shared logic (`jtx_top`), built in ASAP7 at
 
 ![Placed lane](doc/images/jtx_lane_place.png)
 
-The picture shows the placed lane (276 x 140 um): the descriptor SRAMs at
-the west end, the four text banks at the east end, cells coloured by unit
-and the ports along the north edge.
+The picture shows the placed lane (276 x 140 um, commit `86053ff`): the
+descriptor SRAMs (grey) at the west end, the four text banks at the east end
+and the ports along the north edge. Cells are coloured by unit: ingress blue,
+descriptor table orange, decimal green, base64 red, escape purple, token
+assembly brown, packer pink, scatter olive, ring cyan, egress light orange.
+The picture is drawn by `make images` (`scripts/layout_image.py`).
 
 ## Status
 
@@ -22,7 +25,7 @@ GDS and the first complete `signoff` run are the next work. RTL freeze has
 not been declared.
 
 Figures below come from a CI run of `make test` on a clean clone of commit
-`66ab3ef` (function checks and lane placement), unless the row names another
+`86053ff` (function checks and lane placement), unless the row names another
 run. Placement figures are at the slow corner with ideal clocks, scan flops,
 clock gates, 5% derates and 30 ps setup uncertainty.
 
@@ -31,11 +34,11 @@ clock gates, 5% derates and 30 ps setup uncertainty.
 | Lane text rate, egress always ready | at least 30 bytes/cycle | 31.2 | `signoff --only bench`, lane workload | met |
 | Block egress rate, four streams | at least 120 bytes/cycle | 126.07 | `signoff --only bench`, top workload | met |
 | Latency, record to last byte, no contention | 36 cycles | worst 29 (top bench), 22 (lane bench) | bench assertions | met in every run |
-| Lane placed timing (func, SS) | WNS no worse than -47 ps at placement | -7.0 ps, TNS -99 ps | CI lane placement | met for this stage |
+| Lane placed timing (func, SS) | WNS no worse than -47 ps at placement | -5.0 ps, TNS -50 ps | CI lane placement | met for this stage |
 | Top placed timing (func, SS) | WNS no worse than -47 ps at placement | -505 ps (reset tree, since restructured) | flow run on the working tree before commit `3952b87` | open |
 | Lane utilization, outline | 48%, near 2:1 | 45.7%, 276.05 x 140.40 um die | CI lane placement | checked by `scripts/check_floorplan.tcl` |
-| SLVT share | at most 32% of cells at each level | lane 4.4% | CI lane placement | met at the lane |
-| Lane cells | planned 48,000; synthesis may hold 1.5 times | 63,895 placed, about 59,500 synthesized | CI lane placement | within the size bar |
+| SLVT share | at most 32% of cells at each level | lane 5.2% | CI lane placement | met at the lane |
+| Lane cells | planned 48,000; synthesis may hold 1.5 times | 63,898 placed, about 59,500 synthesized | CI lane placement | within the size bar |
 | Coverage, lane | 90% of lines and branches | pass | `signoff --only coverage` | met |
 | Mutants, lane and top | 26 of 30 and 14 of 20 | pass at both levels | `signoff --only mutants` | met, survivors listed below |
 | Clock insertion, skew, IR drop, DRC, LVS, flat timing | as specified | not run | | open (no clock tree or routing yet) |
@@ -56,10 +59,13 @@ clock gates, 5% derates and 30 ps setup uncertainty.
   (8), but at 8 and at 12 the lane workload gives 27.66 bytes a cycle,
   below the goal of 30, so the goal decides.
 - The decimal formatter's six stages leave it the lane's critical unit
-  (-7 ps at placement). A deeper formatter pipeline is the planned fix.
+  (-5 ps at placement). A deeper formatter pipeline is the planned fix.
 - Hold is not repaired before the clock tree (-40 ps at the SRAM inputs).
 - The top's early sign-off run needs the lane's views, so CI builds them
   from the placed lane.
+- Two placements of the same lane netlist at four threads gave -7.0 ps and
+  -5.0 ps (commits `66ab3ef` and `86053ff`, whose RTL is the same), so the
+  flow does not yet repeat exactly.
 - CI takes about 35 minutes, over the 20-minute aim, mostly the top's
   mutants (20 minutes on 8 threads).
 
