@@ -66,7 +66,7 @@ clock gates, 5% derates and 30 ps setup uncertainty.
 - Two placements of the same lane netlist at four threads gave -7.0 ps and
   -5.0 ps (commits `66ab3ef` and `86053ff`, whose RTL is the same), so the
   flow does not yet repeat exactly.
-- CI takes about 35 minutes, over the 20-minute aim, mostly the top's
+- CI took 51 minutes on a clean clone of `86053ff`, over the 20-minute aim, mostly the top's
   mutants (20 minutes on 8 threads).
 
 ## Documents
