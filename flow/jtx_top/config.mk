@@ -49,3 +49,9 @@ VT_FLAVORS := L R SL
 GPL_ROUTABILITY_DRIVEN := 0
 GPL_TIMING_DRIVEN := 1
 PLACE_DENSITY := 0.55
+
+# Gate to detailed routing
+# The top's first full pass is routed whatever its setup slack, so that sign-off shows
+# every class of miss on a routed top. Its clock tree misses its budget by far (the
+# lanes' insertion), so its setup cannot be near closure before that is fixed.
+DETAILED_ROUTE_WNS_FLOOR := -1000

@@ -80,6 +80,109 @@ clock_tree_synthesis \
     -repair_clock_nets
 set spine_roots [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
 
+# Spine latency balancing
+# The builder pads the shallow branches with delay buffers to its own estimate of the
+# deepest one and overshoots: on the placed top the 287 ungated registers came 60 to 100 ps
+# after the 80 gated branches (620 to 700 ps), and the spine's registers spread over 254 ps.
+# The padding is taken out, the arrivals are read in a session of their own, and each
+# branch (a clock gate, or the builder's buffer ahead of the ungated registers) gets a
+# chain of buffers ahead of it, so that its latest register comes within one buffer of the
+# latest in the spine.
+set padding 0
+foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+        continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr padding
+}
+
+# The clock gate or register buffer that a register's clock pin hangs behind, or ""
+proc clock_branch {iterm} {
+    while {1} {
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[string match ICG* [[$driver getMaster] getName]] || [string match clkbuf_regs_* [$driver getName]]} {
+            return $driver
+        }
+        set iterm [$driver findITerm A]
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+}
+
+write_db $run_dir/cts_spine.odb
+exec env CLOCK_ODB=$run_dir/cts_spine.odb CLOCK_TSV=$run_dir/cts_spine.tsv \
+    openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) $::env(BLOCK_DIR)/clock_arrivals.tcl \
+    > $run_dir/logs/cts_spine_arrivals.log 2>@1
+set latest_by_branch [dict create]
+set latest 0.0
+set earliest 1e9
+set file [open $run_dir/cts_spine.tsv]
+while {[gets $file line] >= 0} {
+    lassign [split $line "\t"] kind name arrival
+    if {$kind ne "register"} {
+        continue
+    }
+    set latest [expr {max($latest, $arrival)}]
+    set earliest [expr {min($earliest, $arrival)}]
+    set branch [clock_branch [[$block findInst $name] findITerm CLK]]
+    if {$branch eq ""} {
+        error "cts: register $name hangs behind neither a clock gate nor the register buffer"
+    }
+    if {![dict exists $latest_by_branch $branch] || $arrival > [dict get $latest_by_branch $branch]} {
+        dict set latest_by_branch $branch $arrival
+    }
+}
+close $file
+puts [format "cts: %d builder padding buffers removed, spine registers %.1f to %.1f ps in %d branches" \
+    $padding $earliest $latest [dict size $latest_by_branch]]
+
+set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set pad_step 15.0
+set chains 0
+set pads 0
+dict for {branch arrival} $latest_by_branch {
+    set count [expr {int(($latest - $arrival) / $pad_step)}]
+    if {$count < 1} {
+        continue
+    }
+    set input [expr {[string match ICG* [[$branch getMaster] getName]] ? [$branch findITerm CLK] : [$branch findITerm A]}]
+    set net [$input getNet]
+    $input disconnect
+    lassign [$branch getLocation] x y
+    for {set step 0} {$step < $count} {incr step} {
+        set pad [odb::dbInst_create $block $pad_master clock_pad_${chains}_$step]
+        [$pad findITerm A] connect $net
+        set net [odb::dbNet_create $block clock_pad_${chains}_${step}_net]
+        $net setSigType CLOCK
+        [$pad findITerm Y] connect $net
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+        incr pads
+    }
+    $input connect $net
+    incr chains
+}
+puts "cts: $pads padding buffers ahead of $chains of [dict size $latest_by_branch] branches"
+
 # A clock buffer placed at x, y (um) and driving a new net
 proc trunk_buffer {name master input x y} {
     global block dbu
@@ -187,3 +290,17 @@ foreach iterm $delayed {
 puts [format "cts: %d delay stages ahead of the %s for %.1f ps, lane registers %.1f ps against spine registers %.1f ps" \
     $stages $side $missing [expr {$lane_mean + $lane_latency + ($side eq "lane" ? $stages * $step : 0)}] \
     [expr {$target + ($side eq "spine" ? $stages * $step : 0)}]]
+
+# Hold repair cap
+# Every spine register sits on a scan chain whose next flop takes Q straight into SI, and
+# with 30 ps of hold uncertainty at the fast corner nearly every SI needs a buffer: on the
+# placed top the stage's hold repair stopped at the default cap of 20% of the instances
+# (RSZ-0060) after 13,902 buffers. The stage's hold repair, which follows this hook in
+# flow/lib/cts.tcl, gets a cap of 50% here.
+rename ::repair_timing ::stock_repair_timing
+proc ::repair_timing {args} {
+    if {"-hold" in $args && "-max_buffer_percent" ni $args} {
+        lappend args -max_buffer_percent 50
+    }
+    return [uplevel 1 [list ::stock_repair_timing {*}$args]]
+}

@@ -33,9 +33,12 @@ set south_y [snap $margin 0.27]
 set north_y [snap [expr {$margin + $lane_height + $spine}] 0.27 up]
 set spine_low [expr {$south_y + $lane_height}]
 set spine_high $north_y
+# A lane's x is a multiple of 0.432 um, the least common multiple of the site width
+# and the M5 track pitch. Off that grid its M5 pins sit between the top's tracks, and
+# the router found no access point to the clk pins of six lanes (DRT-0073).
 dict for {number inst} $lanes {
     set column [expr {$number / 2}]
-    set x [snap [expr {$margin + $column * ($lane_width + $channel)}] 0.054]
+    set x [snap [expr {$margin + $column * ($lane_width + $channel)}] 0.432]
     if {$number % 2} {
         $inst setOrient MX
         $inst setLocation [expr {round($x * $dbu)}] [expr {round($north_y * $dbu)}]
@@ -82,9 +85,9 @@ proc cells_area {insts} {
 }
 
 proc add_region {name insts x_low x_high} {
-    global block dbu spine_low spine_high strip_low strip_high
+    global block dbu spine_low spine_high strip_low strip_high lane_band
     set region [odb::dbRegion_create $block $name]
-    foreach {y_low y_high} [list $spine_low $strip_low $strip_high $spine_high] {
+    foreach {y_low y_high} [list [expr {$spine_low + $lane_band}] $strip_low $strip_high [expr {$spine_high - $lane_band}]] {
         odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
             [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]
     }
@@ -112,7 +115,12 @@ set core_right [microns [$core xMax]]
 set spine_middle [expr {0.5 * ($spine_low + $spine_high)}]
 set strip_low [snap [expr {$spine_middle - 0.5 * $::env(REPEATER_STRIP)}] 0.27]
 set strip_high [snap [expr {$spine_middle + 0.5 * $::env(REPEATER_STRIP)}] 0.27 up]
-set region_height [expr {$spine_high - $spine_low - ($strip_high - $strip_low)}]
+# A band of ten rows along each lane row's edge belongs to no region. The legalizer
+# moves a cell at most 27 um, and keeps cells of no group out of every region, so a
+# wire repeater that repair drops over a lane (one came 20 um inside lane 2) would
+# otherwise find no legal site within reach (DPL-0036, run top-b7).
+set lane_band 2.7
+set region_height [expr {$spine_high - $spine_low - ($strip_high - $strip_low) - 2 * $lane_band}]
 
 set west_cells [unit_cells [concat [unit_paths jtx_ingress_port] [unit_paths jtx_desc_broadcast]] $::env(WEST_REGION_CELLS)]
 set west_edge [expr {$core_left + max($::env(EDGE_REGION_WIDTH), [cells_area $west_cells] / ($::env(REGION_DENSITY) * $region_height))}]

@@ -22,15 +22,17 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 
 # The kit's rules want 45 nm between V6 cuts and 57 nm between V8 cuts, wider than
-# pdngen's default arrays, so both connections get an explicit cut pitch.
+# pdngen's default arrays, so both connections get an explicit cut pitch. Between M6 and
+# M7 the cuts stand 0.34 um apart across the upright M7 strap and 0.08 um apart across
+# the level M6 strap; a denser array breaks V6.S.1-2-3, which only sign-off's deck checks.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Lanes
 define_pdn_grid -name lanes -macro -cells jtx_lane -voltage_domains CORE \
     -halo [lrepeat 4 $::env(MACRO_HALO)] -grid_over_boundary
-add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}

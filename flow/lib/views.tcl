@@ -3,7 +3,10 @@ source $::env(FLOW_DIR)/lib/setup.tcl
 
 set stage $::env(VIEW_STAGE)
 set part $::env(VIEW_PART)
-set routed [expr {$stage ne "place"}]
+# A stage before detailed routing gives its views placement estimates; a stage after
+# the clock tree gives them the propagated tree.
+set routed [expr {$stage in {route final}}]
+set tree_built [expr {$stage ni {floorplan pdn global_place place}}]
 file mkdir $run_dir/views
 
 if {$part eq "abstract"} {
@@ -15,7 +18,7 @@ if {$part eq "abstract"} {
 # Netlist, constraints as read and, once routed, parasitics by corner
 # ASAP7 has one set of extraction rules, so the corners' SPEF files are the same.
 if {$part eq "netlist"} {
-    set ::clock_tree_built $routed
+    set ::clock_tree_built $tree_built
     load_stage $stage
     set physical {}
     foreach lib [[ord::get_db] getLibs] {
@@ -42,7 +45,7 @@ if {$part eq "netlist"} {
 # drivers are skipped here. Source latency belongs to the top's tree, not to the view.
 rename set_driving_cell flow_set_driving_cell
 proc set_driving_cell {args} {}
-set ::clock_tree_built $routed
+set ::clock_tree_built $tree_built
 load_stage $stage
 rename set_driving_cell {}
 rename flow_set_driving_cell set_driving_cell
