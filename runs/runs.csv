@@ -23,3 +23,5 @@ top-b4,jtx_top,same as top-b1,cts (failed RSZ-0060),-250.2,,-134.1,not routed,no
 top-b5,jtx_top,same as top-b1,place (failed DPL-0036),,,,not routed,not routed,,,,top_back_end.rst
 lane-3,jtx_lane,d5d3ff6,detailed route at 12 threads (out of memory in pass 4),,,,0,2064 after pass 2; 988 at 60% of pass 4,,,,lane_back_end.rst
 top-b6,jtx_top,e1ad69c with the middle region cut to 3 um,place,-19.8,-107.3,9.8,not routed,not routed,10145,75.7,0.1,top_back_end.rst
+top-b7,jtx_top,fc2dffb RTL; lanes on the 0.432 um grid; lane views from its global route,place (failed DPL-0036),,,,not routed,not routed,,,,top_back_end.rst
+top-b8,jtx_top,48ca0b5 floorplan (free band along the lanes),place,-15.4,-68.1,10.5,not routed,not routed,10153,75.7,0.2,top_back_end.rst

@@ -19,6 +19,9 @@ B2     clock tree from the builder alone                       -170.5      -0.44
 B3     gated subtrees balanced by chains ahead of their roots  not run     -          -
 B4     builder's tree, lanes balanced against the spine mean   -250.2      -0.51      -134.1
 B5     lanes on a 0.432 um grid (pin access)                   failed      -          -
+B6     reset middle region cut to 3 um of its channel          -19.8       -0.11      +9.8
+B7     0.432 um grid, lane views from its global route         failed      -          -
+B8     ten free rows along each lane row's edge                -15.4       -0.07      +10.5
 =====  =====================================================  ==========  =========  ==========
 
 B2 and B4 are the clock-tree stage after setup and hold repair, which failed
@@ -203,6 +206,33 @@ levels, -19.8 ps) and ingress 3's launch valid into station 3's FIFO count
 floorplan check was stopped after 15 minutes without a verdict and was not
 repeated.
 
+
+B7 and B8: the 0.432 um grid again
+----------------------------------
+
+Both runs used timing views written from the lane's global-route database (the
+lane's tree propagated, placement parasitics), 3 threads, in a build folder of
+their own, with the lanes on the 0.432 um grid that pin access needs. B7 failed
+legalisation on two wire repeaters:
+
+::
+
+    [INFO DPL-0035]  wire36606
+    [INFO DPL-0035]  wire36619
+    [ERROR DPL-0036] Detailed placement failed.
+
+A session stopped at that point put them at (348.7, 132.7) and (337.7, 143.4)
+um, 20 and 9 um inside lane 2, on a chain of repeaters along the spine whose
+other two stages lay at y = 179.55 um. The legalizer moves a cell at most 27 um
+(500 sites, 100 rows), and the nearest rows that belong to no region were the
+repeater strip 47 um away and the channel 49 um away: the station regions took
+every row next to the lanes. Ten rows (2.7 um) along each lane row's edge now
+belong to no region. B8 placed:
+
+::
+
+    region station1: 6435 cells, 1019 um2 in x 299.4 to 579.1
+    metrics: stage place wns_ps -15.4 tns_ps -68.1 hold_ps 10.5 cells 48269 slvt_pct 0.2
 
 Not checked
 -----------

@@ -41,10 +41,19 @@ puts "route: $violations violations left by the router"
 # It runs all the same, for kits and abstracts that do state them.
 check_antennas -report_file $run_dir/reports/route_antennas.rpt
 
+# The routed block is saved ahead of fill, so that a failure from here on costs no
+# second detailed route.
+write_db $run_dir/route_unfilled.odb
+
 # Fill
 # Fillers only, no decaps: a decap placed after routing can break spacing to the wires.
-set vt [lindex $::env(VT_FLAVORS) 0]
-filler_placement [list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt]
+# Each threshold flavor's implant layer needs fillers of its own flavor beside it
+# (DPL-0050 with the first flavor's fillers alone).
+set fillers {}
+foreach vt $::env(VT_FLAVORS) {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
