@@ -222,6 +222,30 @@ The lane therefore still has no routed database. A route of this lane needs
 the machine to itself, and about three hours at 12 threads at this rate of
 convergence.
 
+Detailed route, third attempt (lane-4)
+--------------------------------------
+
+The third attempt had the machine to itself but for a top run of 3 threads
+(at most 6 GB). From the same global-route database at 12 threads it gave the
+same first pass, then converged, and reached no violations after 2 h 15 min
+with a peak of 31 GB:
+
+::
+
+    [INFO DRT-0267] cpu time = 23:55:22, elapsed time = 02:15:13, memory = 27019.71 (MB), peak = 30969.70 (MB)
+    route: 0 violations left by the router
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+    [ERROR DPL-0050] No fillers found for SLVTN.
+
+Filler placement then stopped: the stage gave only the first flavour's fillers
+(LVT), and the cells that repair had made SLVT need SLVT fillers beside them.
+The session ended with its error and the routed block was lost. The stage now
+gives the fillers of every flavour (a trial on the global-route database placed
+622,487 of them without a fault) and writes ``route_unfilled.odb`` ahead of fill.
+The antenna figure above is from ``check_antennas``, for which the kit's
+technology file states no rules, so it shows nothing either way.
+
 Summary
 -------
 

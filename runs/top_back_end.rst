@@ -22,6 +22,7 @@ B5     lanes on a 0.432 um grid (pin access)                   failed      -    
 B6     reset middle region cut to 3 um of its channel          -19.8       -0.11      +9.8
 B7     0.432 um grid, lane views from its global route         failed      -          -
 B8     ten free rows along each lane row's edge                -15.4       -0.07      +10.5
+B9     clock stage: spine chains, hold cap 50% (cts database)  -151.7      -20.3      -194.6
 =====  =====================================================  ==========  =========  ==========
 
 B2 and B4 are the clock-tree stage after setup and hold repair, which failed
@@ -233,6 +234,62 @@ belong to no region. B8 placed:
 
     region station1: 6435 cells, 1019 um2 in x 299.4 to 579.1
     metrics: stage place wns_ps -15.4 tns_ps -68.1 hold_ps 10.5 cells 48269 slvt_pct 0.2
+
+B9: clock tree with the spine balanced by chains
+------------------------------------------------
+
+On B8's placement the clock stage now takes out the builder's padding, reads the
+registers' arrivals in a session of its own, and puts a chain of BUFx2 ahead of
+each branch (a clock gate, or the builder's buffer ahead of the ungated
+registers) and then ahead of each leaf driver, so that each group's latest
+register comes within about one buffer of the latest in the spine. A group's
+chain counts the chains already ahead of it, and takes no more than the least
+that a group below it still needs. Its log (slow corner, tree as built, before
+legalisation and repair):
+
+::
+
+    cts: lane insertion 311.0 to 421.3 ps from its slow view
+    cts: 81 builder padding buffers removed
+    cts: spine registers 343.6 to 715.3 ps; 753 padding buffers ahead of 79 of 81 branch groups
+    cts: spine registers 477.7 to 771.3 ps; 2126 padding buffers ahead of 911 of 1218 leaf groups
+    cts: 15344 registers from 594.1 to 847.5 ps, mean 777.5 ps, lane clk pins 457.1 ps
+    cts: 3 delay stages ahead of the spine for 45.7 ps, lane registers 823.2 ps against spine registers 828.5 ps
+
+The 1st to 99th percentile of the spine's registers then lay within 753 to 800
+ps. The builder's own tree of the 287 ungated registers spread them over 220 ps
+across the die once its padding was out, which is why the leaves are padded too.
+A first version padded the leaves without counting the chains above them and
+sent one reset register to 1,122 ps.
+
+After legalisation, setup repair and hold repair (18,832 hold buffers, within a
+cap raised to 50% of the instances) the stage saved its database:
+
+::
+
+    metrics: stage cts wns_ps -151.7 tns_ps -20298.1 hold_ps -194.6 cells 72573 slvt_pct 1.1 cell_area_um2 12477 utilization_pct 76.3
+    346.38         network latency u_reset.east_middle_stage_reg/CLK
+            958.37 network latency u_station2.record_credit_reg/CLK
+             611.99 skew
+
+Legalisation spread the chains that had been stacked at their group's location,
+and the tree after it reads 346 to 958 ps: the balancing must be measured
+after legalisation, not before. The worst setup paths are clock gates' enables
+in station 3, launched by ingress 3 at the west edge through 600 ps of repeated
+wire (``u_ingress3.launch_valid_reg`` to
+``u_station3.u_record_fifo.g_entry[4].u_gate.u_icg/ENA``, -151.7 ps): leaf
+chains hang below the gates, so a gate is clocked about 230 ps before its
+registers. The hold repair added a quarter of the top's cells, nearly all on
+scan-in pins, where the launching and capturing flops stand on different leaves.
+
+B9: global route
+----------------
+
+Global routing started on 72,573 cells at 76% utilization of the spine. After
+pin access (about 20 minutes at 3 threads) the first routing left overflow, and
+the extra iterations took about 5 minutes each. The stage was stopped at the
+sixth of its 100. A probe of the same database with two iterations and
+``-allow_congestion`` gives the overflow's location (below).
 
 Not checked
 -----------

@@ -128,60 +128,136 @@ proc clock_branch {iterm} {
     }
 }
 
-write_db $run_dir/cts_spine.odb
-exec env CLOCK_ODB=$run_dir/cts_spine.odb CLOCK_TSV=$run_dir/cts_spine.tsv \
-    openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) $::env(BLOCK_DIR)/clock_arrivals.tcl \
-    > $run_dir/logs/cts_spine_arrivals.log 2>@1
-set latest_by_branch [dict create]
-set latest 0.0
-set earliest 1e9
-set file [open $run_dir/cts_spine.tsv]
-while {[gets $file line] >= 0} {
-    lassign [split $line "\t"] kind name arrival
-    if {$kind ne "register"} {
-        continue
+# The buffer or clock gate that drives a register's clock pin
+proc clock_leaf {iterm} {
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            return [$other getInst]
+        }
     }
-    set latest [expr {max($latest, $arrival)}]
-    set earliest [expr {min($earliest, $arrival)}]
-    set branch [clock_branch [[$block findInst $name] findITerm CLK]]
-    if {$branch eq ""} {
-        error "cts: register $name hangs behind neither a clock gate nor the register buffer"
-    }
-    if {![dict exists $latest_by_branch $branch] || $arrival > [dict get $latest_by_branch $branch]} {
-        dict set latest_by_branch $branch $arrival
-    }
+    return ""
 }
-close $file
-puts [format "cts: %d builder padding buffers removed, spine registers %.1f to %.1f ps in %d branches" \
-    $padding $earliest $latest [dict size $latest_by_branch]]
 
+# The clock input of a clock gate or buffer
+proc clock_input {inst} {
+    return [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+}
+
+# Measures the registers' arrivals in a session of its own, groups the registers by the
+# command given (clock_branch or clock_leaf), and puts a chain of buffers ahead of each
+# group whose latest register is more than one buffer before the latest of all.
 set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set pad_step 15.0
 set chains 0
-set pads 0
-dict for {branch arrival} $latest_by_branch {
-    set count [expr {int(($latest - $arrival) / $pad_step)}]
-    if {$count < 1} {
-        continue
+proc pad_groups {group_of kind} {
+    global block run_dir pad_master pad_step chains
+    write_db $run_dir/cts_$kind.odb
+    exec env CLOCK_ODB=$run_dir/cts_$kind.odb CLOCK_TSV=$run_dir/cts_$kind.tsv \
+        openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) $::env(BLOCK_DIR)/clock_arrivals.tcl \
+        > $run_dir/logs/cts_${kind}_arrivals.log 2>@1
+    set latest_by_group [dict create]
+    set latest 0.0
+    set earliest 1e9
+    set file [open $run_dir/cts_$kind.tsv]
+    while {[gets $file line] >= 0} {
+        lassign [split $line "\t"] type name arrival
+        if {$type ne "register"} {
+            continue
+        }
+        set latest [expr {max($latest, $arrival)}]
+        set earliest [expr {min($earliest, $arrival)}]
+        set group [$group_of [[$block findInst $name] findITerm CLK]]
+        if {$group eq ""} {
+            error "cts: register $name has no $kind on its clock path"
+        }
+        if {![dict exists $latest_by_group $group] || $arrival > [dict get $latest_by_group $group]} {
+            dict set latest_by_group $group $arrival
+        }
     }
-    set input [expr {[string match ICG* [[$branch getMaster] getName]] ? [$branch findITerm CLK] : [$branch findITerm A]}]
-    set net [$input getNet]
-    $input disconnect
-    lassign [$branch getLocation] x y
-    for {set step 0} {$step < $count} {incr step} {
-        set pad [odb::dbInst_create $block $pad_master clock_pad_${chains}_$step]
-        [$pad findITerm A] connect $net
-        set net [odb::dbNet_create $block clock_pad_${chains}_${step}_net]
-        $net setSigType CLOCK
-        [$pad findITerm Y] connect $net
-        $pad setLocation $x $y
-        $pad setPlacementStatus PLACED
-        incr pads
+    close $file
+    # A group's driver may also feed other groups' drivers, so a chain ahead of it delays
+    # them as well. Groups are padded from the root down: each counts the chains already
+    # ahead of it, and takes no more than the least that a group below it still needs.
+    set need [dict create]
+    set above [dict create]
+    set below [dict create]
+    dict for {group arrival} $latest_by_group {
+        dict set need $group [expr {int(($latest - $arrival) / $pad_step)}]
+        set ancestors {}
+        set inst $group
+        while {1} {
+            set input [clock_input $inst]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+                break
+            }
+            set driver ""
+            foreach other [[$input getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq ""} {
+                break
+            }
+            if {[dict exists $latest_by_group $driver]} {
+                lappend ancestors $driver
+            }
+            set inst $driver
+        }
+        dict set above $group $ancestors
+        foreach ancestor $ancestors {
+            dict lappend below $ancestor $group
+        }
     }
-    $input connect $net
-    incr chains
+    set order [lmap pair [lsort -integer -index 0 [lmap group [dict keys $latest_by_group] {
+        list [llength [dict get $above $group]] $group
+    }]] {lindex $pair 1}]
+    set applied [dict create]
+    set pads 0
+    set padded 0
+    foreach group $order {
+        set already 0
+        foreach ancestor [dict get $above $group] {
+            incr already [dict get $applied $ancestor]
+        }
+        set count [expr {[dict get $need $group] - $already}]
+        if {[dict exists $below $group]} {
+            foreach lower [dict get $below $group] {
+                set count [expr {min($count, [dict get $need $lower] - $already)}]
+            }
+        }
+        set count [expr {max(0, $count)}]
+        dict set applied $group $count
+        if {$count < 1} {
+            continue
+        }
+        set input [clock_input $group]
+        set net [$input getNet]
+        $input disconnect
+        lassign [$group getLocation] x y
+        for {set step 0} {$step < $count} {incr step} {
+            set pad [odb::dbInst_create $block $pad_master clock_pad_${chains}_$step]
+            [$pad findITerm A] connect $net
+            set net [odb::dbNet_create $block clock_pad_${chains}_${step}_net]
+            $net setSigType CLOCK
+            [$pad findITerm Y] connect $net
+            $pad setLocation $x $y
+            $pad setPlacementStatus PLACED
+            incr pads
+        }
+        $input connect $net
+        incr chains
+        incr padded
+    }
+    puts [format "cts: spine registers %.1f to %.1f ps; %d padding buffers ahead of %d of %d %s groups" \
+        $earliest $latest $pads $padded [dict size $latest_by_group] $kind]
 }
-puts "cts: $pads padding buffers ahead of $chains of [dict size $latest_by_branch] branches"
+
+# Branches first, then the leaves within them: the builder's tree of the ungated
+# registers alone spread them over 220 ps across the die once its padding was out.
+puts "cts: $padding builder padding buffers removed"
+pad_groups clock_branch branch
+pad_groups clock_leaf leaf
 
 # A clock buffer placed at x, y (um) and driving a new net
 proc trunk_buffer {name master input x y} {
