@@ -26,4 +26,4 @@ top-b6,jtx_top,e1ad69c with the middle region cut to 3 um,place,-19.8,-107.3,9.8
 top-b7,jtx_top,fc2dffb RTL; lanes on the 0.432 um grid; lane views from its global route,place (failed DPL-0036),,,,not routed,not routed,,,,top_back_end.rst
 top-b8,jtx_top,48ca0b5 floorplan (free band along the lanes),place,-15.4,-68.1,10.5,not routed,not routed,10153,75.7,0.2,top_back_end.rst
 lane-4,jtx_lane,d5d3ff6,detailed route at 12 threads (0 violations; fill stopped on DPL-0050),,,,0,0 after 2 h 15 min,,,,lane_back_end.rst
-top-b9,jtx_top,48ca0b5 floorplan; cts.tcl of the working tree,cts,-151.7,-20298.1,-194.6,overflow (stopped at iteration 6 of 100),not routed,12477,76.3,1.1,top_back_end.rst
+top-b9,jtx_top,48ca0b5 floorplan; cts.tcl of 235abb7,cts,-151.7,-20298.1,-194.6,overflow (stopped at iteration 6 of 100),not routed,12477,76.3,1.1,top_back_end.rst
