@@ -291,11 +291,50 @@ the extra iterations took about 5 minutes each. The stage was stopped at the
 sixth of its 100. A probe of the same database with two iterations and
 ``-allow_congestion`` gives the overflow's location (below).
 
+The probe (two iterations, 3 threads, 34 minutes of routing) ended with
+congestion:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             3539746       1163600           32.87%             9 /  1 / 7422
+    M3             4468903        753433           16.86%             2 /  8 / 8321
+    M4             3418457        823730           24.10%             7 /  1 / 3337
+    M5             3298242        363118           11.01%             2 /  7 / 3106
+    M6             2116077        380339           17.97%             5 /  1 / 1383
+    M7             2112359        126157            5.97%             0 /  5 / 1146
+    Total         18953784       3610377           19.05%            25 / 23 / 24715
+
+Sorting the report's overflow by where it lies:
+
+=========================================  ==========
+Place                                      Overflow
+=========================================  ==========
+Over a lane (capacity 0 below M7)          11,647
+Station regions                            5,443
+Repeater strip                             2,331
+East edge region                           2,091
+Free band along the lanes                  1,588
+West edge region                           1,373
+Channels and margins                       97
+=========================================  ==========
+
+Nearly all the overflow over lanes lies on nets of the top's ports: the pins
+run 40 um beyond the spine on the west and east edges (``flow/jtx_top/floorplan.tcl``),
+so their port buffers sit in the 9 um column between the die edge and a lane
+(``input27704`` at x = 1.2 um, y = 113.4 um, its load 40 um north-east of it),
+and the router takes the short way across the lane, where the lane's
+abstract leaves no track below M7. The pins must stay within the spine's
+height, which two layers at 48 and 64 nm pitch can hold. The rest lies in the
+spine's regions at 76% utilization, a quarter of which is hold buffers.
+The top was therefore not routed in detail, and has no GDS.
+
 Not checked
 -----------
 
-- The top has no clock-tree database yet, so it was neither routed in detail
-  nor streamed to GDS, and ``signoff`` was not run on it.
+- The top has a clock-tree database (B9) but no global route without
+  overflow, so it was neither routed in detail nor streamed to GDS, and
+  ``signoff`` was not run on it.
 - The IR figures rest on estimated power (10% input activity, SRAMs at the
   planned 6 mW) and on placement, not on the routed grid or the workload.
   How ``signoff`` spreads a hardened block's current over its pins was not
