@@ -64,16 +64,16 @@ The committed tree (``flow/jtx_lane/cts.tcl``) therefore does the following:
   an SRAM buffer or the ungated registers) gets a chain of ``BUFx2`` SLVT cells
   ahead of it from the timer's arrivals.
 
-==============================================  ==========  ==========  ==========
-Trial (tree alone, as reported by the timer)  Earliest    Latest      Spread
-==============================================  ==========  ==========  ==========
-Builder defaults, LVT, SRAMs on a leaf          360 ps      666 ps      306 ps
-SLVT buffers                                    317 ps      599 ps      283 ps
-SLVT gates, SRAMs behind own buffers            289 ps      407 ps      118 ps
-Same without the builder's padding              152 ps      395 ps      243 ps
-Root at the pin, split gates, builder padding   254 ps      393 ps      139 ps
-Root at the pin, split gates, own chains        261 ps      363 ps      102 ps
-==============================================  ==========  ==========  ==========
+=============================================  ========  ======  ======
+Trial (tree alone, as reported by the timer)   Earliest  Latest  Spread
+=============================================  ========  ======  ======
+Builder defaults, LVT, SRAMs on a leaf         360 ps    666 ps  306 ps
+SLVT buffers                                   317 ps    599 ps  283 ps
+SLVT gates, SRAMs behind own buffers           289 ps    407 ps  118 ps
+Same without the builder's padding             152 ps    395 ps  243 ps
+Root at the pin, split gates, builder padding  254 ps    393 ps  139 ps
+Root at the pin, split gates, own chains       261 ps    363 ps  102 ps
+=============================================  ========  ======  ======
 
 The ``cts`` stage then ran with both corners loaded:
 

@@ -11,19 +11,19 @@ uncertainty, on placement parasitics unless a run says otherwise.
 Runs
 ----
 
-=====  =====================================================  ==========  =========  ==========
-Run    Change before the run                                   WNS (ps)    TNS (ns)   Hold (ps)
-=====  =====================================================  ==========  =========  ==========
-B1     reset middle stage, broadcast valid copied per station  -16.6       -0.02      +10.4
-B2     clock tree from the builder alone                       -170.5      -0.44      -132.3
-B3     gated subtrees balanced by chains ahead of their roots  not run     -          -
-B4     builder's tree, lanes balanced against the spine mean   -250.2      -0.51      -134.1
-B5     lanes on a 0.432 um grid (pin access)                   failed      -          -
-B6     reset middle region cut to 3 um of its channel          -19.8       -0.11      +9.8
-B7     0.432 um grid, lane views from its global route         failed      -          -
-B8     ten free rows along each lane row's edge                -15.4       -0.07      +10.5
-B9     clock stage: spine chains, hold cap 50% (cts database)  -151.7      -20.3      -194.6
-=====  =====================================================  ==========  =========  ==========
+===  ======================================================  ========  ========  =========
+Run  Change before the run                                   WNS (ps)  TNS (ns)  Hold (ps)
+===  ======================================================  ========  ========  =========
+B1   reset middle stage, broadcast valid copied per station  -16.6     -0.02     +10.4
+B2   clock tree from the builder alone                       -170.5    -0.44     -132.3
+B3   gated subtrees balanced by chains ahead of their roots  not run   -         -
+B4   builder's tree, lanes balanced against the spine mean   -250.2    -0.51     -134.1
+B5   lanes on a 0.432 um grid (pin access)                   failed    -         -
+B6   reset middle region cut to 3 um of its channel          -19.8     -0.11     +9.8
+B7   0.432 um grid, lane views from its global route         failed    -         -
+B8   ten free rows along each lane row's edge                -15.4     -0.07     +10.5
+B9   clock stage: spine chains, hold cap 50%                 -151.7    -20.3     -194.6
+===  ======================================================  ========  ========  =========
 
 B2 and B4 are the clock-tree stage after setup and hold repair, which failed
 on ``RSZ-0060`` (hold buffer limit), so they left no database. B3 was a trial
