@@ -246,35 +246,81 @@ gives the fillers of every flavour (a trial on the global-route database placed
 The antenna figure above is from ``check_antennas``, for which the kit's
 technology file states no rules, so it shows nothing either way.
 
+Detailed route, fourth attempt (lane-5), and final stage
+--------------------------------------------------------
+
+With fillers of every flavour, the same route (same database, 12 threads, a top
+run of 3 threads beside it) reached no violations after 2 h 1 min and finished:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 23310.
+    [INFO DRT-0199]   Number of violations = 2874.
+    [INFO DRT-0199]   Number of violations = 2064.
+    [INFO DRT-0199]   Number of violations = 67.
+    [INFO DRT-0199]   Number of violations = 11.
+    [INFO DRT-0199]   Number of violations = 11.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 21:30:31, elapsed time = 02:01:21, memory = 26669.23 (MB), peak = 30494.04 (MB)
+    route: 0 violations left by the router
+    [INFO DPL-0001] Placed 622487 filler instances.
+
+The final stage extracted the routed lane with the platform's rules and timed
+it at both corners, then streamed the GDS (3.5 minutes in all):
+
+::
+
+    final: 1439 nets renamed apart from instances
+    metrics: stage final wns_ps -40.9 tns_ps -232.9 hold_ps -3.0 cells 702147 slvt_pct 2.0 cell_area_um2 27885 utilization_pct 95.7
+
+The cell count, area, utilization and SLVT share of the final stage count the
+fillers. The worst setup path runs from the packer's send block into the
+scatter's slot data (``u_text_packer.send_block[0]_reg`` to
+``u_text_scatter.slot_data[398]_reg``, -40.9 ps at the slow corner). The tree
+itself came out slower and wider on extracted wires than on the M5 estimate
+that built it:
+
+::
+
+     280.00  280.00 source latency
+     464.98         network latency u_text_scatter.slot_data[180]_reg/CLK
+             674.91 network latency u_text_packer.g_row[3].g_byte[29].value[0]_reg/CLK
+             209.92 skew
+
+(the source latency of 280 ps is the top's share, set in the lane's SDC). The
+global-route estimate had read 347 to 417 ps. Which nets lost the time was not
+looked into in this pass.
+
 Summary
 -------
 
-=========================  ===========  ===========  ==============
-Figure                     place        cts          global route
-=========================  ===========  ===========  ==============
-Worst setup slack (ps)     +13.3        -0.5         -3.4
-Setup TNS (ps)             0            -0.5         -5.3
-Worst hold slack (ps)      -39.9        -37.2        +5.0
-Corners                    slow         slow, fast   slow, fast
-Clocks                     ideal        propagated   propagated
-Cells                      64,305       77,519       79,660
-Cell area (um2)            8,579        9,907        10,071
-Utilization                45.0%        48.5%        49.0%
-SLVT share                 0.0%         3.9%         4.1%
-Insertion, latest (ps)     none         402          417
-Insertion spread (ps)      none         55           58
-Global route overflow      not routed   not routed   0
-=========================  ===========  ===========  ==============
+======================  ==========  ==========  ============  =================
+Figure                  place       cts         global route  final (extracted)
+======================  ==========  ==========  ============  =================
+Worst setup slack (ps)  +13.3       -0.5        -3.4          -40.9
+Setup TNS (ps)          0           -0.5        -5.3          -232.9
+Worst hold slack (ps)   -39.9       -37.2       +5.0          -3.0
+Corners                 slow        slow, fast  slow, fast    slow, fast
+Clocks                  ideal       propagated  propagated    propagated
+Cells                   64,305      77,519      79,660        702,147 with fill
+Cell area (um2)         8,579       9,907       10,071        27,885 with fill
+Utilization             45.0%       48.5%       49.0%         95.7% with fill
+SLVT share              0.0%        3.9%        4.1%          2.0% of all
+Insertion, latest (ps)  none        402         417           675
+Insertion spread (ps)   none        55          58            210
+Overflow, router DRC    not routed  not routed  0             0 DRC (router)
+======================  ==========  ==========  ============  =================
 
 Not checked
 -----------
 
-Detailed routing did not finish, so router violations, antennas, the GDS of the
-routed lane, extracted timing and the routed views are all open. The tree
-misses the planned insertion by about 160 ps, and the ingress registers stand
-about 50 ps after the mean arrival, which sign-off's port register check will
-likely reject. Both need a shallower tree above the clock gates (fewer levels
-from the root, the west-end gates on a short branch) rather than more chains.
-Shift-mode hold was timed on the global-route database (+11.5 ps at the fast
-corner, no violations); setup in shift mode was not looked at beyond that run
-(worst +5.5 ns). No ``signoff`` run was made on this database.
+The lane is routed (lane-5) and streamed to GDS; the whole ``signoff`` run on
+it is recorded in "Lane: first sign-off run". The extracted tree misses the
+planned insertion (240 ps) by more than before: 465 to 675 ps from the lane's
+``clk`` pin, 210 ps of spread, against 347 to 417 ps on the M5 estimate. The
+ingress registers' place in that spread was not measured on the extracted
+tree. A shallower tree above the clock gates (fewer levels from the root, the
+west-end gates on a short branch) rather than more chains is still the fix,
+and the extracted clock nets must be compared with the estimate that built
+them. The routed picture (``doc/images/jtx_lane_route.png``) draws the cells of
+the routed database by unit, not its wires.

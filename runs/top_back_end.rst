@@ -23,6 +23,7 @@ B6   reset middle region cut to 3 um of its channel          -19.8     -0.11    
 B7   0.432 um grid, lane views from its global route         failed    -         -
 B8   ten free rows along each lane row's edge                -15.4     -0.07     +10.5
 B9   clock stage: spine chains, hold cap 50%                 -151.7    -20.3     -194.6
+B10  pins within the spine (trial, not kept), clock stage    -227.8    -15.1     -114.0
 ===  ======================================================  ========  ========  =========
 
 B2 and B4 are the clock-tree stage after setup and hold repair, which failed
@@ -328,6 +329,38 @@ abstract leaves no track below M7. The pins must stay within the spine's
 height, which two layers at 48 and 64 nm pitch can hold. The rest lies in the
 spine's regions at 76% utilization, a quarter of which is hold buffers.
 The top was therefore not routed in detail, and has no GDS.
+
+B10: pins within the spine (trial, not kept)
+--------------------------------------------
+
+With the west and east pins kept within the spine's height (0.54 um from its
+edges) and nothing else changed, the top placed at WNS -16.5 ps, TNS -103 ps,
+hold +10.8 ps, and its clock stage ended at WNS -227.8 ps and hold -114.0 ps
+(``u_station0.text_valid_reg`` into ``u_egress0``'s clock gates, again a gate
+clocked before its registers). The same two-iteration probe gave more overflow,
+not less:
+
+::
+
+    Total         18953808       3545440           18.71%            24 / 24 / 28724
+
+=========================================  ==========
+Place                                      Overflow
+=========================================  ==========
+East edge region                           9,972
+Station regions                            6,863
+Repeater strip                             6,421
+Over a lane (capacity 0 below M7)          2,812
+Free band along the lanes                  1,271
+West edge region                           1,140
+=========================================  ==========
+
+Over the lanes the overflow fell from 11,647 to 2,812, but the east edge
+region, which holds the four egress FIFOs and now all 1,168 egress pins'
+buffers within 70 um, took 9,972, and the spine's west 100 um another 4,400.
+The committed floorplan keeps the pins of B9. The edge regions need more room
+(a taller spine at the edges, or the egress FIFOs spread along the spine) before
+the pins can move in.
 
 Not checked
 -----------

@@ -21,9 +21,14 @@ The picture is drawn by `make images` (`scripts/layout_image.py`).
 
 The design is not signed off. RTL, testbenches, reference model, protocol
 models, constraints and the flow from RTL to GDS exist for both levels. The
-lane has been taken through clock tree and global route, but its detailed
-route has not finished, and the top stops at its clock-tree stage. No complete `signoff` run has been made at either level, and
-RTL freeze has not been declared.
+lane is routed with no router violations and streamed to GDS (run lane-5,
+commit `3d31685` of the flow), and a whole `signoff` run has been made on it
+(see "Lane sign-off" below). The top has a placement and a clock-tree
+database (runs top-b8, top-b9) but its global route overflows (24,715 after two
+iterations), so it has no detailed route, GDS or `signoff` run. RTL freeze has
+not been declared, since the top's runs are not through yet and its worst paths
+(a clock gate clocked 230 ps before its registers, behind 600 ps of wire from
+the west edge) may still call for RTL changes.
 
 Function figures come from a CI trial of `make test` on a clean clone of
 commit `036ed53` (27 minutes, with other jobs on the machine). Placement
@@ -38,13 +43,15 @@ and fast corners with propagated clocks. Each run named below has its row in
 | Block egress rate, four streams | at least 120 bytes/cycle | 126.08 | top bench, workload | met |
 | Latency, record to last byte, no contention | 36 cycles | worst 29 (top bench), 24 (lane bench) | bench assertions | met in every run |
 | Lane placed timing (func, SS) | WNS no worse than -47 ps at placement | +13.3 ps | lane-1 | met |
-| Top placed timing (func, SS) | WNS no worse than -47 ps at placement | -19.8 ps, TNS -107 ps | top-b6 (committed floorplan) | met |
-| Lane after clock tree and global route | setup and hold met | WNS -3.4 ps, hold +5.0 ps, no overflow | lane-2 | open until routed and extracted |
-| Clock insertion, top port to every sink | at most 595 ps at SS | about 830 to 880 ps (lane tree 347 to 417 ps) | lane-2, top-b4 | missed |
-| Clock skew over both levels | at most 100 ps | spine 244 to 530 ps | top-b2, top-b4 | missed |
+| Top placed timing (func, SS) | WNS no worse than -47 ps at placement | -15.4 ps, TNS -68 ps, hold +10.5 ps | top-b8 (committed floorplan, lane views from its global route) | met |
+| Lane after clock tree and global route | setup and hold met | WNS -3.4 ps, hold +5.0 ps, no overflow | lane-2 | met at global route |
+| Lane routed, extracted (flow's final stage) | setup and hold met at SS and FF | WNS -40.9 ps, TNS -233 ps, hold -3.0 ps; 0 router violations | lane-5 | missed |
+| Top clock tree and global route | setup and hold met, no overflow | WNS -151.7 ps, hold -194.6 ps after 18,832 hold buffers; overflow 24,715 | top-b9 | missed |
+| Clock insertion, top port to every sink | at most 595 ps at SS | top's tree to 958 ps at spine registers; lane's routed tree 465 to 675 ps from its `clk` pin (extracted) | top-b9, lane-5 | missed |
+| Clock skew over both levels | at most 100 ps | spine 612 ps after legalisation (753 to 800 ps for 98% of it before); lane 210 ps alone | top-b9, lane-5 | missed |
 | Static IR drop at the top | at most 2% | 1.92% worst VDD (placed top, estimated power) | top record, bumps at 40 um | met as an estimate |
 | Lane utilization, outline | 48%, near 2:1 | 45.0% placed, 49.0% at global route; 1.96:1 | lane-1, lane-2 | met |
-| SLVT share | at most 32% of cells at each level | lane 4.1%, top 0.1% | lane-2, top-t6 | met |
+| SLVT share | at most 32% of cells at each level | lane 4.1% (global route), top 1.1% (clock tree) | lane-2, top-b9 | met |
 | Channels between lanes | at most 12 um | 9.99 um | top placement T6 (`make top-check`) | met |
 | Lane cells | planned 48,000; synthesis may hold 1.5 times | 64,958 synthesized | `signoff --only size` | met |
 | Top cells | planned 28,000; synthesis may hold 1.5 times | 41,764 synthesized, 236 below the bar | `signoff --only size` | met, little margin |
