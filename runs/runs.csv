@@ -27,5 +27,5 @@ top-b7,jtx_top,fc2dffb RTL; lanes on the 0.432 um grid; lane views from its glob
 top-b8,jtx_top,48ca0b5 floorplan (free band along the lanes),place,-15.4,-68.1,10.5,not routed,not routed,10153,75.7,0.2,top_back_end.rst
 lane-4,jtx_lane,d5d3ff6,detailed route at 12 threads (0 violations; fill stopped on DPL-0050),,,,0,0 after 2 h 15 min,,,,lane_back_end.rst
 top-b9,jtx_top,48ca0b5 floorplan; cts.tcl of 235abb7,cts,-151.7,-20298.1,-194.6,overflow (stopped at iteration 6 of 100),not routed,12477,76.3,1.1,top_back_end.rst
-lane-5,jtx_lane,d5d3ff6,detailed route and final at 12 threads (extracted; cells and area with fill),-40.9,-232.9,-3.0,0,0,27885,95.7,2.0,lane_back_end.rst
+lane-5,jtx_lane,d5d3ff6,detailed route and final at 12 threads (extracted; cells and area with fill; signoff in lane_signoff.rst),-40.9,-232.9,-3.0,0,0,27885,95.7,2.0,lane_back_end.rst
 top-b10,jtx_top,48ca0b5 with the top's pins within the spine (not kept),cts; global route probe 28724 overflow,-227.8,-15079.2,-114.0,28724 after two iterations,not routed,12463,76.3,1.1,top_back_end.rst

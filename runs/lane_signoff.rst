@@ -1,0 +1,89 @@
+Lane: first sign-off run
+========================
+
+``signoff run signoff/jtx_lane.toml -j 12 --record``, whole, on the routed lane
+of run lane-5 (flow at commit ``3d31685``, lane RTL unchanged since
+``ede9558``), in both modes (``func``, ``shift``) at SS, TT and FF. It took 29
+minutes beside the lane's view sessions and scan shift simulation. The tool's
+lines, as printed:
+
+::
+
+    signoff 1.6d: jtx_lane (block, asap7)
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 47 s
+    PASS  design       14 of 14 items passed, 50 s
+    FAIL  structure    5 of 6 items passed, 56 s
+            fail unread_input: 106 unread inputs not listed under [[allow]] what = "unread_input": rec_data[133], rec_data[134], rec_data[135], rec_data[153], rec_data[154] and 101 more
+    PASS  bench        13 of 13 items passed, 70 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  coverage     3 of 3 items passed, 124 s
+    PASS  crossings    2 of 2 items passed, 167 s
+    PASS  equiv        6 of 6 items passed, 174 s
+    PASS  gatesim      20 of 20 items passed, 403 s
+    PASS  mutants      2 of 2 items passed, 494 s
+    PASS  placement    4 of 4 items passed, 498 s
+    PASS  rtl          6 of 6 items passed, 569 s
+    PASS  grid         7 of 7 items passed, 589 s
+    PASS  lvs          7 of 7 items passed, 664 s
+    PASS  macros       7 of 7 items passed, 699 s
+    FAIL  electrical   7 of 13 items passed, 750 s
+            fail slew/func/SS: 57 pins over; worst u_text_packer._10932_/A 0.3759 ns (at most 0.32), u_text_packer._10858_/A 0.3758 ns (at most 0.32)
+            fail slew/func/TT: 45 pins over; worst u_text_packer._10932_/A 0.3609 ns (at most 0.32), u_text_packer._10858_/A 0.3608 ns (at most 0.32)
+            fail slew/func/FF: 47 pins over; worst u_text_packer._10932_/A 0.3708 ns (at most 0.32), u_text_packer._10858_/A 0.3708 ns (at most 0.32)
+            fail slew/shift/SS, slew/shift/TT, slew/shift/FF: the same pins
+    PASS  parasitics   3 of 3 items passed, 752 s
+    PASS  corners      11 of 11 items passed, 755 s
+    FAIL  slack        33 of 36 items passed, 757 s
+            fail setup/func/SS: -0.040907 ns (at least 0), u_text_packer.send_block[0]_reg/QN to u_text_scatter.slot_data[398]_reg/D; 21 of 21191 endpoints miss, by 0.2916 ns in all
+            fail hold/func/FF: -0.002971 ns (at least 0), u_ingress.slot_data[27]_reg/QN to u_desc_table.u_high.u_macro/wd_in[27]; 11 of 21191 endpoints miss, by 0.01498 ns in all
+            fail hold/shift/FF: -0.002971 ns (at least 0), u_ingress.slot_data[27]_reg/QN to u_desc_table.u_high.u_macro/wd_in[27]; 11 of 21185 endpoints miss, by 0.01498 ns in all
+    PASS  power        3 of 3 items passed, 865 s
+    PASS  drc          3 of 3 items passed, 1471 s
+    PASS  exceptions   3 of 3 items passed, 1481 s
+    PASS  constrained  19 of 19 items passed, 1482 s
+    FAIL  clocks       8 of 10 items passed, 1482 s
+            fail slew/func/TT: 72.667 ps (at most 60), u_lane_egress.fresh_pair_reg/CLK; 1 of 10101 pins over
+            fail slew/shift/TT: 72.667 ps (at most 60), u_lane_egress.fresh_pair_reg/CLK; 1 of 10101 pins over
+    PASS  sdc          20 of 20 items passed, 1483 s
+    PASS  ir           2 of 2 items passed, 1646 s
+    PASS  routing      6 of 6 items passed, 1738 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_cycles=2293 bench_text_bytes_per_cycle=31.2 synth_cells=64958 die_area_um2=39877 core_area_um2=38071 cell_area_um2=10071 wire_length_um=5.4666e+05 power_mw=57.28 period_ns=0.941 setup_slack_ns=-0.040907 hold_slack_ns=-0.002971 timed_endpoints=42968 exceptions=2 excepted_endpoints=0
+    SIGNOFF FAIL jtx_lane (not signed off): 24 passed; failed: structure, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The shift lines of ``electrical`` are shortened here; the tool printed each in
+full with the same figures as ``func``. ``runs/signoff.csv`` is written by that
+run (``--record``) and committed as written.
+
+What it shows
+-------------
+
+- The layout checks pass on the routed lane: DRC with the kit's deck, LVS,
+  routing, the power grid, IR drop at the workload's power, placement and the
+  macros' views. The function and logic checks pass on the final netlist
+  (equivalence with scan held off, RTL match, gate-level simulation, mutants,
+  crossings).
+- Four checks fail, each now a row of ``signoff/pending`` with its figure:
+  setup by 40.9 ps and hold by 3.0 ps (no repair runs after detailed routing,
+  and routed parasitics cost 37 ps of setup against global route), slew on 45
+  to 57 data pins and one clock pin (the same cause), and 106 record input
+  bits that reach no logic. The inputs have not been traced against the
+  record layout yet, so they are neither listed under ``[[allow]]`` nor fixed.
+- The next step for the first three is a scripted repair stage on the routed
+  database (``repair_design`` and ``repair_timing`` on extracted parasitics,
+  incremental global and detailed routing), then this run again.
+
+The same run's scan shift simulation of the final netlist (``make
+scan-shift-lane``) passed:
+
+::
+
+    scan_shift: jtx_lane, 4 chains of 2525, 2525, 2525, 2526 flops
+    scan_shift: 10101 flops, 0 out of place, 0 missing, 0 on no chain
+    SCAN SHIFT PASS

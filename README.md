@@ -17,13 +17,18 @@ descriptor table orange, decimal green, base64 red, escape purple, token
 assembly brown, packer pink, scatter olive, ring cyan, egress light orange.
 The picture is drawn by `make images` (`scripts/layout_image.py`).
 
+![Routed lane](doc/images/jtx_lane_route.png)
+
+The routed lane (run lane-5, flow commit `3d31685`), drawn the same way from its
+routed database: cells by unit, SRAMs grey; wires and fillers are not drawn.
+
 ## Status
 
 The design is not signed off. RTL, testbenches, reference model, protocol
 models, constraints and the flow from RTL to GDS exist for both levels. The
 lane is routed with no router violations and streamed to GDS (run lane-5,
 commit `3d31685` of the flow), and a whole `signoff` run has been made on it
-(see "Lane sign-off" below). The top has a placement and a clock-tree
+(`runs/lane_signoff.rst`). The top has a placement and a clock-tree
 database (runs top-b8, top-b9) but its global route overflows (24,715 after two
 iterations), so it has no detailed route, GDS or `signoff` run. RTL freeze has
 not been declared, since the top's runs are not through yet and its worst paths
@@ -31,7 +36,7 @@ not been declared, since the top's runs are not through yet and its worst paths
 the west edge) may still call for RTL changes.
 
 Function figures come from a CI trial of `make test` on a clean clone of
-commit `036ed53` (27 minutes, with other jobs on the machine). Placement
+commit `92a998c` (22 minutes, beside the lane's sign-off run). Placement
 figures are at the slow corner with ideal clocks, scan flops, clock gates, 5%
 derates and 30 ps of setup uncertainty; tree and route figures load the slow
 and fast corners with propagated clocks. Each run named below has its row in
@@ -59,30 +64,49 @@ and fast corners with propagated clocks. Each run named below has its row in
 | Mutants | 85% of 30, 70% of 20 in control | lane and top 30/30 and 18/20 | `signoff --only mutants` | met |
 | Scan shift through every chain | every chain shifts | lane 4 chains, top 8 chains (placed netlists) | `make scan-shift` | met on placed netlists |
 | Flat timing, port budgets in eight contexts | budgets met | WNS -10.8 ps; one port over (`u_lane2/scan_in[0]`, 468 ps of 450) | flat-1, placement estimate | open |
-| DRC, LVS, routing, extracted timing, power | as specified | not run | | open |
+| Lane sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | FAIL: 24 checks pass (DRC, LVS, routing, grid, IR, power, equivalence, gate-level simulation among them); structure, slack, clocks and electrical fail | lane-5, `runs/lane_signoff.rst` | open, every miss in `signoff/pending` |
+| Lane power (workload, TT) | no limit | 57.3 mW a lane | lane-5 sign-off | recorded |
+| Scan shift, final lane netlist | every chain shifts | 4 chains, 10,101 flops, none out of place | `make scan-shift-lane` on lane-5 | met |
+| Top DRC, LVS, routing, extracted timing, power; flat timing and per-port report on extracted parasitics | as specified | not run: the top is not routed | | open |
 
 `signoff/pending` lists the misses that the project's own scripts measure.
 
 ### Open items
 
-- The lane's clock tree takes 347 to 417 ps from its `clk` pin against the
-  240 ps planned. Its ungated registers sit behind 13 `BUFx2` delay buffers
-  (about 190 ps) that balance them against the gated branches, whose feed
-  from the root is itself about 250 ps of wire-bound buffering. With the top's
-  trunk at 415 to 459 ps the insertion cap of 595 ps cannot be met. The next
-  tree must be shallower above the clock gates. The top's clock stage then
-  stops on `RSZ-0060` (14,459 hold endpoints), so the top has no tree,
-  routing or GDS yet.
-- Both detailed routes of the lane were killed for lack of memory (28 and
-  31 GB resident), the second at 988 violations in its fourth pass. Routing
-  this lane needs about 31 GB and the machine to itself.
+- The lane's clock tree takes 465 to 675 ps from its `clk` pin on extracted
+  wires (347 to 417 ps on the M5 estimate that built it) against the 240 ps
+  planned. Its ungated registers sit behind 13 `BUFx2` delay buffers (about
+  190 ps) that balance them against the gated branches, whose feed from the
+  root is itself about 250 ps of wire-bound buffering. The next tree must be
+  shallower above the clock gates, and the extracted clock nets compared
+  with the estimate.
+- The top's clock stage balances the spine by chains of `BUFx2` ahead of each
+  gate and then ahead of each leaf driver. That put 98% of the spine's
+  registers within 753 to 800 ps before legalisation, but legalisation spread
+  the stacked chains (346 to 958 ps after it), and the chains below the gates
+  leave each gate clocked about 230 ps before its registers, which is where the
+  worst setup paths end (-151.7 ps). The balancing must be measured after
+  legalisation, and padding kept above the gates.
+- The top's global route overflows (24,715 after two iterations, run top-b9):
+  11,647 of it over the lanes, on port nets whose pins lie beside the lanes,
+  and most of the rest in the spine's regions at 76% utilization, a quarter
+  of it hold buffers (18,832, nearly all on scan-in pins). Moving the pins
+  into the spine's height moved the overflow to the east edge region (top-b10).
+  The edge regions need more room before the pins can move. The top is
+  therefore not routed, has no GDS, and has had no `signoff` run, no flat
+  timing on extracted parasitics and no per-port report on them.
+- The lane's detailed route takes 2 hours and 31 GB at 12 threads, so it
+  needs the machine nearly to itself.
 - Top scan chain k takes its spine segment from an equal share of the spine's
   flops, which puts chain 2's segment in station 3 and makes
   `u_lane2/scan_in[0]` miss its func budget. Segments should follow the lane
   columns.
-- The tree's delay buffers share names with their nets, and OpenSTA then
-  drops those nets' parasitics from the SPEF (`pin clock_delay_188_5:1 not
-  found`). The names must differ before extraction.
+- The lane tree's delay buffers share names with their nets, and OpenSTA
+  would drop those nets' parasitics from the SPEF. The final stage renames
+  them (1,439 nets on lane-5) before extraction; `flow/jtx_lane/cts.tcl`
+  still creates them so.
+- The generated table of `runs/synthesis_cells.rst` has a module column too
+  narrow for its names, which docutils rejects (`flow/lib/cell_counts.tcl`).
 - Mutant survivors: lane `slot_is_bytes` stuck at 1 (two mutants) and top
   `present != 0` stuck at 1 are unobservable under the source rules; the
   top's slice 4 upper flag is equivalent at `ESC_BYTES` = 16.
@@ -90,11 +114,11 @@ and fast corners with propagated clocks. Each run named below has its row in
   (8), but at 8 and at 12 the lane workload gives 27.66 bytes a cycle,
   below the goal of 30, so the goal decides.
 - The flow does not yet write LEF or Liberty views of `jtx_top` itself.
-- Routing the top needs the lanes on a 0.432 um grid, or the router finds
-  no access point to six lanes' `clk` pins (`DRT-0073`). The legalisation
-  failure seen on that grid (`DPL-0036`) came from the reset tree's middle
-  region, now cut to 3 um, but the grid itself has not been placed again and
-  stays out of the committed floorplan.
+- The lanes stand on a 0.432 um grid, which pin access to their `clk` pins
+  needs (`DRT-0073` otherwise). Ten rows along each lane row's edge belong to
+  no region, so that repeaters dropped over a lane can be legalised
+  (`DPL-0036` in top-b7). The top's detailed route has not yet tried that
+  pin access.
 - The top scan shift simulation takes 40 minutes (Verilator build), so it runs
   in `make signoff`, not in CI.
 
