@@ -87,3 +87,11 @@ scan-shift-lane``) passed:
     scan_shift: jtx_lane, 4 chains of 2525, 2525, 2525, 2526 flops
     scan_shift: 10101 flops, 0 out of place, 0 missing, 0 on no chain
     SCAN SHIFT PASS
+
+With those rows in ``signoff/pending``, the four failing checks were run again
+on the same build (``--only structure,slack,clocks,electrical -j 8``), each
+reading OPEN with the row's reason beside its figure:
+
+::
+
+    SIGNOFF PARTIAL jtx_lane (not signed off): 0 passed; open: structure, slack, clocks, electrical; not run: lock, design, ...
