@@ -36,7 +36,7 @@ not been declared, since the top's runs are not through yet and its worst paths
 the west edge) may still call for RTL changes.
 
 Function figures come from a CI trial of `make test` on a clean clone of
-commit `92a998c` (22 minutes, beside the lane's sign-off run). Placement
+commit `08a1924` (18 minutes; `92a998c` took 22 beside the lane's sign-off run). Placement
 figures are at the slow corner with ideal clocks, scan flops, clock gates, 5%
 derates and 30 ps of setup uncertainty; tree and route figures load the slow
 and fast corners with propagated clocks. Each run named below has its row in
