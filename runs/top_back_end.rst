@@ -24,6 +24,10 @@ B7   0.432 um grid, lane views from its global route         failed    -        
 B8   ten free rows along each lane row's edge                -15.4     -0.07     +10.5
 B9   clock stage: spine chains, hold cap 50%                 -151.7    -20.3     -194.6
 B10  pins within the spine (trial, not kept), clock stage    -227.8    -15.1     -114.0
+B11  pins within the spine, free port columns, regions       -253.7    -5.46     -200.3
+     taken out before the tree (clock stage)
+B12  B11 with a 80 um spine (trial, not kept), clock stage   -185.4    -6.39     -158.4
+B13  B11 with the chains trimmed after legalisation          -209.2    -4.04     -141.3
 ===  ======================================================  ========  ========  =========
 
 B2 and B4 are the clock-tree stage after setup and hold repair, which failed
@@ -361,6 +365,105 @@ buffers within 70 um, took 9,972, and the spine's west 100 um another 4,400.
 The committed floorplan keeps the pins of B9. The edge regions need more room
 (a taller spine at the edges, or the egress FIFOs spread along the spine) before
 the pins can move in.
+
+B11 to B13: regions out of the way of new cells
+-----------------------------------------------
+
+A probe of B10's clock-tree database showed where the overflow of B9 and B10
+came from. The legalizer keeps every cell of no group out of a region, and
+every cell that the flow adds after floorplanning belongs to no group: the
+port buffers, the tree's buffers, the balancing chains and the hold buffers.
+Of B10's 18,308 hold buffers, 8,294 sat more than 10 um from the scan-in pin
+that they serve (2,134 more than 20 um), pushed out of the station and edge
+regions into the repeater strip and the free bands, and the port buffers of
+the 1,168 egress pins were pushed out of the east region into the strip.
+
+B11 changes four things at once, each from that probe or from B9 and B10:
+
+- the clock stage takes the regions out before the tree
+  (``flow/jtx_top/cts.tcl``), since they have done their work in placement;
+- the edge regions stop 10.8 um short of the die's west and east edges, which
+  leaves a column for the port buffers;
+- the pins stay within the spine's height, as in B10;
+- the regions are sized at 30% density (45% before) and global placement
+  targets 40% (55% before).
+
+The global route then needed two extra iterations and ended with no overflow
+at all, in 1 min 32 s of routing (B9: 24,715 after two iterations):
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             3391562       1097949           32.37%             0 /  0 /  0
+    M4             3287046        758674           23.08%             0 /  0 /  0
+    M6             2029095        278488           13.72%             0 /  0 /  0
+    Total         18234372       2790451           15.30%             0 /  0 /  0
+
+B12, the same with an 80 um spine (die 1168.99 x 385.56 um), also ended with
+no overflow (13.7% usage), and its clock stage read WNS -185.4 ps and hold
+-158.4 ps. The spine stays at 70 um, the height that the 1,400 wires of its
+busiest cut were planned for, since the extra 10 um bought no routing.
+
+B11's setup repair on global-route parasitics then worked for 33 minutes on
+1,622 failing endpoints without finishing its first pass, and was stopped.
+The top's global route hook (``flow/jtx_top/global_route.tcl``) now gives that
+repair the worst endpoint alone, and keeps any overflow after ten extra
+iterations instead of stopping, since this first pass is routed in detail
+whatever it leaves.
+
+The tree after legalisation still spread from 363 to 955 ps at the slow
+corner. Tracing the latest registers showed a leaf behind 27 ``BUFx2``
+(``clock_pad_510_*``): stacked at one point and then legalised over 9 um of
+rows, each hop's wire made the chain about 150 ps longer than its 15 ps a
+buffer. B13 legalises the chains inside the clock stage, reads the arrivals
+again, and shortens each late leaf chain (counted at 20 ps a buffer) or
+lengthens an early leaf that drives registers only, in two rounds:
+
+::
+
+    cts: after legalisation, spine registers 632.1 to 935.7 ps (1% 774.0, median 794.8, 99% 842.1); 134 chain buffers removed, 9 added
+    cts: after legalisation, spine registers 632.1 to 867.7 ps (1% 774.1, median 794.8, 99% 822.5); 13 chain buffers removed, 0 added
+    metrics: stage cts wns_ps -209.2 tns_ps -4044.9 hold_ps -141.3 cells 73680 slvt_pct 1.0 cell_area_um2 12491 utilization_pct 76.3
+
+Read the same way on each stage's saved database (slow corner, M5 wire
+estimate), the spine's registers compare as follows:
+
+=====  =============  ============  ===========  =============  ===========
+Run    Earliest (ps)  1st per cent  Median (ps)  99th per cent  Latest (ps)
+=====  =============  ============  ===========  =============  ===========
+B11    639.0          780.5         803.3        855.1          954.9
+B13    639.1          780.8         803.1        833.2          875.8
+=====  =============  ============  ===========  =============  ===========
+
+So 98% of them lie within 52 ps in B13, against 75 ps in B11, and the
+latest came in by 79 ps. The earliest registers (632 ps, ``u_station1.turn_reg``
+among them) hang on buffers that also feed other leaves, so no leaf chain can
+lift them. Hold repair added 18,863 buffers and stopped at -132 ps
+(``RSZ-0064``, ``u_egress1.skid_beat[254]_reg/SI``), and the worst setup paths
+are still clock gates' enables in station 3 behind 600 ps of wire from the
+west edge (``u_ingress3.launch_valid_reg`` to
+``u_station3.u_record_fifo.g_entry[1].u_gate.u_icg/ENA``, -209.2 ps).
+
+The hold misses come from the tree as well. Balanced at the slow corner, the
+branches part again at the fast one, since the gated branches carry more wire,
+which does not speed up there, and the ungated ones more buffers, which do. A
+scan-in path in egress 1 (fast corner, B13's clock-tree database):
+
+::
+
+    392.79 ^ u_egress1.u_fifo.write_select[0]_reg/CLK   (ungated leaf, 4 BUFx2 pads)
+    458.26 v u_egress1.skid_beat[254]_reg/SI            (after one hold buffer)
+    545.18 ^ u_egress1.skid_beat[254]_reg/CLK           (behind u_skid_gate and 4 pads)
+    -93.77   slack (VIOLATED)
+
+At the slow corner both clock pins read about 800 ps. The balancing must weigh
+both corners, for instance by building each branch from the same mix of wire
+and buffers, before hold repair can close the spine.
+
+B13's global route stage ended as B11's did in the setup repair, and its hold
+repair on global-route parasitics had not finished its first pass over 12,571
+endpoints after 24 minutes. On this first pass the top's hook leaves hold
+repair to the clock stage, and B13's global route was run again so.
 
 Not checked
 -----------

@@ -20,7 +20,7 @@ SPINE_HEIGHT := 70.0
 DIE_MARGIN := 10.0
 CORE_MARGIN := 1.08
 MACRO_HALO := 1.0
-REGION_DENSITY := 0.45
+REGION_DENSITY := 0.30
 EDGE_REGION_WIDTH := 20.0
 REPEATER_STRIP := 16.2
 # Reset stages that the reset tree keeps at the edges, by register name
@@ -48,10 +48,13 @@ BLOCK_SCAN_CHAINS := 4
 VT_FLAVORS := L R SL
 GPL_ROUTABILITY_DRIVEN := 0
 GPL_TIMING_DRIVEN := 1
-PLACE_DENSITY := 0.55
+PLACE_DENSITY := 0.40
 
 # Gate to detailed routing
 # The top's first full pass is routed whatever its setup slack, so that sign-off shows
 # every class of miss on a routed top. Its clock tree misses its budget by far (the
 # lanes' insertion), so its setup cannot be near closure before that is fixed.
 DETAILED_ROUTE_WNS_FLOOR := -1000
+# Iterations are capped for the same reason. The router's later iterations only clear
+# what is left, and on the top a leftover must not cost hours.
+DETAILED_ROUTE_ITERATIONS := 20

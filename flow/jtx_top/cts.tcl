@@ -3,6 +3,20 @@
 
 set dbu [$block getDbUnitsPerMicron]
 
+# Regions
+# The spine's regions have done their work in placement, and are taken out before the
+# tree. The legalizer keeps every cell of no group out of a region, so it pushed the
+# tree's buffers, the balancing chains and the hold buffers of the scan-in pins into the
+# repeater strip and the lane bands: on run top-b10, 8,294 of 18,308 hold buffers sat
+# more than 10 um from their loads, and legalisation spread the spine's registers to
+# 346 to 958 ps (top-b9).
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # Clock wire model
 # The trunk and the tree are estimated with M5's resistance (19 ohm/um), where the
 # platform's default assumes 51 ohm/um and would build a deeper tree.
@@ -258,6 +272,120 @@ proc pad_groups {group_of kind} {
 puts "cts: $padding builder padding buffers removed"
 pad_groups clock_branch branch
 pad_groups clock_leaf leaf
+
+# Chains after legalisation
+# The legalizer scatters a stacked chain over a few rows, and the wire of every hop
+# adds to each buffer's 15 ps: a leaf behind 27 buffers came 150 ps after the spine's
+# median (run top-b11), and its registers' scan-in hold was 200 ps short. The chains
+# are legalised here and the arrivals read again. A leaf chain whose latest register is
+# late loses buffers, counted at 20 ps, and an early leaf that drives registers only
+# gains some, until it is within one buffer of the median.
+proc leaf_chain {group} {
+    set chain {}
+    set input [clock_input $group]
+    while {1} {
+        set driver ""
+        foreach other [[$input getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || ![string match clock_pad_* [$driver getName]] \
+                || [llength [[$input getNet] getITerms]] != 2} {
+            return $chain
+        }
+        lappend chain $driver
+        set input [$driver findITerm A]
+    }
+}
+
+proc drives_registers_only {group} {
+    foreach iterm [$group getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && ![string match SDF* [[[$load getInst] getMaster] getName]]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+proc trim_leaves {round} {
+    global block run_dir pad_master pad_step chains
+    detailed_placement
+    write_db $run_dir/cts_trim$round.odb
+    exec env CLOCK_ODB=$run_dir/cts_trim$round.odb CLOCK_TSV=$run_dir/cts_trim$round.tsv \
+        openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) $::env(BLOCK_DIR)/clock_arrivals.tcl \
+        > $run_dir/logs/cts_trim${round}_arrivals.log 2>@1
+    set arrivals {}
+    set latest_by_leaf [dict create]
+    set file [open $run_dir/cts_trim$round.tsv]
+    while {[gets $file line] >= 0} {
+        lassign [split $line "\t"] type name arrival
+        if {$type ne "register"} {
+            continue
+        }
+        lappend arrivals $arrival
+        set leaf [clock_leaf [[$block findInst $name] findITerm CLK]]
+        if {$leaf eq ""} {
+            continue
+        }
+        if {![dict exists $latest_by_leaf $leaf] || $arrival > [dict get $latest_by_leaf $leaf]} {
+            dict set latest_by_leaf $leaf $arrival
+        }
+    }
+    close $file
+    set arrivals [lsort -real $arrivals]
+    set count [llength $arrivals]
+    set median [lindex $arrivals [expr {$count / 2}]]
+    set removed 0
+    set added 0
+    dict for {leaf latest} $latest_by_leaf {
+        set excess [expr {$latest - $median}]
+        if {$excess > $pad_step} {
+            set chain [leaf_chain $leaf]
+            set cut [expr {min([llength $chain], int($excess / 20.0))}]
+            if {$cut < 1} {
+                continue
+            }
+            set input [clock_input $leaf]
+            set source [[[lindex $chain [expr {$cut - 1}]] findITerm A] getNet]
+            $input disconnect
+            $input connect $source
+            foreach pad [lrange $chain 0 [expr {$cut - 1}]] {
+                set output [[$pad findITerm Y] getNet]
+                odb::dbInst_destroy $pad
+                odb::dbNet_destroy $output
+            }
+            incr removed $cut
+        } elseif {$excess < -$pad_step && [drives_registers_only $leaf]} {
+            set input [clock_input $leaf]
+            set net [$input getNet]
+            $input disconnect
+            lassign [$leaf getLocation] x y
+            for {set step 0} {$step < int(-$excess / $pad_step)} {incr step} {
+                set pad [odb::dbInst_create $block $pad_master clock_pad_${chains}_$step]
+                [$pad findITerm A] connect $net
+                set net [odb::dbNet_create $block clock_pad_${chains}_${step}_net]
+                $net setSigType CLOCK
+                [$pad findITerm Y] connect $net
+                $pad setLocation $x $y
+                $pad setPlacementStatus PLACED
+                incr added
+            }
+            $input connect $net
+            incr chains
+        }
+    }
+    puts [format "cts: after legalisation, spine registers %.1f to %.1f ps (1%% %.1f, median %.1f, 99%% %.1f); %d chain buffers removed, %d added" \
+        [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {$count / 100}]] $median \
+        [lindex $arrivals [expr {$count * 99 / 100}]] $removed $added]
+}
+trim_leaves 1
+trim_leaves 2
 
 # A clock buffer placed at x, y (um) and driving a new net
 proc trunk_buffer {name master input x y} {

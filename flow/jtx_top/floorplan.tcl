@@ -122,13 +122,17 @@ set strip_high [snap [expr {$spine_middle + 0.5 * $::env(REPEATER_STRIP)}] 0.27 
 set lane_band 2.7
 set region_height [expr {$spine_high - $spine_low - ($strip_high - $strip_low) - 2 * $lane_band}]
 
+# The edge regions stop short of the die's edges. The port buffers belong to no group,
+# and with the pins within the spine's height they would otherwise be pushed out of the
+# east region into the repeater strip, 1,168 of them at its east end (run top-b10).
+set port_column 10.8
 set west_cells [unit_cells [concat [unit_paths jtx_ingress_port] [unit_paths jtx_desc_broadcast]] $::env(WEST_REGION_CELLS)]
-set west_edge [expr {$core_left + max($::env(EDGE_REGION_WIDTH), [cells_area $west_cells] / ($::env(REGION_DENSITY) * $region_height))}]
-add_region west $west_cells $core_left $west_edge
+set west_edge [expr {$core_left + $port_column + max($::env(EDGE_REGION_WIDTH), [cells_area $west_cells] / ($::env(REGION_DENSITY) * $region_height))}]
+add_region west $west_cells [expr {$core_left + $port_column}] $west_edge
 
 set east_cells [unit_cells [unit_paths jtx_egress_port] $::env(EAST_REGION_CELLS)]
-set east_edge [expr {$core_right - max($::env(EDGE_REGION_WIDTH), [cells_area $east_cells] / ($::env(REGION_DENSITY) * $region_height))}]
-add_region east $east_cells $east_edge $core_right
+set east_edge [expr {$core_right - $port_column - max($::env(EDGE_REGION_WIDTH), [cells_area $east_cells] / ($::env(REGION_DENSITY) * $region_height))}]
+add_region east $east_cells $east_edge [expr {$core_right - $port_column}]
 
 foreach path [unit_paths jtx_station] {
     regexp {(\d+)\D*$} $path -> stream
@@ -148,8 +152,10 @@ add_region middle [unit_cells {} $::env(MIDDLE_REGION_CELLS)] [snap [expr {$midd
 
 # Pins
 # Ingress, reset and scan enter on the west edge and egress leaves on the east edge,
-# over the spine and a little beyond it, alternating between two layers. The clock
-# enters on the north edge in the middle channel and runs down it to the spine.
+# within the spine's height, alternating between two layers. Pins beyond it put their
+# buffers beside a lane, and the router crossed the lane below M7 to reach the spine
+# (11,647 of the overflow of run top-b9). The clock enters on the north edge in the
+# middle channel and runs down it to the spine.
 proc port_names {pattern} {
     return [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
 }
@@ -172,8 +178,8 @@ proc place_pin_column {names x y_low y_high} {
     }
 }
 
-set pin_low [expr {$spine_low - 40.0}]
-set pin_high [expr {$spine_high + 40.0}]
+set pin_low [expr {$spine_low + 0.54}]
+set pin_high [expr {$spine_high - 0.54}]
 place_pin_column [concat rst_n scan_en [port_names scan_in*] [port_names scan_out*] [port_names ingress*]] \
     0 $pin_low $pin_high
 place_pin_column [port_names egress*] $die_width $pin_low $pin_high
