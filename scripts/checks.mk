@@ -40,12 +40,17 @@ test-layout:
 
 # Layout pictures for the documents (generated; committed with this generator)
 .PHONY: images
-images: doc/images/jtx_lane_place.png doc/images/jtx_top_place.png doc/images/jtx_lane_route.png
+images: doc/images/jtx_lane_place.png doc/images/jtx_top_place.png doc/images/jtx_lane_route.png \
+        doc/images/jtx_top_route.png
 
 # The routed lane, drawn by the flow's image target from route.odb
 doc/images/jtx_lane_route.png: lane-image
 	@mkdir -p doc/images
 	cp $(BUILD)/jtx_lane/images/jtx_lane_route.png $@
+
+doc/images/jtx_top_route.png: top-image
+	@mkdir -p doc/images
+	cp $(BUILD)/jtx_top/images/jtx_top_route.png $@
 
 doc/images/%_place.png: $(BUILD)/%/place.odb scripts/layout_dump.tcl scripts/layout_image.py
 	@mkdir -p $(BUILD)/image doc/images

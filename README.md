@@ -22,18 +22,26 @@ The picture is drawn by `make images` (`scripts/layout_image.py`).
 The routed lane (run lane-5, flow commit `3d31685`), drawn the same way from its
 routed database: cells by unit, SRAMs grey; wires and fillers are not drawn.
 
+![Placed top](doc/images/jtx_top_place.png)
+
+The placed top (run top-b13, 1169 x 375 um): the eight lanes as grey blocks in
+two rows of four, and the 70 um spine between them, with ingress at the west
+end (blue), the descriptor broadcast (orange), the four stations (green) in
+their columns and egress at the east end (red). Repeaters and port buffers
+are the grey dots. The 10.8 um columns at the die's west and east edges hold
+the port buffers.
+
 ## Status
 
 The design is not signed off. RTL, testbenches, reference model, protocol
 models, constraints and the flow from RTL to GDS exist for both levels. The
 lane is routed with no router violations and streamed to GDS (run lane-5,
 commit `3d31685` of the flow), and a whole `signoff` run has been made on it
-(`runs/lane_signoff.rst`). The top has a placement and a clock-tree
-database (runs top-b8, top-b9) but its global route overflows (24,715 after two
-iterations), so it has no detailed route, GDS or `signoff` run. RTL freeze has
-not been declared, since the top's runs are not through yet and its worst paths
-(a clock gate clocked 230 ps before its registers, behind 600 ps of wire from
-the west edge) may still call for RTL changes.
+(`runs/lane_signoff.rst`). The top places and routes globally without
+overflow (run top-b13, `runs/top_back_end.rst`), with setup missed by 301 ps
+and hold by 158 ps on global routes. RTL freeze has not been declared, since
+the top's worst paths (clock gates in station 3, behind 600 ps of wire from
+ingress 3 at the west edge) call for a register stage in the RTL.
 
 Function figures come from a CI trial of `make test` on a clean clone of
 commit `08a1924` (18 minutes; `92a998c` took 22 beside the lane's sign-off run). Placement
@@ -51,9 +59,9 @@ and fast corners with propagated clocks. Each run named below has its row in
 | Top placed timing (func, SS) | WNS no worse than -47 ps at placement | -15.4 ps, TNS -68 ps, hold +10.5 ps | top-b8 (committed floorplan, lane views from its global route) | met |
 | Lane after clock tree and global route | setup and hold met | WNS -3.4 ps, hold +5.0 ps, no overflow | lane-2 | met at global route |
 | Lane routed, extracted (flow's final stage) | setup and hold met at SS and FF | WNS -40.9 ps, TNS -233 ps, hold -3.0 ps; 0 router violations | lane-5 | missed |
-| Top clock tree and global route | setup and hold met, no overflow | WNS -151.7 ps, hold -194.6 ps after 18,832 hold buffers; overflow 24,715 | top-b9 | missed |
-| Clock insertion, top port to every sink | at most 595 ps at SS | top's tree to 958 ps at spine registers; lane's routed tree 465 to 675 ps from its `clk` pin (extracted) | top-b9, lane-5 | missed |
-| Clock skew over both levels | at most 100 ps | spine 612 ps after legalisation (753 to 800 ps for 98% of it before); lane 210 ps alone | top-b9, lane-5 | missed |
+| Top clock tree and global route | setup and hold met, no overflow | clock stage WNS -209.2 ps, hold -141.3 ps after 18,863 hold buffers; global route no overflow, WNS -301.2 ps, hold -158.4 ps | top-b13 | overflow met, timing missed |
+| Clock insertion, top port to every sink | at most 595 ps at SS | spine registers 639 to 876 ps (M5 estimate); lane's routed tree 465 to 675 ps from its `clk` pin (extracted) | top-b13 clock stage, lane-5 | missed |
+| Clock skew over both levels | at most 100 ps | spine 237 ps at SS, 98% of it within 781 to 833 ps; up to 150 ps more between gated and ungated branches at FF; lane 210 ps alone | top-b13 clock stage, lane-5 | missed |
 | Static IR drop at the top | at most 2% | 1.92% worst VDD (placed top, estimated power) | top record, bumps at 40 um | met as an estimate |
 | Lane utilization, outline | 48%, near 2:1 | 45.0% placed, 49.0% at global route; 1.96:1 | lane-1, lane-2 | met |
 | SLVT share | at most 32% of cells at each level | lane 4.1% (global route), top 1.1% (clock tree) | lane-2, top-b9 | met |
@@ -64,7 +72,7 @@ and fast corners with propagated clocks. Each run named below has its row in
 | Mutants | 85% of 30, 70% of 20 in control | lane and top 30/30 and 18/20 | `signoff --only mutants` | met |
 | Scan shift through every chain | every chain shifts | lane 4 chains, top 8 chains (placed netlists) | `make scan-shift` | met on placed netlists |
 | Flat timing, port budgets in eight contexts | budgets met | WNS -10.8 ps; one port over (`u_lane2/scan_in[0]`, 468 ps of 450) | flat-1, placement estimate | open |
-| Lane sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | FAIL: 24 checks pass (DRC, LVS, routing, grid, IR, power, equivalence, gate-level simulation among them); structure, slack, clocks and electrical fail | lane-5, `runs/lane_signoff.rst` | open, every miss in `signoff/pending` |
+| Lane sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | FAIL: 24 checks pass (DRC, LVS, routing, grid, IR, power, equivalence, gate-level simulation among them); structure, slack, clocks and electrical fail. Structure has since passed alone (`--only structure`), with the 106 reserved record bits listed as unread | lane-5, `runs/lane_signoff.rst` | open, every miss in `signoff/pending` |
 | Lane power (workload, TT) | no limit | 57.3 mW a lane | lane-5 sign-off | recorded |
 | Scan shift, final lane netlist | every chain shifts | 4 chains, 10,101 flops, none out of place | `make scan-shift-lane` on lane-5 | met |
 | Top DRC, LVS, routing, extracted timing, power; flat timing and per-port report on extracted parasitics | as specified | not run: the top is not routed | | open |
@@ -81,20 +89,21 @@ and fast corners with propagated clocks. Each run named below has its row in
   shallower above the clock gates, and the extracted clock nets compared
   with the estimate.
 - The top's clock stage balances the spine by chains of `BUFx2` ahead of each
-  gate and then ahead of each leaf driver. That put 98% of the spine's
-  registers within 753 to 800 ps before legalisation, but legalisation spread
-  the stacked chains (346 to 958 ps after it), and the chains below the gates
-  leave each gate clocked about 230 ps before its registers, which is where the
-  worst setup paths end (-151.7 ps). The balancing must be measured after
-  legalisation, and padding kept above the gates.
-- The top's global route overflows (24,715 after two iterations, run top-b9):
-  11,647 of it over the lanes, on port nets whose pins lie beside the lanes,
-  and most of the rest in the spine's regions at 76% utilization, a quarter
-  of it hold buffers (18,832, nearly all on scan-in pins). Moving the pins
-  into the spine's height moved the overflow to the east edge region (top-b10).
-  The edge regions need more room before the pins can move. The top is
-  therefore not routed, has no GDS, and has had no `signoff` run, no flat
-  timing on extracted parasitics and no per-port report on them.
+  gate and each leaf driver, legalises them and trims the leaf chains again
+  (top-b13: 98% of the spine within 781 to 833 ps at SS). The balance holds at
+  the slow corner only: the gated branches carry more wire and arrive up to
+  150 ps after the ungated ones at FF, which is most of the top's hold misses
+  (-141 ps after 18,863 hold buffers). The earliest registers (639 ps) hang on
+  buffers that also feed other leaves. The leaf chains below the gates still
+  clock each gate ahead of its registers, which is where the worst setup paths
+  end.
+- The top's worst setup paths (-209 ps at the clock stage, -301 ps on global
+  routes) run from ingress 3 at the west edge to station 3's clock gates,
+  through 600 ps of repeated wire in one cycle. They call for a register stage
+  on that span (RTL), which is why RTL freeze has not been declared.
+- The top's global route hook leaves hold repair to the clock stage and repairs
+  setup on the worst endpoint only, because both repairs ran 24 to 33 minutes
+  on global-route parasitics without ending a pass (top-b11, top-b13).
 - The lane's detailed route takes 2 hours and 31 GB at 12 threads, so it
   needs the machine nearly to itself.
 - Top scan chain k takes its spine segment from an equal share of the spine's
