@@ -291,6 +291,34 @@ that built it:
 global-route estimate had read 347 to 417 ps. Which nets lost the time was not
 looked into in this pass.
 
+Repair after detailed routing (trial, not kept)
+-----------------------------------------------
+
+A trial stage on a copy of lane-5's routed database followed the usual ECO
+round: extracted parasitics at each corner, fillers out, incremental global
+route, ``repair_design`` and setup and hold repair, legalisation with the
+unchanged cells locked, the touched nets' wires destroyed, then
+``detailed_route``. Before repair it read the same figures as sign-off (WNS
+-40.9 ps at SS, hold -3.0 ps at FF, 57 pins over 0.32 ns, 72.7 ps at
+``u_lane_egress.fresh_pair_reg/CLK`` at TT). Repair changed few cells: 14
+resized (13 threshold swaps), 4 slew buffers on 8 nets, 24 hold buffers and
+one clock buffer ahead of ``fresh_pair_reg``, 84 cells legalised (largest move
+5.1 um), 98 nets left to route. The resizer's own estimate then read +8.0 ps
+setup and +5.1 ps hold.
+
+The detailed route did not stay incremental. Pin access covered every
+instance (17 minutes at 4 threads), track assignment handled 318,330 vertical
+wires, as many as the full route's 318,137, and the first pass climbed past
+16 GB within two minutes, on course for the full route's 2 hours and 30 GB.
+It was stopped there, so none of the four misses was closed, and the stage
+was not added to the flow. Two weaknesses showed before the stop: eight slew
+misses (the ``scan_en`` fanout to the escape unit's clock gates and three old
+hold buffers) were not taken by ``repair_design``, and a new hold buffer on
+the ``text_ready`` input path left that path -6 ps at SS. Since the lane is
+rebuilt from the tree anyway, the next lane run moves these fixes upstream:
+setup margin at global route for the 37 ps that routing costs, a slew margin,
+and the clock pin's load in the tree.
+
 Summary
 -------
 

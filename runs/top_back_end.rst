@@ -465,17 +465,36 @@ repair on global-route parasitics had not finished its first pass over 12,571
 endpoints after 24 minutes. On this first pass the top's hook leaves hold
 repair to the clock stage, and B13's global route was run again so.
 
+B13: detailed route
+-------------------
+
+The detailed route of B13 runs at 14 threads with the top's cap of 20
+iterations (``flow/jtx_top/config.mk``), from the clean global route above and
+whatever its setup (-301.2 ps). Pin access, including the lanes' ``clk`` pins
+on the 0.432 um grid, passed without ``DRT-0073``. The first two iterations:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 27091.
+    [INFO DRT-0267] cpu time = 06:33:16, elapsed time = 00:34:16, memory = 13405.21 (MB), peak = 16902.83 (MB)
+    [INFO DRT-0199]   Number of violations = 4465.
+    [INFO DRT-0267] cpu time = 09:30:37, elapsed time = 00:53:38, memory = 14208.38 (MB), peak = 18038.20 (MB)
+
+The second iteration ran beside a CI trial. After the first, most violations
+were end-of-line keep-outs, shorts and spacing on M2 to M4 (5,199 eol keep-out
+and 2,609 shorts on M2). The third iteration was under way when this record
+was written, so the route's outcome, the GDS and the top's sign-off run are
+not in it.
+
 Not checked
 -----------
 
-- The top has a clock-tree database (B9) but no global route without
-  overflow, so it was neither routed in detail nor streamed to GDS, and
-  ``signoff`` was not run on it.
+- The top's detailed route (B13) had not ended when this record was written,
+  so the top has no GDS, and ``signoff`` was not run on it.
 - The IR figures rest on estimated power (10% input activity, SRAMs at the
   planned 6 mW) and on placement, not on the routed grid or the workload.
   How ``signoff`` spreads a hardened block's current over its pins was not
   looked into, and the analysis at the middle of each pin gave 7.6%.
 - The final-stage hook (bump feed points and the IR run) ran only in its
   feed-point part, outside the flow.
-- After the 0.432 um lane grid, only pin access was run, on the global
-  placement. Global routing and the spine's congestion are still to be seen.
+

@@ -39,12 +39,16 @@ lane is routed with no router violations and streamed to GDS (run lane-5,
 commit `3d31685` of the flow), and a whole `signoff` run has been made on it
 (`runs/lane_signoff.rst`). The top places and routes globally without
 overflow (run top-b13, `runs/top_back_end.rst`), with setup missed by 301 ps
-and hold by 158 ps on global routes. RTL freeze has not been declared, since
+and hold by 158 ps on global routes. Its first detailed route (14 threads,
+at most 20 iterations) left 27,091 violations after its first iteration and
+4,465 after its second, and had not ended at commit time, so the top has no
+GDS and no `signoff` run yet. RTL freeze has not been declared, since
 the top's worst paths (clock gates in station 3, behind 600 ps of wire from
 ingress 3 at the west edge) call for a register stage in the RTL.
 
 Function figures come from a CI trial of `make test` on a clean clone of
-commit `08a1924` (18 minutes; `92a998c` took 22 beside the lane's sign-off run). Placement
+commit `61c4174` (24 minutes beside the top's detailed route; `08a1924` took
+18 on a quiet machine). Placement
 figures are at the slow corner with ideal clocks, scan flops, clock gates, 5%
 derates and 30 ps of setup uncertainty; tree and route figures load the slow
 and fast corners with propagated clocks. Each run named below has its row in
@@ -64,7 +68,7 @@ and fast corners with propagated clocks. Each run named below has its row in
 | Clock skew over both levels | at most 100 ps | spine 237 ps at SS, 98% of it within 781 to 833 ps; up to 150 ps more between gated and ungated branches at FF; lane 210 ps alone | top-b13 clock stage, lane-5 | missed |
 | Static IR drop at the top | at most 2% | 1.92% worst VDD (placed top, estimated power) | top record, bumps at 40 um | met as an estimate |
 | Lane utilization, outline | 48%, near 2:1 | 45.0% placed, 49.0% at global route; 1.96:1 | lane-1, lane-2 | met |
-| SLVT share | at most 32% of cells at each level | lane 4.1% (global route), top 1.1% (clock tree) | lane-2, top-b9 | met |
+| SLVT share | at most 32% of cells at each level | lane 4.1% (global route), top 2.2% (global route) | lane-2, top-b13 | met |
 | Channels between lanes | at most 12 um | 9.99 um | top placement T6 (`make top-check`) | met |
 | Lane cells | planned 48,000; synthesis may hold 1.5 times | 64,958 synthesized | `signoff --only size` | met |
 | Top cells | planned 28,000; synthesis may hold 1.5 times | 41,764 synthesized, 236 below the bar | `signoff --only size` | met, little margin |
@@ -75,7 +79,7 @@ and fast corners with propagated clocks. Each run named below has its row in
 | Lane sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | FAIL: 24 checks pass (DRC, LVS, routing, grid, IR, power, equivalence, gate-level simulation among them); structure, slack, clocks and electrical fail. Structure has since passed alone (`--only structure`), with the 106 reserved record bits listed as unread | lane-5, `runs/lane_signoff.rst` | open, every miss in `signoff/pending` |
 | Lane power (workload, TT) | no limit | 57.3 mW a lane | lane-5 sign-off | recorded |
 | Scan shift, final lane netlist | every chain shifts | 4 chains, 10,101 flops, none out of place | `make scan-shift-lane` on lane-5 | met |
-| Top DRC, LVS, routing, extracted timing, power; flat timing and per-port report on extracted parasitics | as specified | not run: the top is not routed | | open |
+| Top DRC, LVS, routing, extracted timing, power; flat timing and per-port report on extracted parasitics | as specified | not run: the top's detailed route had not ended (4,465 violations after its second iteration) | top-b13 | open |
 
 `signoff/pending` lists the misses that the project's own scripts measure.
 
@@ -105,7 +109,13 @@ and fast corners with propagated clocks. Each run named below has its row in
   setup on the worst endpoint only, because both repairs ran 24 to 33 minutes
   on global-route parasitics without ending a pass (top-b11, top-b13).
 - The lane's detailed route takes 2 hours and 31 GB at 12 threads, so it
-  needs the machine nearly to itself.
+  needs the machine nearly to itself. A trial repair stage after detailed
+  routing found that this OpenROAD's `detailed_route` routes the whole lane
+  again even for 98 touched nets, so the lane's setup, hold and slew misses
+  are to be fixed upstream (`runs/lane_back_end.rst`).
+- The top's detailed route takes about 35 to 55 minutes an iteration at 14
+  threads (18 GB) in its first iterations. Its thread count is not the 8 that
+  `make signoff` pins.
 - Top scan chain k takes its spine segment from an equal share of the spine's
   flops, which puts chain 2's segment in station 3 and makes
   `u_lane2/scan_in[0]` miss its func budget. Segments should follow the lane
@@ -124,10 +134,9 @@ and fast corners with propagated clocks. Each run named below has its row in
   below the goal of 30, so the goal decides.
 - The flow does not yet write LEF or Liberty views of `jtx_top` itself.
 - The lanes stand on a 0.432 um grid, which pin access to their `clk` pins
-  needs (`DRT-0073` otherwise). Ten rows along each lane row's edge belong to
-  no region, so that repeaters dropped over a lane can be legalised
-  (`DPL-0036` in top-b7). The top's detailed route has not yet tried that
-  pin access.
+  needs (`DRT-0073` otherwise, none on top-b13). Ten rows along each lane row's
+  edge belong to no region, so that repeaters dropped over a lane can be
+  legalised (`DPL-0036` in top-b7).
 - The top scan shift simulation takes 40 minutes (Verilator build), so it runs
   in `make signoff`, not in CI.
 
