@@ -471,7 +471,7 @@ B13: detailed route
 The detailed route of B13 runs at 14 threads with the top's cap of 20
 iterations (``flow/jtx_top/config.mk``), from the clean global route above and
 whatever its setup (-301.2 ps). Pin access, including the lanes' ``clk`` pins
-on the 0.432 um grid, passed without ``DRT-0073``. The first two iterations:
+on the 0.432 um grid, passed without ``DRT-0073``. The first three iterations:
 
 ::
 
@@ -479,11 +479,13 @@ on the 0.432 um grid, passed without ``DRT-0073``. The first two iterations:
     [INFO DRT-0267] cpu time = 06:33:16, elapsed time = 00:34:16, memory = 13405.21 (MB), peak = 16902.83 (MB)
     [INFO DRT-0199]   Number of violations = 4465.
     [INFO DRT-0267] cpu time = 09:30:37, elapsed time = 00:53:38, memory = 14208.38 (MB), peak = 18038.20 (MB)
+    [INFO DRT-0199]   Number of violations = 3235.
+    [INFO DRT-0267] cpu time = 05:27:33, elapsed time = 00:34:24, memory = 13723.07 (MB), peak = 18038.20 (MB)
 
 The second iteration ran beside a CI trial. After the first, most violations
 were end-of-line keep-outs, shorts and spacing on M2 to M4 (5,199 eol keep-out
-and 2,609 shorts on M2). The third iteration was under way when this record
-was written, so the route's outcome, the GDS and the top's sign-off run are
+and 2,609 shorts on M2). The fourth iteration was under way (about 1,250 violations at 70%)
+when this record was written, so the route's outcome, the GDS and the top's sign-off run are
 not in it.
 
 Not checked
