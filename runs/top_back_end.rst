@@ -484,9 +484,9 @@ on the 0.432 um grid, passed without ``DRT-0073``. The first three iterations:
 
 The second iteration ran beside a CI trial. After the first, most violations
 were end-of-line keep-outs, shorts and spacing on M2 to M4 (5,199 eol keep-out
-and 2,609 shorts on M2). The fourth iteration was under way (about 1,250 violations at 70%)
-when this record was written, so the route's outcome, the GDS and the top's sign-off run are
-not in it.
+and 2,609 shorts on M2). The fourth iteration was under way (about 1,250
+violations at 70%) when this record was written, so the route's outcome, the
+GDS and the top's sign-off run are not in it.
 
 Not checked
 -----------
