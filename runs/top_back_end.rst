@@ -471,7 +471,7 @@ B13: detailed route
 The detailed route of B13 runs at 14 threads with the top's cap of 20
 iterations (``flow/jtx_top/config.mk``), from the clean global route above and
 whatever its setup (-301.2 ps). Pin access, including the lanes' ``clk`` pins
-on the 0.432 um grid, passed without ``DRT-0073``. The first three iterations:
+on the 0.432 um grid, passed without ``DRT-0073``. The iterations:
 
 ::
 
@@ -481,18 +481,25 @@ on the 0.432 um grid, passed without ``DRT-0073``. The first three iterations:
     [INFO DRT-0267] cpu time = 09:30:37, elapsed time = 00:53:38, memory = 14208.38 (MB), peak = 18038.20 (MB)
     [INFO DRT-0199]   Number of violations = 3235.
     [INFO DRT-0267] cpu time = 05:27:33, elapsed time = 00:34:24, memory = 13723.07 (MB), peak = 18038.20 (MB)
+    [INFO DRT-0199]   Number of violations = 138.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0195] Start 6th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 24:53:53, elapsed time = 02:30:38, memory = 13275.50 (MB), peak = 18038.20 (MB)
+    route: 0 violations left by the router
+    [INFO ANT-0002] Found 0 net violations.
 
-The second iteration ran beside a CI trial. After the first, most violations
-were end-of-line keep-outs, shorts and spacing on M2 to M4 (5,199 eol keep-out
-and 2,609 shorts on M2). The fourth iteration was under way (about 1,250
-violations at 70%) when this record was written, so the route's outcome, the
-GDS and the top's sign-off run are not in it.
+The route ended with no violations after seven iterations, in 2 hours 31
+minutes at 14 threads with an 18 GB peak (the second iteration ran beside a
+CI trial). After the first iteration most violations were end-of-line
+keep-outs, shorts and spacing on M2 to M4 (5,199 end-of-line keep-outs and
+2,609 shorts on M2), and the third and fourth iterations cleared them.
 
 Not checked
 -----------
 
-- The top's detailed route (B13) had not ended when this record was written,
-  so the top has no GDS, and ``signoff`` was not run on it.
+- The top's final stage, GDS and ``signoff`` run on B13's route are not in
+  this record.
 - The IR figures rest on estimated power (10% input activity, SRAMs at the
   planned 6 mW) and on placement, not on the routed grid or the workload.
   How ``signoff`` spreads a hardened block's current over its pins was not

@@ -39,11 +39,9 @@ lane is routed with no router violations and streamed to GDS (run lane-5,
 commit `3d31685` of the flow), and a whole `signoff` run has been made on it
 (`runs/lane_signoff.rst`). The top places and routes globally without
 overflow (run top-b13, `runs/top_back_end.rst`), with setup missed by 301 ps
-and hold by 158 ps on global routes. Its first detailed route (14 threads,
-at most 20 iterations) left 27,091 violations after its first iteration,
-4,465 after its second and 3,235 after its third, and had not ended at commit
-time, so the top has no
-GDS and no `signoff` run yet. RTL freeze has not been declared, since
+and hold by 158 ps on global routes. Its first detailed route (14 threads)
+ended with no violations after seven iterations in 2 hours 31 minutes. Its
+final stage, GDS and `signoff` run had not ended at commit time. RTL freeze has not been declared, since
 the top's worst paths (clock gates in station 3, behind 600 ps of wire from
 ingress 3 at the west edge) call for a register stage in the RTL.
 
@@ -80,7 +78,7 @@ and fast corners with propagated clocks. Each run named below has its row in
 | Lane sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | FAIL: 24 checks pass (DRC, LVS, routing, grid, IR, power, equivalence, gate-level simulation among them); structure, slack, clocks and electrical fail. Structure has since passed alone (`--only structure`), with the 106 reserved record bits listed as unread | lane-5, `runs/lane_signoff.rst` | open, every miss in `signoff/pending` |
 | Lane power (workload, TT) | no limit | 57.3 mW a lane | lane-5 sign-off | recorded |
 | Scan shift, final lane netlist | every chain shifts | 4 chains, 10,101 flops, none out of place | `make scan-shift-lane` on lane-5 | met |
-| Top DRC, LVS, routing, extracted timing, power; flat timing and per-port report on extracted parasitics | as specified | not run: the top's detailed route had not ended (3,235 violations after its third iteration) | top-b13 | open |
+| Top DRC, LVS, routing, extracted timing, power; flat timing and per-port report on extracted parasitics | as specified | not run at commit time: the top is routed (0 router violations), its final stage and sign-off run follow | top-b13 | open |
 
 `signoff/pending` lists the misses that the project's own scripts measure.
 
@@ -114,9 +112,8 @@ and fast corners with propagated clocks. Each run named below has its row in
   routing found that this OpenROAD's `detailed_route` routes the whole lane
   again even for 98 touched nets, so the lane's setup, hold and slew misses
   are to be fixed upstream (`runs/lane_back_end.rst`).
-- The top's detailed route takes about 35 to 55 minutes an iteration at 14
-  threads (18 GB) in its first iterations. Its thread count is not the 8 that
-  `make signoff` pins.
+- The top's detailed route takes 2 hours 31 minutes at 14 threads (18 GB
+  peak). Its thread count is not the 8 that `make signoff` pins.
 - Top scan chain k takes its spine segment from an equal share of the spine's
   flops, which puts chain 2's segment in station 3 and makes
   `u_lane2/scan_in[0]` miss its func budget. Segments should follow the lane
