@@ -37,21 +37,20 @@ The design is not signed off. RTL, testbenches, reference model, protocol
 models, constraints and the flow from RTL to GDS exist for both levels. The
 lane is routed with no router violations and streamed to GDS (run lane-5,
 commit `3d31685` of the flow), and a whole `signoff` run has been made on it
-(`runs/lane_signoff.rst`). The top places and routes globally without
-overflow (run top-b13, `runs/top_back_end.rst`), with setup missed by 301 ps
-and hold by 158 ps on global routes. Its first detailed route (14 threads)
-ended with no violations after seven iterations in 2 hours 31 minutes. Its
-final stage, GDS and `signoff` run had not ended at commit time. RTL freeze has not been declared, since
-the top's worst paths (clock gates in station 3, behind 600 ps of wire from
-ingress 3 at the west edge) call for a register stage in the RTL.
+(`runs/lane_signoff.rst`). The top places and routes globally without overflow
+(run top-b13, `runs/top_back_end.rst`), with setup missed by 301 ps and hold by
+158 ps on global routes. Its first detailed route (14 threads) ended with no
+violations after seven iterations in 2 hours 31 minutes. Its final stage, GDS
+and `signoff` run had not ended at commit time. RTL freeze has not been
+declared, since the top's worst paths (clock gates in station 3, behind 600 ps
+of wire from ingress 3 at the west edge) call for a register stage in the RTL.
 
-Function figures come from a CI trial of `make test` on a clean clone of
-commit `61c4174` (24 minutes beside the top's detailed route; `08a1924` took
-18 on a quiet machine). Placement
-figures are at the slow corner with ideal clocks, scan flops, clock gates, 5%
-derates and 30 ps of setup uncertainty; tree and route figures load the slow
-and fast corners with propagated clocks. Each run named below has its row in
-`runs/runs.csv`.
+Function figures come from a CI trial of `make test` on a clean clone of commit
+`61c4174` (24 minutes beside the top's detailed route; `08a1924` took 18 on a
+quiet machine). Placement figures are at the slow corner with ideal clocks,
+scan flops, clock gates, 5% derates and 30 ps of setup uncertainty; tree and
+route figures load the slow and fast corners with propagated clocks. Each run
+named below has its row in `runs/runs.csv`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
