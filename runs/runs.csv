@@ -32,4 +32,4 @@ top-b10,jtx_top,48ca0b5 with the top's pins within the spine (not kept),cts; glo
 top-b11,jtx_top,fc2dffb; regions out before the tree; free port columns; pins within the spine,cts; global route stopped in setup repair,-253.7,-5463.0,-200.3,0 after two extra iterations,not routed,12504,76.3,1.0,top_back_end.rst
 top-b12,jtx_top,top-b11 with an 80 um spine (not kept),cts; global route stopped in setup repair,-185.4,-6385.9,-158.4,0 after two extra iterations,not routed,12510,74.2,1.0,top_back_end.rst
 top-b13,jtx_top,fc2dffb; top-b11 with the clock chains trimmed after legalisation,global route (no hold repair there),-301.2,-75886.7,-158.4,0 after two extra iterations,not yet routed,12509,76.3,2.2,top_back_end.rst
-top-b13r,jtx_top,fc2dffb; top-b13 detailed route at 14 threads,detailed route (final stage not yet run),,,,0 (global route),0 router violations after 7 iterations,,,,top_back_end.rst
+top-b13r,jtx_top,fc2dffb; top-b13 detailed route at 14 threads,final (extracted; cells and area with fill),-167.1,-3428.1,-183.4,0 (global route),0 after 7 iterations,108625,98.3,1.8,top_back_end.rst

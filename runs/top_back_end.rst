@@ -495,11 +495,36 @@ CI trial). After the first iteration most violations were end-of-line
 keep-outs, shorts and spacing on M2 to M4 (5,199 end-of-line keep-outs and
 2,609 shorts on M2), and the third and fourth iterations cleared them.
 
+B13: final stage and GDS
+------------------------
+
+The final stage placed the bump feed points (131 VDD and 130 VSS bumps, 524
+and 520 feed points), ran the flow's own static IR estimate and extracted the
+routed top, and KLayout streamed the GDS (495 MB, with the lanes' GDS and the
+SRAMs as empty cells of their names). On extracted parasitics:
+
+::
+
+    metrics: stage final wns_ps -167.1 tns_ps -3428.1 hold_ps -183.4 cells 3381371 slvt_pct 1.8 cell_area_um2 108625 utilization_pct 98.3
+    Percentage drop  : 7.02 %     (VDD)
+    Percentage drop  : 7.16 %     (VSS)
+
+The cell count and area include 3,307,602 fillers. Setup came out 134 ps
+better than on global routes, and the worst paths are still the broadcast
+and ingress launches into station 3's clock gates
+(``u_broadcast.launch_valid[2]_reg`` to
+``u_station3.g_broadcast.u_config_fifo.g_entry[0].u_gate.u_icg``, -167.1 ps).
+Pins over the 320 ps slew limit remain in egress and station 3 (worst
+``u_egress0._1142_/A``, 422.9 ps), since no repair ran after detailed routing.
+The flow's IR estimate hangs each lane's 125 mW on one node at the middle of
+each of its supply pins, as in the earlier record, so its 7% is that node's
+drop and not the grid's; the sign-off run judges the drop.
+
 Not checked
 -----------
 
-- The top's final stage, GDS and ``signoff`` run on B13's route are not in
-  this record.
+- The top's ``signoff`` run on B13 was under way when this record was
+  written, so its results are not in it.
 - The IR figures rest on estimated power (10% input activity, SRAMs at the
   planned 6 mW) and on placement, not on the routed grid or the workload.
   How ``signoff`` spreads a hardened block's current over its pins was not

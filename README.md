@@ -31,6 +31,10 @@ their columns and egress at the east end (red). Repeaters and port buffers
 are the grey dots. The 10.8 um columns at the die's west and east edges hold
 the port buffers.
 
+![Routed top](doc/images/jtx_top_route.png)
+
+The routed top (run top-b13), drawn the same way from its routed database.
+
 ## Status
 
 The design is not signed off. RTL, testbenches, reference model, protocol
@@ -40,10 +44,12 @@ commit `3d31685` of the flow), and a whole `signoff` run has been made on it
 (`runs/lane_signoff.rst`). The top places and routes globally without overflow
 (run top-b13, `runs/top_back_end.rst`), with setup missed by 301 ps and hold by
 158 ps on global routes. Its first detailed route (14 threads) ended with no
-violations after seven iterations in 2 hours 31 minutes. Its final stage, GDS
-and `signoff` run had not ended at commit time. RTL freeze has not been
-declared, since the top's worst paths (clock gates in station 3, behind 600 ps
-of wire from ingress 3 at the west edge) call for a register stage in the RTL.
+violations after seven iterations in 2 hours 31 minutes, and the top is
+streamed to GDS. On extracted parasitics it reads WNS -167.1 ps and hold -183.4
+ps. Its whole `signoff` run had not ended at commit time. RTL freeze has not
+been declared, since the top's worst paths (clock gates in station 3, behind
+600 ps of wire from ingress 3 at the west edge) call for a register stage in
+the RTL.
 
 Function figures come from a CI trial of `make test` on a clean clone of commit
 `61c4174` (24 minutes beside the top's detailed route; `08a1924` took 18 on a
@@ -77,7 +83,8 @@ named below has its row in `runs/runs.csv`.
 | Lane sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | FAIL: 24 checks pass (DRC, LVS, routing, grid, IR, power, equivalence, gate-level simulation among them); structure, slack, clocks and electrical fail. Structure has since passed alone (`--only structure`), with the 106 reserved record bits listed as unread | lane-5, `runs/lane_signoff.rst` | open, every miss in `signoff/pending` |
 | Lane power (workload, TT) | no limit | 57.3 mW a lane | lane-5 sign-off | recorded |
 | Scan shift, final lane netlist | every chain shifts | 4 chains, 10,101 flops, none out of place | `make scan-shift-lane` on lane-5 | met |
-| Top DRC, LVS, routing, extracted timing, power; flat timing and per-port report on extracted parasitics | as specified | not run at commit time: the top is routed (0 router violations), its final stage and sign-off run follow | top-b13 | open |
+| Top routed, extracted (flow's final stage) | setup and hold met at SS and FF | WNS -167.1 ps, TNS -3.43 ns, hold -183.4 ps; 0 router violations; GDS streamed | top-b13 | missed |
+| Top sign-off, whole run; flat timing and per-port report on extracted parasitics | as specified | not finished at commit time | top-b13 | open |
 
 `signoff/pending` lists the misses that the project's own scripts measure.
 
