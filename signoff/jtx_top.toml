@@ -35,6 +35,84 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops and stitched by placement after synthesis"
 
+# Reserved record bits
+[[allow]]
+what = "unread_input"
+names = [
+    "ingress0_data[133]", "ingress0_data[134]", "ingress0_data[135]", "ingress0_data[153]", "ingress0_data[154]", "ingress0_data[155]",
+    "ingress0_data[156]", "ingress0_data[157]", "ingress0_data[158]", "ingress0_data[159]", "ingress0_data[160]", "ingress0_data[161]",
+    "ingress0_data[162]", "ingress0_data[163]", "ingress0_data[164]", "ingress0_data[165]", "ingress0_data[166]", "ingress0_data[167]",
+    "ingress0_data[168]", "ingress0_data[169]", "ingress0_data[170]", "ingress0_data[171]", "ingress0_data[172]", "ingress0_data[173]",
+    "ingress0_data[174]", "ingress0_data[175]", "ingress0_data[176]", "ingress0_data[177]", "ingress0_data[178]", "ingress0_data[179]",
+    "ingress0_data[180]", "ingress0_data[181]", "ingress0_data[182]", "ingress0_data[183]", "ingress0_data[184]", "ingress0_data[185]",
+    "ingress0_data[186]", "ingress0_data[187]", "ingress0_data[188]", "ingress0_data[189]", "ingress0_data[190]", "ingress0_data[191]",
+    "ingress0_data[192]", "ingress0_data[193]", "ingress0_data[194]", "ingress0_data[195]", "ingress0_data[196]", "ingress0_data[197]",
+    "ingress0_data[198]", "ingress0_data[199]", "ingress0_data[200]", "ingress0_data[201]", "ingress0_data[202]", "ingress0_data[203]",
+    "ingress0_data[204]", "ingress0_data[205]", "ingress0_data[206]", "ingress0_data[207]", "ingress0_data[208]", "ingress0_data[209]",
+    "ingress0_data[210]", "ingress0_data[211]", "ingress0_data[212]", "ingress0_data[213]", "ingress0_data[214]", "ingress0_data[215]",
+    "ingress0_data[216]", "ingress0_data[217]", "ingress0_data[218]", "ingress0_data[219]", "ingress0_data[220]", "ingress0_data[221]",
+    "ingress0_data[222]", "ingress0_data[223]", "ingress0_data[224]", "ingress0_data[225]", "ingress0_data[226]", "ingress0_data[227]",
+    "ingress0_data[228]", "ingress0_data[229]", "ingress0_data[230]", "ingress0_data[231]", "ingress0_data[232]", "ingress0_data[233]",
+    "ingress0_data[234]", "ingress0_data[235]", "ingress0_data[236]", "ingress0_data[237]", "ingress0_data[238]", "ingress0_data[239]",
+    "ingress0_data[240]", "ingress0_data[241]", "ingress0_data[242]", "ingress0_data[243]", "ingress0_data[244]", "ingress0_data[245]",
+    "ingress0_data[246]", "ingress0_data[247]", "ingress0_data[248]", "ingress0_data[249]", "ingress0_data[250]", "ingress0_data[251]",
+    "ingress0_data[252]", "ingress0_data[253]", "ingress0_data[254]", "ingress0_data[255]", "ingress1_data[133]", "ingress1_data[134]",
+    "ingress1_data[135]", "ingress1_data[153]", "ingress1_data[154]", "ingress1_data[155]", "ingress1_data[156]", "ingress1_data[157]",
+    "ingress1_data[158]", "ingress1_data[159]", "ingress1_data[160]", "ingress1_data[161]", "ingress1_data[162]", "ingress1_data[163]",
+    "ingress1_data[164]", "ingress1_data[165]", "ingress1_data[166]", "ingress1_data[167]", "ingress1_data[168]", "ingress1_data[169]",
+    "ingress1_data[170]", "ingress1_data[171]", "ingress1_data[172]", "ingress1_data[173]", "ingress1_data[174]", "ingress1_data[175]",
+    "ingress1_data[176]", "ingress1_data[177]", "ingress1_data[178]", "ingress1_data[179]", "ingress1_data[180]", "ingress1_data[181]",
+    "ingress1_data[182]", "ingress1_data[183]", "ingress1_data[184]", "ingress1_data[185]", "ingress1_data[186]", "ingress1_data[187]",
+    "ingress1_data[188]", "ingress1_data[189]", "ingress1_data[190]", "ingress1_data[191]", "ingress1_data[192]", "ingress1_data[193]",
+    "ingress1_data[194]", "ingress1_data[195]", "ingress1_data[196]", "ingress1_data[197]", "ingress1_data[198]", "ingress1_data[199]",
+    "ingress1_data[200]", "ingress1_data[201]", "ingress1_data[202]", "ingress1_data[203]", "ingress1_data[204]", "ingress1_data[205]",
+    "ingress1_data[206]", "ingress1_data[207]", "ingress1_data[208]", "ingress1_data[209]", "ingress1_data[210]", "ingress1_data[211]",
+    "ingress1_data[212]", "ingress1_data[213]", "ingress1_data[214]", "ingress1_data[215]", "ingress1_data[216]", "ingress1_data[217]",
+    "ingress1_data[218]", "ingress1_data[219]", "ingress1_data[220]", "ingress1_data[221]", "ingress1_data[222]", "ingress1_data[223]",
+    "ingress1_data[224]", "ingress1_data[225]", "ingress1_data[226]", "ingress1_data[227]", "ingress1_data[228]", "ingress1_data[229]",
+    "ingress1_data[230]", "ingress1_data[231]", "ingress1_data[232]", "ingress1_data[233]", "ingress1_data[234]", "ingress1_data[235]",
+    "ingress1_data[236]", "ingress1_data[237]", "ingress1_data[238]", "ingress1_data[239]", "ingress1_data[240]", "ingress1_data[241]",
+    "ingress1_data[242]", "ingress1_data[243]", "ingress1_data[244]", "ingress1_data[245]", "ingress1_data[246]", "ingress1_data[247]",
+    "ingress1_data[248]", "ingress1_data[249]", "ingress1_data[250]", "ingress1_data[251]", "ingress1_data[252]", "ingress1_data[253]",
+    "ingress1_data[254]", "ingress1_data[255]", "ingress2_data[133]", "ingress2_data[134]", "ingress2_data[135]", "ingress2_data[153]",
+    "ingress2_data[154]", "ingress2_data[155]", "ingress2_data[156]", "ingress2_data[157]", "ingress2_data[158]", "ingress2_data[159]",
+    "ingress2_data[160]", "ingress2_data[161]", "ingress2_data[162]", "ingress2_data[163]", "ingress2_data[164]", "ingress2_data[165]",
+    "ingress2_data[166]", "ingress2_data[167]", "ingress2_data[168]", "ingress2_data[169]", "ingress2_data[170]", "ingress2_data[171]",
+    "ingress2_data[172]", "ingress2_data[173]", "ingress2_data[174]", "ingress2_data[175]", "ingress2_data[176]", "ingress2_data[177]",
+    "ingress2_data[178]", "ingress2_data[179]", "ingress2_data[180]", "ingress2_data[181]", "ingress2_data[182]", "ingress2_data[183]",
+    "ingress2_data[184]", "ingress2_data[185]", "ingress2_data[186]", "ingress2_data[187]", "ingress2_data[188]", "ingress2_data[189]",
+    "ingress2_data[190]", "ingress2_data[191]", "ingress2_data[192]", "ingress2_data[193]", "ingress2_data[194]", "ingress2_data[195]",
+    "ingress2_data[196]", "ingress2_data[197]", "ingress2_data[198]", "ingress2_data[199]", "ingress2_data[200]", "ingress2_data[201]",
+    "ingress2_data[202]", "ingress2_data[203]", "ingress2_data[204]", "ingress2_data[205]", "ingress2_data[206]", "ingress2_data[207]",
+    "ingress2_data[208]", "ingress2_data[209]", "ingress2_data[210]", "ingress2_data[211]", "ingress2_data[212]", "ingress2_data[213]",
+    "ingress2_data[214]", "ingress2_data[215]", "ingress2_data[216]", "ingress2_data[217]", "ingress2_data[218]", "ingress2_data[219]",
+    "ingress2_data[220]", "ingress2_data[221]", "ingress2_data[222]", "ingress2_data[223]", "ingress2_data[224]", "ingress2_data[225]",
+    "ingress2_data[226]", "ingress2_data[227]", "ingress2_data[228]", "ingress2_data[229]", "ingress2_data[230]", "ingress2_data[231]",
+    "ingress2_data[232]", "ingress2_data[233]", "ingress2_data[234]", "ingress2_data[235]", "ingress2_data[236]", "ingress2_data[237]",
+    "ingress2_data[238]", "ingress2_data[239]", "ingress2_data[240]", "ingress2_data[241]", "ingress2_data[242]", "ingress2_data[243]",
+    "ingress2_data[244]", "ingress2_data[245]", "ingress2_data[246]", "ingress2_data[247]", "ingress2_data[248]", "ingress2_data[249]",
+    "ingress2_data[250]", "ingress2_data[251]", "ingress2_data[252]", "ingress2_data[253]", "ingress2_data[254]", "ingress2_data[255]",
+    "ingress3_data[133]", "ingress3_data[134]", "ingress3_data[135]", "ingress3_data[153]", "ingress3_data[154]", "ingress3_data[155]",
+    "ingress3_data[156]", "ingress3_data[157]", "ingress3_data[158]", "ingress3_data[159]", "ingress3_data[160]", "ingress3_data[161]",
+    "ingress3_data[162]", "ingress3_data[163]", "ingress3_data[164]", "ingress3_data[165]", "ingress3_data[166]", "ingress3_data[167]",
+    "ingress3_data[168]", "ingress3_data[169]", "ingress3_data[170]", "ingress3_data[171]", "ingress3_data[172]", "ingress3_data[173]",
+    "ingress3_data[174]", "ingress3_data[175]", "ingress3_data[176]", "ingress3_data[177]", "ingress3_data[178]", "ingress3_data[179]",
+    "ingress3_data[180]", "ingress3_data[181]", "ingress3_data[182]", "ingress3_data[183]", "ingress3_data[184]", "ingress3_data[185]",
+    "ingress3_data[186]", "ingress3_data[187]", "ingress3_data[188]", "ingress3_data[189]", "ingress3_data[190]", "ingress3_data[191]",
+    "ingress3_data[192]", "ingress3_data[193]", "ingress3_data[194]", "ingress3_data[195]", "ingress3_data[196]", "ingress3_data[197]",
+    "ingress3_data[198]", "ingress3_data[199]", "ingress3_data[200]", "ingress3_data[201]", "ingress3_data[202]", "ingress3_data[203]",
+    "ingress3_data[204]", "ingress3_data[205]", "ingress3_data[206]", "ingress3_data[207]", "ingress3_data[208]", "ingress3_data[209]",
+    "ingress3_data[210]", "ingress3_data[211]", "ingress3_data[212]", "ingress3_data[213]", "ingress3_data[214]", "ingress3_data[215]",
+    "ingress3_data[216]", "ingress3_data[217]", "ingress3_data[218]", "ingress3_data[219]", "ingress3_data[220]", "ingress3_data[221]",
+    "ingress3_data[222]", "ingress3_data[223]", "ingress3_data[224]", "ingress3_data[225]", "ingress3_data[226]", "ingress3_data[227]",
+    "ingress3_data[228]", "ingress3_data[229]", "ingress3_data[230]", "ingress3_data[231]", "ingress3_data[232]", "ingress3_data[233]",
+    "ingress3_data[234]", "ingress3_data[235]", "ingress3_data[236]", "ingress3_data[237]", "ingress3_data[238]", "ingress3_data[239]",
+    "ingress3_data[240]", "ingress3_data[241]", "ingress3_data[242]", "ingress3_data[243]", "ingress3_data[244]", "ingress3_data[245]",
+    "ingress3_data[246]", "ingress3_data[247]", "ingress3_data[248]", "ingress3_data[249]", "ingress3_data[250]", "ingress3_data[251]",
+    "ingress3_data[252]", "ingress3_data[253]", "ingress3_data[254]", "ingress3_data[255]",
+]
+reason = "Bits 135 to 133 and 255 to 153 of every ingress record are reserved in the Froghopper-JTX interface (section Record layout). The source sends them as zero, and the stations pass records on to the lanes with these bits driven as zero (Froghopper-JTX specification, section Ingress and decode), so nothing in the block reads them."
+
 # Activity for power: the four-stream workload over its measurement window
 [power]
 workload = "test=workload,seed=1"
