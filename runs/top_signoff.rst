@@ -68,6 +68,37 @@ and the assertions stay quiet, which is why the bench passes there. The fix
 is a guard on the lane's assertions that waits for the first reset (an RTL
 change). It was not made in this pass.
 
+Flat timing on extracted parasitics
+-----------------------------------
+
+``make measure MEASURE_FROM=signoff`` reads both levels' netlists as the
+sign-off runs exported them, the top's SPEF of this run and the lane's SPEF of
+its own run once in each of the eight lanes, with propagated clocks through
+both trees. Its first session, func mode at SS, had ended when this record was
+committed (``build/measure/flat_func_SS.rpt``):
+
+::
+
+    setup WNS -167.1, TNS -5224.4, failing endpoints 249
+    hold worst -183.4, TNS -66482.7, failing endpoints 3614
+
+====================  ==================  ==================
+From, to              Setup (ps), fails   Hold (ps), fails
+====================  ==================  ==================
+port to spine         -119.7, 11          -3.8, 12
+spine to spine        -167.1, 110         -183.4, 3,602
+spine to lanes        +54.5 (lane 2)      +102.0 (lane 5)
+lanes to spine        +55.4 (lane 6)      +39.4 (lane 3)
+inside each lane      -40.9, 16           +8.0
+====================  ==================  ==================
+
+Every path across a lane's edge meets setup and hold at SS in all eight
+contexts. The misses are the spine's own (the clock gates in station 3, and
+hold from the tree's imbalance) and the lane's own 16 endpoints in each copy.
+The func FF, shift SS and shift FF sessions, the per-port report, the flat
+clock insertion and skew, the clock slew and the level figures were still to
+come, and are not in this record.
+
 Not checked
 -----------
 
