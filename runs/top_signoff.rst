@@ -89,7 +89,7 @@ port to spine         -119.7, 11          -3.8, 12
 spine to spine        -167.1, 110         -183.4, 3,602
 spine to lanes        +54.5 (lane 2)      +102.0 (lane 5)
 lanes to spine        +55.4 (lane 6)      +39.4 (lane 3)
-inside each lane      -40.9, 16           +8.0
+inside each lane      -40.9, 16           +7.9
 ====================  ==================  ==================
 
 Every path across a lane's edge meets setup and hold at SS in all eight
