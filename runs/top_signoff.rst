@@ -88,7 +88,7 @@ From, to              Setup (ps), fails   Hold (ps), fails
 port to spine         -119.7, 11          -3.8, 12
 spine to spine        -167.1, 110         -183.4, 3,602
 spine to lanes        +54.5 (lane 2)      +102.0 (lane 5)
-lanes to spine        +55.4 (lane 6)      +39.4 (lane 3)
+lanes to spine        +55.4 (lane 6)      +23.6 (lane 5)
 inside each lane      -40.9, 16           +7.9
 ====================  ==================  ==================
 
