@@ -29,6 +29,10 @@ printed by then:
     N/A   antenna      the kit has no antenna rules
     FAIL  gatesim      0 of 20 items passed, 684 s
             fail synth/test=kinds,seed=1: fails from seed1, seed2, ones: %Error: jtx_text_packer.sv:300: Assertion failed in jtx_top_tb.dut.u_u_lane2.u_text_packer
+    PASS  mutants      2 of 2 items passed, 1633 s
+    PASS  power        3 of 3 items passed, 2559 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: each jtx_lane counts with the 57.28 mW of its own run
 
 Structure
 ---------
@@ -103,7 +107,7 @@ Not checked
 -----------
 
 - The checks that had not reported when this record was committed (among
-  them crossings, mutants, placement, grid, routing, LVS, DRC, IR, power,
-  parasitics, corners, slack, clocks and electrical) are not in it.
+  them crossings, placement, grid, routing, LVS, DRC, IR, parasitics,
+  corners, slack, clocks and electrical) are not in it.
 - ``--record`` writes the run's figures to ``runs/signoff.csv`` when the run
   ends. Those figures are not in this commit.
