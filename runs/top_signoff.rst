@@ -99,9 +99,14 @@ inside each lane      -40.9, 16           +7.9
 Every path across a lane's edge meets setup and hold at SS in all eight
 contexts. The misses are the spine's own (the clock gates in station 3, and
 hold from the tree's imbalance) and the lane's own 16 endpoints in each copy.
-The func FF, shift SS and shift FF sessions, the per-port report, the flat
-clock insertion and skew, the clock slew and the level figures were still to
-come, and are not in this record.
+
+The func FF session (``build/measure/flat_func_FF.rpt``) met setup everywhere
+(WNS +110.9 ps) and missed hold at 6,895 endpoints: 6,805 in the spine (worst
+-130.0 ps), 11 inside each lane (-3.0 ps, the lane's own miss), one from the
+spine into lane 5 (-27.6 ps) and one from the spine to a port (-8.9 ps). The
+shift sessions, the per-port report, the flat clock insertion and skew, the
+clock slew and the level figures were still to come, and are not in this
+record.
 
 Not checked
 -----------
