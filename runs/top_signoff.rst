@@ -33,6 +33,8 @@ printed by then:
     PASS  power        3 of 3 items passed, 2559 s
             note: activity comes from a run without cell delays, so glitch power is left out
             note: each jtx_lane counts with the 57.28 mW of its own run
+    PASS  grid         7 of 7 items passed, 3628 s
+    PASS  placement    4 of 4 items passed, 3682 s
 
 Structure
 ---------
@@ -112,7 +114,7 @@ Not checked
 -----------
 
 - The checks that had not reported when this record was committed (among
-  them crossings, placement, grid, routing, LVS, DRC, IR, parasitics,
-  corners, slack, clocks and electrical) are not in it.
+  them crossings, routing, LVS, DRC, IR, parasitics, corners, slack, clocks
+  and electrical) are not in it.
 - ``--record`` writes the run's figures to ``runs/signoff.csv`` when the run
   ends. Those figures are not in this commit.

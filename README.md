@@ -84,7 +84,7 @@ named below has its row in `runs/runs.csv`.
 | Lane power (workload, TT) | no limit | 57.3 mW a lane | lane-5 sign-off | recorded |
 | Scan shift, final lane netlist | every chain shifts | 4 chains, 10,101 flops, none out of place | `make scan-shift-lane` on lane-5 | met |
 | Top routed, extracted (flow's final stage) | setup and hold met at SS and FF | WNS -167.1 ps, TNS -3.43 ns, hold -183.4 ps; 0 router violations; GDS streamed | top-b13 | missed |
-| Top sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | under way at commit time; reported so far: lock, size, design, bench, coverage, mutants and power pass; structure failed on the 424 reserved ingress bits (now listed, passes alone); equiv and rtl differ only on the lanes' 32 `scan_in` pins (tool rows); gate-level simulation 0 of 20 (a lane assertion at time 0 behind the reset pipeline) | top-b13, `runs/top_signoff.rst` | open |
+| Top sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | under way at commit time; reported so far: lock, size, design, bench, coverage, mutants, power, grid and placement pass; structure failed on the 424 reserved ingress bits (now listed, passes alone); equiv and rtl differ only on the lanes' 32 `scan_in` pins (tool rows); gate-level simulation 0 of 20 (a lane assertion at time 0 behind the reset pipeline) | top-b13, `runs/top_signoff.rst` | open |
 | Flat timing and per-port report on extracted parasitics | budgets met | func SS: WNS -167.1 ps (spine), -40.9 ps inside each lane, hold -183.4 ps (spine); every path across a lane edge met in all eight contexts. func FF: setup met, hold -130.0 ps in the spine (6,805 endpoints), -27.6 ps from the spine into lane 5 (one endpoint), -3.0 ps inside each lane. Shift and the per-port report under way at commit time | `make measure MEASURE_FROM=signoff` on top-b13, lane-5 | open |
 
 `signoff/pending` lists the misses that the project's own scripts measure.
