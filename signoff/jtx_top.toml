@@ -30,10 +30,10 @@ model = ["tb/models/fakeram_256x128.v"]
 
 # Scan chains
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped to scan flops and stitched by placement after synthesis"
+reason = "flops are swapped to scan flops and stitched by placement after synthesis; the RTL ties each lane's scan_in to 0, and the chains drive them from the spine's segments, which a lane reads only with scan_en = 1 (the lane's own equiv and rtl compare it with scan_en = 0 and its scan_in left free)"
 
 # Reserved record bits
 [[allow]]

@@ -286,6 +286,30 @@ module jtx_top_tb;
         end
     end
 
+    // The design's own assertions judge state that reset has set. Every flop starts
+    // from an arbitrary state, and rst_n reaches every register through four register
+    // stages (the specification, Reset, Minimum length; the lanes take the last two
+    // inside jtx_lane), so a lane can see its rst_n high before reset has reached it.
+    // The assertions are off from time 0 until the fourth edge after rst_n is first
+    // sampled low, at which every register's rst_n is low.
+    localparam int RESET_STAGES = 4;
+    int reset_low_edges = 0;
+
+    initial begin
+        $assertoff;
+    end
+
+    always @(posedge clk) begin
+        if (reset_low_edges > 0 || !rst_n) begin
+            if (reset_low_edges < RESET_STAGES) begin
+                reset_low_edges <= reset_low_edges + 1;
+            end else if (reset_low_edges == RESET_STAGES) begin
+                reset_low_edges <= reset_low_edges + 1;
+                $asserton;
+            end
+        end
+    end
+
     // Reset, egress ready, events, end of test
     longint reset_from;
     longint reset_until;
