@@ -1,12 +1,17 @@
-Top: first sign-off run
-=======================
+Top: sign-off runs
+==================
 
-``signoff run signoff/jtx_top.toml -j 14 --record``, whole, on the routed top
-of run top-b13 (flow at commit ``df98c3b``, RTL unchanged since ``fc2dffb``),
-with the lane's views and GDS of run lane-5, in both modes at SS, TT and FF.
-It started at 11:13 UTC beside the project's own flat measurements, and was
-still running when this record was last committed. The lines that the tool had
-printed by then:
+Two whole runs of ``signoff run signoff/jtx_top.toml --record`` were made on
+the routed top of run top-b13 (flow at commit ``df98c3b``, RTL unchanged since
+``fc2dffb``), with the lane's views and GDS of run lane-5, in both modes at
+SS, TT and FF.
+
+First run
+---------
+
+Started at 11:13 UTC (``-j 14``), on the configuration of commit ``df98c3b``.
+The session that ran it ended after the ``placement`` check, so it has no
+verdict. The lines that the tool had printed:
 
 ::
 
@@ -36,85 +41,216 @@ printed by then:
     PASS  grid         7 of 7 items passed, 3628 s
     PASS  placement    4 of 4 items passed, 3682 s
 
-Structure
----------
+What the first run found, and what changed before the second:
 
-The 424 unread inputs are the reserved bits of the four ingress records (bits
-135 to 133 and 255 to 153 of each), the same bits that the lane leaves unread.
-They are now listed under ``[[allow]]`` with their reason, and a run of
-``--only structure`` on the same layout passes:
+- ``structure``: the 424 unread inputs are the reserved bits of the four
+  ingress records (bits 135 to 133 and 255 to 153 of each), the same bits that
+  the lane leaves unread. They are listed under ``[[allow]]`` with their reason
+  since commit ``34b5ec0``.
+- ``equiv`` and ``rtl``: every difference was a lane ``scan_in`` pin. The scan
+  chains are stitched by placement after synthesis, so in the layout each
+  lane's four ``scan_in`` pins are driven by the end of its spine segment,
+  where the RTL ties them to 0. ``[[inserted]]`` takes ports only (a trial
+  entry with ``u_lane*/scan_in*`` under ``ports`` was refused: ``matches no
+  port of the final netlist``, again in signoff 1.6d), but its ``hold`` takes
+  instance pins. Since commit ``734d84b`` it holds ``u_lane*/scan_in*`` at 0,
+  as the RTL ties them. A lane reads ``scan_in`` only with ``scan_en`` at 1,
+  and the lane's own ``equiv`` and ``rtl`` compare it with ``scan_en`` at 0
+  and ``scan_in`` listed as inserted. ``--only equiv`` on the same layout then
+  passed (153 s).
+- ``gatesim``: all 20 runs stopped at time 0 on the lane's own assertion
+  (``rtl/jtx_text_packer.sv`` line 300, ``room <= 512``), in every drawn
+  starting state. A lane's ``rst_n`` comes from the spine's pipelined reset
+  tree, whose flops start from the drawn state and read 1 until the reset has
+  passed through them, so the lanes' assertions judged state that no reset had
+  set. Since commit ``734d84b`` the top bench turns assertions off at time 0
+  and on at the fourth edge after ``rst_n`` is first sampled low, when every
+  register's ``rst_n`` is low (the specification, Reset, Minimum length). The
+  RTL is unchanged. ``--only gatesim`` on the same layout then passed 20 of 20
+  runs (460 s).
+
+Second run
+----------
+
+Started at 12:59 UTC (``-j 8``) from a second checkout of commit ``734d84b``,
+beside the flat measurements below and a lane trial. From that checkout the
+tool finds no lock to compare with, so ``lock`` reads N/A here; ``--only
+lock`` from the project's own checkout passed (2 of 2 items). The tool's lines:
 
 ::
 
-    PASS  structure    7 of 7 items passed, 184 s
+    signoff 1.6d: jtx_top (block, asap7); logs in /var/cache/froghopper/build/signoff/jtx_top
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 139 s
+            note: cells inside jtx_lane are not counted
+    PASS  design       14 of 14 items passed, 149 s
+    PASS  structure    7 of 7 items passed, 198 s
             note: unread inputs that are listed: 424
+    PASS  equiv        6 of 6 items passed, 231 s
+            note: compared only with scan_en = 0, u_lane*/scan_in* = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+    PASS  bench        13 of 13 items passed, 237 s
+    PASS  rtl          6 of 6 items passed, 249 s
+            note: compared only with scan_en = 0, u_lane*/scan_in* = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+    PASS  coverage     3 of 3 items passed, 283 s
+            note: 10 points in constant functions, or in code that constants switch off, are not counted
+    N/A   antenna      the kit has no antenna rules
+    PASS  gatesim      20 of 20 items passed, 616 s
+    PASS  mutants      2 of 2 items passed, 1604 s
+            note: survivor 93 (control): rtl/jtx_token_asm.sv:643: 't2_free & head_valid' stuck at 0 as the condition of 'upper <= current_index == 2'd1;', in the logic of u_lane6.u_token_asm.g_slice[4].g_upper.upper
+            note: survivor 103 (control): rtl/jtx_token_asm.sv:707: 'present != 4'd0' stuck at 1, in the logic of u_lane5.u_token_asm.piece_valid_next
+    PASS  crossings    2 of 2 items passed, 2324 s
+            note: mode shift only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+    PASS  placement    4 of 4 items passed, 2359 s
+    PASS  grid         7 of 7 items passed, 3857 s
 
-Equivalence against the synthesised netlist and the RTL
--------------------------------------------------------
+The run had not ended when this record was last committed.
 
-Every difference is a lane ``scan_in`` pin. The scan chains are stitched by
-placement after synthesis, so in the layout each lane's four ``scan_in`` pins
-are driven by the end of its spine segment, while the synthesised netlist and
-the RTL drive them as the RTL does. ``[[inserted]]`` takes ports only: a trial
-entry with ``u_lane*/scan_in*`` stopped the check (``matches no port of the
-final netlist``). These two items are therefore 'tool:' rows in
-``signoff/pending``, with the top's scan shift simulation through every chain
-as the project's own check beside them.
+Flat timing and the project's own measurements
+----------------------------------------------
 
-Gate-level simulation
----------------------
-
-All 20 runs stop at time 0 on the lane's own assertion
-(``rtl/jtx_text_packer.sv`` line 300, ``room <= 512``), in every drawn
-starting state. A lane's ``rst_n`` comes from the spine's pipelined reset
-tree (``lane_rst_n`` of ``u_reset``), whose flops start from the drawn state
-and read 1 until the reset has passed through them, while the lane's
-assertions are guarded by ``rst_n`` alone. On RTL those flops start unknown
-and the assertions stay quiet, which is why the bench passes there. The fix
-is a guard on the lane's assertions that waits for the first reset (an RTL
-change). It was not made in this pass.
-
-Flat timing on extracted parasitics
------------------------------------
-
-``make measure MEASURE_FROM=signoff`` reads both levels' netlists as the
-sign-off runs exported them, the top's SPEF of this run and the lane's SPEF of
-its own run once in each of the eight lanes, with propagated clocks through
-both trees. Its first session, func mode at SS, had ended when this record was
-committed (``build/measure/flat_func_SS.rpt``):
+``make measure MEASURE_FROM=signoff`` (``scripts/measure.mk``) reads both
+levels' netlists as the sign-off runs exported them (``layout/final.v``), the
+top's SPEF of its first whole run and the lane's SPEF of its own run, read once
+in each of the eight lanes (``read_spef -path``), with clocks propagated
+through both trees. The sessions ran on copies of those files from 12:39 to
+13:38 UTC, since a new whole run empties its folder first. The layout and
+parasitics are those of top-b13 and lane-5 either way.
 
 ::
 
-    setup WNS -167.1, TNS -5224.4, failing endpoints 249
-    hold worst -183.4, TNS -66482.7, failing endpoints 3614
+    Flat timing of jtx_top and eight jtx_lane (ps)
+    mode   corner setup WNS  setup TNS  failing      hold  failing  clocks    parasitics
+    func   SS      -167.1    -5224.4      249    -183.4     3614  propagated extracted
+    func   FF       110.9        0.0        0    -130.0     6895  propagated extracted
+    shift  SS      4782.5        0.0        0    -183.4     3614  propagated extracted
+    shift  FF      5130.8        0.0        0    -130.0     6895  propagated extracted
 
-====================  ==================  ==================
-From, to              Setup (ps), fails   Hold (ps), fails
-====================  ==================  ==================
-port to spine         -119.7, 11          -3.8, 12
-spine to spine        -167.1, 110         -183.4, 3,602
-spine to lanes        +54.5 (lane 2)      +102.0 (lane 5)
-lanes to spine        +55.4 (lane 6)      +23.6 (lane 5)
-inside each lane      -40.9, 16           +7.9
-====================  ==================  ==================
+By levels, func mode (worst slack in ps, failing endpoints):
 
-Every path across a lane's edge meets setup and hold at SS in all eight
-contexts. The misses are the spine's own (the clock gates in station 3, and
-hold from the tree's imbalance) and the lane's own 16 endpoints in each copy.
+==================  ================  =================  ===================
+From, to            Setup SS          Hold SS            Hold FF
+==================  ================  =================  ===================
+port to spine       -119.7, 11        -3.8, 12           met
+spine to spine      -167.1, 110       -183.4, 3,602      -130.0, 6,805
+spine to port       +47.6             met                -8.9, 1
+spine to lanes      +54.5 (lane 2)    +102.0 (lane 5)    -27.6, 1 (lane 5)
+lanes to spine      +55.4 (lane 6)    +23.6 (lane 5)     met
+inside each lane    -40.9, 16         +7.9               -3.0, 11
+==================  ================  =================  ===================
 
-The func FF session (``build/measure/flat_func_FF.rpt``) met setup everywhere
-(WNS +110.9 ps) and missed hold at 6,895 endpoints: 6,805 in the spine (worst
--130.0 ps), 11 inside each lane (-3.0 ps, the lane's own miss), one from the
-spine into lane 5 (-27.6 ps) and one from the spine to a port (-8.9 ps). The
-shift sessions, the per-port report, the flat clock insertion and skew, the
-clock slew and the level figures were still to come, and are not in this
-record.
+Setup at FF is met everywhere (+110.9 ps). The shift sessions time the
+shift clock and give the same hold misses as func, since scan paths are timed
+in both modes.
+
+Where the worst paths come from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst setup path (``build/measure/flat_func_SS.rpt``) runs from
+``u_broadcast.launch_valid[2]_reg`` at the west edge to the clock gate of
+station 3's config FIFO entry 0:
+
+::
+
+                          743.3  743.3   clock network delay (propagated)
+       2    4.0   62.3   85.5  828.8 ^ u_broadcast.launch_valid[2]_reg/QN (SDFHx1_ASAP7_75t_L)
+       ... seven BUFx16f repeaters, 600 ps ...
+                  55.1    5.1 1517.1 v u_station3.g_broadcast.u_config_fifo.g_entry[0].u_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)
+                        486.0 1427.0   clock network delay (propagated)
+                        -58.7 1350.0   library setup time
+                              -167.1   slack (VIOLATED)
+
+From the launching clock pin to the gate's setup the path takes 774 ps, inside
+the 911 ps that the period leaves after uncertainty. The miss is the clock: the
+gate's clock pin sees the edge at 486 ps and the launching register at 743 ps.
+A probe of the routed database (``openroad``, the clock path traced from each
+pin) shows why. The gate hangs on the ungated tree's leaf ``clkbuf_leaf_14_clk``
+through a repair buffer 75 um away, while the launching register sits behind
+14 balancing buffers (``clock_pad_76_*``) that bring the ungated registers to
+the latency of the gated ones. The builder's subtree below each clock gate
+(two buffer levels, then one to five balancing buffers) puts the gate about
+260 ps ahead of its own registers, and a span's enable path cannot give that
+up. The leaf chains below station 3's config gates hold one to five buffers
+(``cts.odb``), so moving them above the gates would win 15 to 75 ps only; the
+subtree below the gates has to become shallower.
+
+The worst hold path runs from ``u_egress1.u_fifo.write_select[0]_reg``
+(clock at 511.8 ps, clock slew 133 ps) into the scan input of
+``u_egress1.skid_beat[254]_reg`` (clock at 811.0 ps). The launching register
+hangs on ``clkbuf_leaf_15_clk_regs``, a BUFx16f that drives nine loads over
+110 um with only four balancing buffers ahead of it, among the early leaves
+that also feed other leaves and that the trimming rounds could not lift.
+
+Port budgets in eight contexts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``measure-ports`` compares each lane port's budget in the lane's SDC with the
+flat arrival in each of the eight lanes, in func at SS and FF
+(``build/measure/port_budget_SS.rpt``, ``port_budget_FF.rpt``): inputs as the
+arrival at the lane's port buffer less the mean clock arrival at that lane's
+registers, outputs as the top's path from the lane's output buffer to its
+capture register. 1,118 port bounds in 8 lanes; 14 are over at SS and 282 at
+FF. Worst margin of each bus (ps; a negative margin is over budget):
+
+==========  ======  ==============  ==============
+Bus         Bound   SS              FF
+==========  ======  ==============  ==============
+rec_data    min     +29.0           -23.4 (lane 4)
+rec_ready   max     -89.9 (lane 1)  +114.0
+rec_ready   min     -23.5 (lane 2)  +95.9
+rec_valid   min     +19.6           -43.4 (lane 5)
+rst_n       max     -40.3 (lane 2)  +134.9
+scan_in     max     -16.8 (lane 2)  +168.3
+scan_in     min     +68.8           -7.8 (lane 3)
+text_valid  max     -91.6 (lane 6)  +66.2
+text_tdata  min     +0.6            +18.4
+==========  ======  ==============  ==============
+
+The other buses keep their budgets in every lane at both corners. Every flat
+path across a lane's edge still meets setup and hold at SS: the budgets are
+the lane's promise to the top and are met only where both trees deliver the
+planned clock, which they do not (below). At FF the misses are input minimum
+bounds, most of them ``rec_data`` and ``rec_valid`` of lanes 4 and 5, whose
+registers see the clock latest: the data reach the lane up to 73 ps
+(``rec_valid`` of lane 5: 93 ps) before
+that lane's mean clock, where the lane's budget allows 50.
+
+Clock insertion, skew, slew and the level figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``measure-clock`` at SS, func, over 96,200 clock sinks of the spine and the
+eight lanes (``build/measure/clock_tree_SS.rpt``):
+
+::
+
+    level      sinks  late min  late max      mean early min
+    spine      15344     585.1     833.9     767.0     510.3
+    u_lane0    10107     757.1     835.2     789.8     658.9
+    u_lane4    10107     769.0     847.0     801.7     669.1
+    insertion 847.0 ps at u_lane4/u_text_packer.g_row[3].g_byte[29].value[0]_reg/CLK (limit 595 ps)
+    skew 261.9 ps, from u_egress1.u_fifo.read_select[1]_reg/CLK (limit 100 ps)
+
+Both are missed: the mean register sees the edge about 790 ps after the ``clk``
+port against the planned 520 (280 to each lane's pin, 240 inside), since the
+lane's tree takes 465 to 675 ps from its pin on extracted wires and the spine
+is balanced to it.
+
+``measure-clock-slew`` found no clock-path slew limit in either level's SDC
+(``set_max_transition -clock_path``), so it had nothing to measure at either
+level, mode or corner; sign-off's ``clocks`` check judges clock slew against
+its own limit. ``measure-levels`` passed on both final databases: SLVT 4.1% of
+the lane's cells and 2.2% of the top's (limit 32%), lane utilization 49.0%
+(held to 45 to 51%) at an outline of 1.96:1, and the widest channel between
+lanes 10.15 um (limit 12 um).
 
 Not checked
 -----------
 
-- The checks that had not reported when this record was committed (among
-  them crossings, routing, LVS, DRC, IR, parasitics, corners, slack, clocks
-  and electrical) are not in it.
+- The checks that the second run had not reported when this record was last
+  committed are not in it.
 - ``--record`` writes the run's figures to ``runs/signoff.csv`` when the run
-  ends. Those figures are not in this commit.
+  ends.

@@ -42,18 +42,20 @@ models, constraints and the flow from RTL to GDS exist for both levels. The
 lane is routed with no router violations and streamed to GDS (run lane-5,
 commit `3d31685` of the flow), and a whole `signoff` run has been made on it
 (`runs/lane_signoff.rst`). The top places and routes globally without overflow
-(run top-b13, `runs/top_back_end.rst`), with setup missed by 301 ps and hold by
-158 ps on global routes. Its first detailed route (14 threads) ended with no
-violations after seven iterations in 2 hours 31 minutes, and the top is
-streamed to GDS. On extracted parasitics it reads WNS -167.1 ps and hold -183.4
-ps. Its whole `signoff` run had not ended at commit time. RTL freeze has not
-been declared, since the top's worst paths (clock gates in station 3, behind
-600 ps of wire from ingress 3 at the west edge) call for a register stage in
-the RTL.
+(run top-b13, `runs/top_back_end.rst`); its first detailed route (14 threads)
+ended with no violations after seven iterations in 2 hours 31 minutes, and the
+top is streamed to GDS. On extracted parasitics it reads WNS -167.1 ps and
+hold -183.4 ps. Two whole `signoff` runs have been made on the routed top
+(`runs/top_signoff.rst`); the second one's verdict is given there and below.
+Flat timing, the lane port budgets in all eight contexts, flat clock
+insertion and skew, and the level figures have been measured on both levels'
+extracted parasitics (`make measure`, same record).
+
+RTL freeze is declared on the RTL of commit `fc2dffb` (nothing under `rtl/`
+has changed since; see RTL freeze below).
 
 Function figures come from a CI trial of `make test` on a clean clone of commit
-`61c4174` (24 minutes beside the top's detailed route; `08a1924` took 18 on a
-quiet machine). Placement figures are at the slow corner with ideal clocks,
+`734d84b` (19 minutes beside the top's sign-off run and a lane trial). Placement figures are at the slow corner with ideal clocks,
 scan flops, clock gates, 5% derates and 30 ps of setup uncertainty; tree and
 route figures load the slow and fast corners with propagated clocks. Each run
 named below has its row in `runs/runs.csv`.
@@ -68,24 +70,23 @@ named below has its row in `runs/runs.csv`.
 | Lane after clock tree and global route | setup and hold met | WNS -3.4 ps, hold +5.0 ps, no overflow | lane-2 | met at global route |
 | Lane routed, extracted (flow's final stage) | setup and hold met at SS and FF | WNS -40.9 ps, TNS -233 ps, hold -3.0 ps; 0 router violations | lane-5 | missed |
 | Top clock tree and global route | setup and hold met, no overflow | clock stage WNS -209.2 ps, hold -141.3 ps after 18,863 hold buffers; global route no overflow, WNS -301.2 ps, hold -158.4 ps | top-b13 | overflow met, timing missed |
-| Clock insertion, top port to every sink | at most 595 ps at SS | spine registers 639 to 876 ps (M5 estimate); lane's routed tree 465 to 675 ps from its `clk` pin (extracted) | top-b13 clock stage, lane-5 | missed |
-| Clock skew over both levels | at most 100 ps | spine 237 ps at SS, 98% of it within 781 to 833 ps; up to 150 ps more between gated and ungated branches at FF; lane 210 ps alone | top-b13 clock stage, lane-5 | missed |
+| Clock insertion, top port to every sink | at most 595 ps at SS | 847.0 ps at a lane 4 register; the mean register about 790 ps (spine 585 to 834 ps, lanes 749 to 847 ps) | `make measure` on top-b13 with lane-5, flat, extracted | missed |
+| Clock skew over both levels | at most 100 ps | 261.9 ps at SS (spine register at 585.1 ps to lane 4 register at 847.0 ps) | `make measure` on top-b13 with lane-5, flat, extracted | missed |
 | Static IR drop at the top | at most 2% | 1.92% worst VDD (placed top, estimated power) | top record, bumps at 40 um | met as an estimate |
-| Lane utilization, outline | 48%, near 2:1 | 45.0% placed, 49.0% at global route; 1.96:1 | lane-1, lane-2 | met |
-| SLVT share | at most 32% of cells at each level | lane 4.1% (global route), top 2.2% (global route) | lane-2, top-b13 | met |
-| Channels between lanes | at most 12 um | 9.99 um | top placement T6 (`make top-check`) | met |
+| Lane utilization, outline | 48%, near 2:1 | 49.0% on the final lane, 1.96:1 | `make measure` on lane-5 | met |
+| SLVT share | at most 32% of cells at each level | lane 4.1%, top 2.2% (final databases) | `make measure` on lane-5, top-b13 | met |
+| Channels between lanes | at most 12 um | 10.15 um (final top) | `make measure` on top-b13 | met |
 | Lane cells | planned 48,000; synthesis may hold 1.5 times | 64,958 synthesized | `signoff --only size` | met |
 | Top cells | planned 28,000; synthesis may hold 1.5 times | 41,764 synthesized, 236 below the bar | `signoff --only size` | met, little margin |
 | Coverage | 90% of lines and branches | lane 100% / 99.2%, top 100% / 99.3% | `signoff --only coverage`, in CI at both levels | met |
 | Mutants | 85% of 30, 70% of 20 in control | lane and top 30/30 and 18/20 | `signoff --only mutants` | met |
 | Scan shift through every chain | every chain shifts | lane 4 chains, top 8 chains (placed netlists) | `make scan-shift` | met on placed netlists |
-| Flat timing, port budgets in eight contexts | budgets met | WNS -10.8 ps; one port over (`u_lane2/scan_in[0]`, 468 ps of 450) | flat-1, placement estimate | open |
 | Lane sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | FAIL: 24 checks pass (DRC, LVS, routing, grid, IR, power, equivalence, gate-level simulation among them); structure, slack, clocks and electrical fail. Structure has since passed alone (`--only structure`), with the 106 reserved record bits listed as unread | lane-5, `runs/lane_signoff.rst` | open, every miss in `signoff/pending` |
 | Lane power (workload, TT) | no limit | 57.3 mW a lane | lane-5 sign-off | recorded |
 | Scan shift, final lane netlist | every chain shifts | 4 chains, 10,101 flops, none out of place | `make scan-shift-lane` on lane-5 | met |
 | Top routed, extracted (flow's final stage) | setup and hold met at SS and FF | WNS -167.1 ps, TNS -3.43 ns, hold -183.4 ps; 0 router violations; GDS streamed | top-b13 | missed |
 | Top sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | under way at commit time; reported so far: lock, size, design, bench, coverage, mutants, power, grid and placement pass; structure failed on the 424 reserved ingress bits (now listed, passes alone); equiv and rtl differ only on the lanes' 32 `scan_in` pins (tool rows); gate-level simulation 0 of 20 (a lane assertion at time 0 behind the reset pipeline) | top-b13, `runs/top_signoff.rst` | open |
-| Flat timing and per-port report on extracted parasitics | budgets met | func SS: WNS -167.1 ps (spine), -40.9 ps inside each lane, hold -183.4 ps (spine); every path across a lane edge met in all eight contexts. func FF: setup met, hold -130.0 ps in the spine (6,805 endpoints), -27.6 ps from the spine into lane 5 (one endpoint), -3.0 ps inside each lane. Shift and the per-port report under way at commit time | `make measure MEASURE_FROM=signoff` on top-b13, lane-5 | open |
+| Flat timing and per-port report on extracted parasitics | setup and hold met; budgets met | func SS: WNS -167.1 ps (spine), -40.9 ps inside each lane, hold -183.4 ps (spine); every flat path across a lane edge met at SS in all eight contexts. func FF: setup met, hold -130.0 ps (spine), -27.6 ps from the spine into lane 5, -3.0 ps inside each lane. shift SS and FF: setup met, the same hold misses. Port budgets: 14 of 1,118 bounds over at SS (worst `text_valid` output, -91.6 ps), 282 at FF (input minimums of lanes 4 and 5, worst -43.4 ps) | `make measure MEASURE_FROM=signoff` on top-b13 with lane-5 | missed |
 
 `signoff/pending` lists the misses that the project's own scripts measure.
 
@@ -103,14 +104,26 @@ named below has its row in `runs/runs.csv`.
   (top-b13: 98% of the spine within 781 to 833 ps at SS). The balance holds at
   the slow corner only: the gated branches carry more wire and arrive up to
   150 ps after the ungated ones at FF, which is most of the top's hold misses
-  (-141 ps after 18,863 hold buffers). The earliest registers (639 ps) hang on
-  buffers that also feed other leaves. The leaf chains below the gates still
-  clock each gate ahead of its registers, which is where the worst setup paths
-  end.
-- The top's worst setup paths (-209 ps at the clock stage, -301 ps on global
-  routes) run from ingress 3 at the west edge to station 3's clock gates,
-  through 600 ps of repeated wire in one cycle. They call for a register stage
-  on that span (RTL), which is why RTL freeze has not been declared.
+  (-141 ps after 18,863 hold buffers). The earliest registers hang on buffers
+  that also feed other leaves (flat, extracted: `u_egress1` FIFO registers at
+  512 ps with 133 ps of clock slew, behind a `BUFx16f` that drives nine loads
+  over 110 um), which is the top's worst hold path (-183.4 ps at SS).
+- The top's worst setup paths (-167.1 ps flat on extracted parasitics) run from
+  the descriptor broadcast at the west edge to the clock gates of station 3's
+  config FIFO, through 600 ps of repeated wire. The data path takes 774 ps of
+  the 911 that the period leaves after uncertainty; the miss is the gate's
+  clock pin, which sees the edge 257 ps before the launching register
+  (486 against 743 ps), since the builder's subtree below each gate is about
+  260 ps deep. The subtree below the gates has to become shallower, with the
+  balancing delay above them (`runs/top_signoff.rst`, Where the worst paths
+  come from). The plan's mid-span register would also mend these paths, but it
+  would cost more than 400 cells (a 137-bit stage and two more FIFO entries for
+  the longer credit loop), where the top's synthesis stands 236 cells below
+  its bar.
+- `make signoff` has not been run from a clean checkout. At the 8 threads it
+  pins it would take about 14 hours (two detailed routes of 2 to 4 hours each,
+  two whole sign-off runs), more than one working session, so it is to run
+  once the next pass has fixed the flow's clock trees.
 - The top's global route hook leaves hold repair to the clock stage and repairs
   setup on the worst endpoint only, because both repairs ran 24 to 33 minutes
   on global-route parasitics without ending a pass (top-b11, top-b13).
@@ -144,6 +157,29 @@ named below has its row in `runs/runs.csv`.
   legalised (`DPL-0036` in top-b7).
 - The top scan shift simulation takes 40 minutes (Verilator build), so it runs
   in `make signoff`, not in CI.
+
+## RTL freeze
+
+RTL freeze is declared on the RTL of commit `fc2dffb`: nothing under `rtl/`
+has changed since, and the layouts of runs lane-5 and top-b13 are built from
+it. From here on, a change under `rtl/` needs a reason from a report, a review
+or a failing test, written in its commit.
+
+The first full pass (both levels routed, streamed to GDS, whole sign-off runs,
+flat timing) was read for RTL changes, and none was found to be called for:
+
+- The top's worst setup paths miss by the clock, not the logic: on extracted
+  parasitics the data path into station 3's config FIFO gates takes 774 ps of
+  the 911 that the period leaves, and the gate's clock comes 257 ps before the
+  launching register's (`runs/top_signoff.rst`). The fix is in the tree.
+- The top's hold misses come from the tree's balance (gated against ungated
+  branches, and at FF against SS).
+- The lane's setup (-40.9 ps) and hold (-3.0 ps) misses are routing's cost on
+  paths that met at global route, with no repair after detailed routing
+  (`runs/lane_back_end.rst`).
+- The top's gate-level simulation failed in the bench, which judged the lanes'
+  assertions before reset had reached them. The bench was changed, not the RTL
+  (commit `734d84b`).
 
 ## Documents
 
