@@ -247,6 +247,23 @@ the lane's cells and 2.2% of the top's (limit 32%), lane utilization 49.0%
 (held to 45 to 51%) at an outline of 1.96:1, and the widest channel between
 lanes 10.15 um (limit 12 um).
 
+Scan shift through the final netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make scan-shift-top`` (``scripts/scan_shift.tcl``, Verilator, 4 threads, 34
+minutes, 33 of them building) on the final netlists of top-b13 and lane-5 pushes a pattern through
+each of the top's eight chains, which run through the spine's segment and then
+the four chains of one lane, and checks it at ``scan_out``:
+
+::
+
+    scan_shift: jtx_top, 8 chains of 12019, 12019, 12019, 12019, 12019, 12019, 12019, 12019 flops
+    CHAIN 0 PASS: 12019 flops, scan_out inverted
+    ...
+    CHAIN 7 PASS: 12019 flops, scan_out inverted
+    scan_shift: 96152 flops, 0 out of place, 0 missing, 0 on no chain
+    SCAN SHIFT PASS
+
 Not checked
 -----------
 

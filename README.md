@@ -80,10 +80,9 @@ named below has its row in `runs/runs.csv`.
 | Top cells | planned 28,000; synthesis may hold 1.5 times | 41,764 synthesized, 236 below the bar | `signoff --only size` | met, little margin |
 | Coverage | 90% of lines and branches | lane 100% / 99.2%, top 100% / 99.3% | `signoff --only coverage`, in CI at both levels | met |
 | Mutants | 85% of 30, 70% of 20 in control | lane and top 30/30 and 18/20 | `signoff --only mutants` | met |
-| Scan shift through every chain | every chain shifts | lane 4 chains, top 8 chains (placed netlists) | `make scan-shift` | met on placed netlists |
+| Scan shift through every chain, final netlists | every chain shifts | top 8 chains of 12,019 flops through the spine and the lanes (96,152 flops, none out of place); lane 4 chains, 10,101 flops | `make scan-shift-top` on top-b13 with lane-5, `make scan-shift-lane` on lane-5 | met |
 | Lane sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | FAIL: 24 checks pass (DRC, LVS, routing, grid, IR, power, equivalence, gate-level simulation among them); structure, slack, clocks and electrical fail. Structure has since passed alone (`--only structure`), with the 106 reserved record bits listed as unread | lane-5, `runs/lane_signoff.rst` | open, every miss in `signoff/pending` |
 | Lane power (workload, TT) | no limit | 57.3 mW a lane | lane-5 sign-off | recorded |
-| Scan shift, final lane netlist | every chain shifts | 4 chains, 10,101 flops, none out of place | `make scan-shift-lane` on lane-5 | met |
 | Top routed, extracted (flow's final stage) | setup and hold met at SS and FF | WNS -167.1 ps, TNS -3.43 ns, hold -183.4 ps; 0 router violations; GDS streamed | top-b13 | missed |
 | Top sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | under way at commit time; reported so far: lock, size, design, bench, coverage, mutants, power, grid and placement pass; structure failed on the 424 reserved ingress bits (now listed, passes alone); equiv and rtl differ only on the lanes' 32 `scan_in` pins (tool rows); gate-level simulation 0 of 20 (a lane assertion at time 0 behind the reset pipeline) | top-b13, `runs/top_signoff.rst` | open |
 | Flat timing and per-port report on extracted parasitics | setup and hold met; budgets met | func SS: WNS -167.1 ps (spine), -40.9 ps inside each lane, hold -183.4 ps (spine); every flat path across a lane edge met at SS in all eight contexts. func FF: setup met, hold -130.0 ps (spine), -27.6 ps from the spine into lane 5, -3.0 ps inside each lane. shift SS and FF: setup met, the same hold misses. Port budgets: 14 of 1,118 bounds over at SS (worst `text_valid` output, -91.6 ps), 282 at FF (input minimums of lanes 4 and 5, worst -43.4 ps) | `make measure MEASURE_FROM=signoff` on top-b13 with lane-5 | missed |
