@@ -319,6 +319,45 @@ rebuilt from the tree anyway, the next lane run moves these fixes upstream:
 setup margin at global route for the 37 ps that routing costs, a slew margin,
 and the clock pin's load in the tree.
 
+Closing margins at the tree and global route (trial lane-6, not kept)
+---------------------------------------------------------------------
+
+To move the repair after routing upstream, a trial reran the lane from the tree
+on lane-5's placed database (8 threads, a second checkout and build folder, so
+that the sign-off runs reading lane-5 were not disturbed) with three settings:
+a setup margin of 40 ps at the tree and at global route, for the 37 ps that
+routing cost lane-5's worst path; a hold margin of 20 ps, for the few ps that
+sign-off and flat timing read worse than the flow; and ``repair_design
+-slew_margin 20 -cap_margin 20`` at global route, for the slew misses after
+routing. The stage lines (``metrics:``) of the flow's log, against lane-5's:
+
+::
+
+    lane-5  cts           wns_ps -0.5  tns_ps -0.5      hold_ps -37.2  cells 77519  cell_area_um2 9907   utilization_pct 48.5
+    lane-6  cts           wns_ps 11.7  tns_ps 0.0       hold_ps -87.2  cells 81268  cell_area_um2 10182  utilization_pct 49.2
+    lane-5  global_route  wns_ps -3.4  tns_ps -5.3      hold_ps 5.0    cells 79660  cell_area_um2 10071  utilization_pct 49.0
+    lane-6  global_route  wns_ps -56.9 tns_ps -1232.4   hold_ps 13.5   cells 88856  cell_area_um2 10754  utilization_pct 50.8
+
+At global route the slew margin found 81 slew and 4 capacitance violations
+(lane-5: 38 and 2) and inserted 167 buffers. Setup repair then reached its
+margin (+40.1 ps) with 191 buffers and 754 resized cells, 687 of them swapped
+to a faster threshold voltage (lane-5: 221). Those swaps shortened the short
+paths too: hold repair found 3,538 endpoints under its margin (lane-5: 956),
+worst -95.1 ps at ``reset_stages[0]_reg/D``, and ran more than an hour on its
+first iteration before it inserted 354 hold buffers and stopped at +13.9 ps
+(RSZ-0064). Legalising them moved cells enough (HPWL +5%) that setup fell to
+-56.9 ps, below the detailed route's floor of -20 ps, so the stage stopped
+there as it should. The trial ends with 11.5% more cells than lane-5 at the same point (6.8%
+more cell area, 1.8 points of utilization; the repairs' own counts add up to
+712 buffers, and where the rest came from was not looked into) and further
+from closure.
+
+It is not kept. The margins turn setup repair into threshold swaps whose hold
+cost the same stage cannot absorb. What it shows for the next lane run: the
+setup margin belongs to the tree's stage alone (where hold repair still
+follows with the tree in place), global route repairs with the smaller margin
+it had, and the slew margin is cheap (167 buffers) and stays a candidate.
+
 Summary
 -------
 

@@ -33,3 +33,4 @@ top-b11,jtx_top,fc2dffb; regions out before the tree; free port columns; pins wi
 top-b12,jtx_top,top-b11 with an 80 um spine (not kept),cts; global route stopped in setup repair,-185.4,-6385.9,-158.4,0 after two extra iterations,not routed,12510,74.2,1.0,top_back_end.rst
 top-b13,jtx_top,fc2dffb; top-b11 with the clock chains trimmed after legalisation,global route (no hold repair there),-301.2,-75886.7,-158.4,0 after two extra iterations,not yet routed,12509,76.3,2.2,top_back_end.rst
 top-b13r,jtx_top,fc2dffb; top-b13 detailed route at 14 threads,final (extracted; cells and area with fill),-167.1,-3428.1,-183.4,0 (global route),0 after 7 iterations,108625,98.3,1.8,top_back_end.rst
+lane-6,jtx_lane,734d84b with SETUP_MARGIN 40 and HOLD_MARGIN 20 at the tree and global route and repair_design slew and cap margins of 20% (trial; not kept),global route (stopped at the detailed route floor),-56.9,-1232.4,13.5,0,not routed,10754,50.8,4.5,lane_back_end.rst
