@@ -107,8 +107,76 @@ lock`` from the project's own checkout passed (2 of 2 items). The tool's lines:
             note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
     PASS  placement    4 of 4 items passed, 2359 s
     PASS  grid         7 of 7 items passed, 3857 s
+    PASS  macros       7 of 7 items passed, 4606 s
+            note: fakeram_256x128 is not placed at this level, so its views were not compared
+    PASS  parasitics   3 of 3 items passed, 5335 s
+    FAIL  electrical   7 of 13 items passed, 5336 s
+            fail slew/func/SS: 205 pins over; worst u_egress0._1142_/A 0.4229 ns (at most 0.32), u_station3._2274_/A2 0.4181 ns (at most 0.32)
+            fail slew/func/TT: 9 pins over; worst u_egress2.u_fifo.entry[40]_reg/D 0.3499 ns (at most 0.32), u_egress2.u_fifo.entry[304]_reg/D 0.3499 ns (at most 0.32)
+            fail slew/func/FF: 4 pins over; worst u_egress2.u_fifo.entry[40]_reg/D 0.3221 ns (at most 0.32), u_egress2.u_fifo.entry[304]_reg/D 0.3221 ns (at most 0.32)
+            fail slew/shift/SS: 205 pins over; worst u_egress0._1142_/A 0.4229 ns (at most 0.32), u_station3._2274_/A2 0.4181 ns (at most 0.32)
+            fail slew/shift/TT: 9 pins over; worst u_egress2.u_fifo.entry[40]_reg/D 0.3499 ns (at most 0.32), u_egress2.u_fifo.entry[304]_reg/D 0.3499 ns (at most 0.32)
+            fail slew/shift/FF: 4 pins over; worst u_egress2.u_fifo.entry[40]_reg/D 0.3221 ns (at most 0.32), u_egress2.u_fifo.entry[304]_reg/D 0.3221 ns (at most 0.32)
+            note: neither Liberty nor the SDC limits fanout
+    FAIL  slack        23 of 30 items passed, 5342 s
+            fail setup/func/SS: -0.16709 ns (at least 0), u_broadcast.launch_valid[2]_reg/QN to u_station3.g_broadcast.u_config_fifo.g_entry[0].u_gate.u_icg/ENA; 116 of 32016 endpoints miss, by 3.369 ns in all
+            fail hold/func/SS: -0.18339 ns (at least 0), u_egress1.u_fifo.write_select[0]_reg/QN to u_egress1.skid_beat[254]_reg/SI; 4054 of 32024 endpoints miss, by 72.51 ns in all
+            fail hold/func/TT: -0.14833 ns (at least 0), u_egress1.u_fifo.write_select[0]_reg/QN to u_egress1.skid_beat[254]_reg/SI; 5749 of 32024 endpoints miss, by 89.35 ns in all
+            fail hold/func/FF: -0.13001 ns (at least 0), u_egress1.u_fifo.write_select[0]_reg/QN to u_egress1.skid_beat[254]_reg/SI; 7275 of 32024 endpoints miss, by 118 ns in all
+            fail hold/shift/SS: -0.18339 ns (at least 0), u_egress1.u_fifo.write_select[0]_reg/QN to u_egress1.skid_beat[254]_reg/SI; 4054 of 32024 endpoints miss, by 72.51 ns in all
+            fail hold/shift/TT: -0.14833 ns (at least 0), u_egress1.u_fifo.write_select[0]_reg/QN to u_egress1.skid_beat[254]_reg/SI; 5749 of 32024 endpoints miss, by 89.35 ns in all
+            fail hold/shift/FF: -0.13001 ns (at least 0), u_egress1.u_fifo.write_select[0]_reg/QN to u_egress1.skid_beat[254]_reg/SI; 7275 of 32024 endpoints miss, by 118 ns in all
+            note: timed by the project's Liberty views as given, not flat: jtx_lane
+            note: the worst paths are in /var/cache/froghopper/build/signoff/jtx_top/timing/MODE/CORNER/setup.rpt and hold.rpt
+    PASS  corners      11 of 11 items passed, 5346 s
+            note: one set of RC rules serves the slow and the fast corner
+    PASS  power        3 of 3 items passed, 6145 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: activity is counted from 211 to 1359 ns of the run's 1584.92
+            note: each jtx_lane counts with the 57.28 mW of its own run
+    PASS  lvs          7 of 7 items passed, 8058 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+            note: traced to their pins, and not checked inside: jtx_lane
+    PASS  exceptions   3 of 3 items passed, 9380 s
+    PASS  constrained  19 of 19 items passed, 9381 s
+    FAIL  clocks       5 of 10 items passed, 9381 s
+            fail port_skew/func/SS/clk: 0.16307 ns (at most 0.04705), u_egress1.skid_valid_reg/CLK at 0.5505, mean 0.7136; 3 of 1926 port registers over
+            fail slew/func/TT: 159.51 ps (at most 60), u_station0.lane_text_ready[0]_reg/CLK; 37 of 15344 pins over
+            fail port_skew/func/TT/clk: 0.10503 ns (at most 0.04705), u_egress1.skid_valid_reg/CLK at 0.4508, mean 0.5558; 3 of 1926 port registers over
+            fail port_skew/func/FF/clk: 0.071449 ns (at most 0.04705), u_egress1.skid_valid_reg/CLK at 0.3954, mean 0.4669; 86 of 1926 port registers over
+            fail slew/shift/TT: 159.51 ps (at most 60), u_station0.lane_text_ready[0]_reg/CLK; 37 of 15344 pins over
+    PASS  sdc          20 of 20 items passed, 9383 s
+    FAIL  ir           0 of 2 items passed, 11556 s
+            fail drop/VDD: 3.2911 % (at most 2), 23 mV at u_lane1 (149.796, 294.753)
+            fail drop/VSS: 3.2604 % (at most 2), 22.8 mV at u_lane3 (439.236, 295.137)
+            note: static, with ideal supplies: VDD at the 524 points of power.sources; VSS at the 520 points of power.sources
 
-The run had not ended when this record was last committed.
+The run had not ended when this record was last committed: ``drc`` was at
+about 330 of its 890 windows at 16:19 UTC, and ``routing``, ``levels`` and
+``goals`` had not reported.
+
+What the second run found
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Equivalence with the synthesised netlist and the RTL, gate-level simulation on
+both netlists, the bench, coverage, mutants, crossings, the grid, LVS (traced
+to pins), macros, corners, parasitics, power, exceptions, constraints and the
+SDC pass. Each miss has its row in ``signoff/pending`` with its figure:
+
+- ``slack``: setup -167.1 ps at SS, the same path as in flat timing (116 of
+  32,016 endpoints); hold -183.4 ps at SS, -148.3 ps at TT and -130.0 ps at FF
+  (4,054 to 7,275 endpoints), in both modes. The lane is timed here by its
+  Liberty views, so the figures are the spine's; they equal the flat ones.
+- ``clocks``: port skew 163.1 ps against 47.05 at SS (three port registers of
+  1,926, ``u_egress1.skid_valid_reg`` early at 550.5 ps against a mean of
+  713.6 ps; 86 at FF), and clock slew 159.5 ps against 60 at TT at
+  ``u_station0.lane_text_ready[0]_reg/CLK`` (37 of 15,344 clock pins).
+- ``electrical``: 205 pins over the 0.32 ns slew limit at SS (worst 0.423 ns),
+  9 at TT, 4 at FF. The flow repairs slew on estimates only.
+- ``ir``: 3.29% static drop on VDD (at lane 1) and 3.26% on VSS, against 2%,
+  from the bump points that ``power.sources`` gives. The placed top's estimate
+  had read 1.92% with estimated power.
+
 
 Flat timing and the project's own measurements
 ----------------------------------------------

@@ -72,7 +72,7 @@ named below has its row in `runs/runs.csv`.
 | Top clock tree and global route | setup and hold met, no overflow | clock stage WNS -209.2 ps, hold -141.3 ps after 18,863 hold buffers; global route no overflow, WNS -301.2 ps, hold -158.4 ps | top-b13 | overflow met, timing missed |
 | Clock insertion, top port to every sink | at most 595 ps at SS | 847.0 ps at a lane 4 register; the mean register about 790 ps (spine 585 to 834 ps, lanes 749 to 847 ps) | `make measure` on top-b13 with lane-5, flat, extracted | missed |
 | Clock skew over both levels | at most 100 ps | 261.9 ps at SS (spine register at 585.1 ps to lane 4 register at 847.0 ps) | `make measure` on top-b13 with lane-5, flat, extracted | missed |
-| Static IR drop at the top | at most 2% | 1.92% worst VDD (placed top, estimated power) | top record, bumps at 40 um | met as an estimate |
+| Static IR drop at the top | at most 2% | 3.29% VDD, 3.26% VSS (routed top, sign-off); the placed estimate had read 1.92% | top-b13 sign-off, `runs/top_signoff.rst` | missed |
 | Lane utilization, outline | 48%, near 2:1 | 49.0% on the final lane, 1.96:1 | `make measure` on lane-5 | met |
 | SLVT share | at most 32% of cells at each level | lane 4.1%, top 2.2% (final databases) | `make measure` on lane-5, top-b13 | met |
 | Channels between lanes | at most 12 um | 10.15 um (final top) | `make measure` on top-b13 | met |
@@ -84,7 +84,7 @@ named below has its row in `runs/runs.csv`.
 | Lane sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | FAIL: 24 checks pass (DRC, LVS, routing, grid, IR, power, equivalence, gate-level simulation among them); structure, slack, clocks and electrical fail. Structure has since passed alone (`--only structure`), with the 106 reserved record bits listed as unread | lane-5, `runs/lane_signoff.rst` | open, every miss in `signoff/pending` |
 | Lane power (workload, TT) | no limit | 57.3 mW a lane | lane-5 sign-off | recorded |
 | Top routed, extracted (flow's final stage) | setup and hold met at SS and FF | WNS -167.1 ps, TNS -3.43 ns, hold -183.4 ps; 0 router violations; GDS streamed | top-b13 | missed |
-| Top sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | under way at commit time; reported so far: lock, size, design, bench, coverage, mutants, power, grid and placement pass; structure failed on the 424 reserved ingress bits (now listed, passes alone); equiv and rtl differ only on the lanes' 32 `scan_in` pins (tool rows); gate-level simulation 0 of 20 (a lane assertion at time 0 behind the reset pipeline) | top-b13, `runs/top_signoff.rst` | open |
+| Top sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | second run (commit `734d84b`), reported at commit time: 20 checks pass (equivalence and RTL comparison, gate-level simulation 20 of 20, bench, coverage, mutants, crossings, grid, LVS, power among them); slack (setup -167.1 ps, hold -183.4 ps), clocks (port skew 163.1 ps, clock slew 159.5 ps), electrical (205 slew pins at SS) and IR drop (3.29%) fail; DRC, routing, levels and goals still running | top-b13, `runs/top_signoff.rst` | open, every reported miss in `signoff/pending` |
 | Flat timing and per-port report on extracted parasitics | setup and hold met; budgets met | func SS: WNS -167.1 ps (spine), -40.9 ps inside each lane, hold -183.4 ps (spine); every flat path across a lane edge met at SS in all eight contexts. func FF: setup met, hold -130.0 ps (spine), -27.6 ps from the spine into lane 5, -3.0 ps inside each lane. shift SS and FF: setup met, the same hold misses. Port budgets: 14 of 1,118 bounds over at SS (worst `text_valid` output, -91.6 ps), 282 at FF (input minimums of lanes 4 and 5, worst -43.4 ps) | `make measure MEASURE_FROM=signoff` on top-b13 with lane-5 | missed |
 
 `signoff/pending` lists the misses that the project's own scripts measure.
