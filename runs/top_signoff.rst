@@ -151,9 +151,14 @@ lock`` from the project's own checkout passed (2 of 2 items). The tool's lines:
             fail drop/VSS: 3.2604 % (at most 2), 22.8 mV at u_lane3 (439.236, 295.137)
             note: static, with ideal supplies: VDD at the 524 points of power.sources; VSS at the 520 points of power.sources
 
-The run had not ended when this record was last committed: ``drc`` was at
-about 330 of its 890 windows at 16:19 UTC, and ``routing``, ``levels`` and
-``goals`` had not reported.
+The run did not end. At 16:21 UTC, with ``drc`` at 341 of its 890 windows,
+the kernel's out-of-memory killer stopped it: its own process held 19.6 GB,
+and a CI trial had been started beside it. ``routing``, ``levels``, ``goals``
+and ``record`` had not reported, so the run wrote no figures to
+``runs/signoff.csv``. ``drc`` was started again alone (``--only drc -j 12``,
+its own output folder) and ``routing``, ``levels`` and ``goals`` together
+(``--only routing,levels,goals``), on the same checkout and layout; their
+lines follow under "Checks run again alone".
 
 What the second run found
 ~~~~~~~~~~~~~~~~~~~~~~~~~

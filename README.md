@@ -119,6 +119,11 @@ named below has its row in `runs/runs.csv`.
   would cost more than 400 cells (a 137-bit stage and two more FIFO entries for
   the longer credit loop), where the top's synthesis stands 236 cells below
   its bar.
+- The top's static IR drop on its routed layout is 3.29% on VDD (worst over
+  lane 1 in the north row) and 3.26% on VSS against the 2% limit, with the
+  bump points that `power.sources` gives; the placed top's estimate had read
+  1.92%. The M7 straps down to the lanes' M6 pins and the bump pitch were not
+  revisited in this pass.
 - `make signoff` has not been run from a clean checkout. At the 8 threads it
   pins it would take about 14 hours (two detailed routes of 2 to 4 hours each,
   two whole sign-off runs), more than one working session, so it is to run
