@@ -160,6 +160,36 @@ its own output folder) and ``routing``, ``levels`` and ``goals`` together
 (``--only routing,levels,goals``), on the same checkout and layout; their
 lines follow under "Checks run again alone".
 
+Checks run again alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/jtx_top.toml --only routing,levels,goals -j 3`` (own
+output folder, 16:44 to 17:44 UTC):
+
+::
+
+    PASS  routing      6 of 6 items passed, 3008 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    FAIL  levels       0 of 1 items passed, 1 s
+            fail jtx_lane: build/signoff/jtx_lane/report.json says FAIL
+    ERROR goals        0 of 1 items passed, 0 s
+            error bench_egress_bytes_per_cycle: this run measured no figure bench_egress_bytes_per_cycle; ...
+    figures: wire_length_um=1.5917e+06
+
+``goals`` needs the bench's figure, which that run did not measure, so it ran
+again with the bench (``--only bench,goals -j 3``):
+
+::
+
+    PASS  bench        13 of 13 items passed, 192 s
+    PASS  goals        1 of 1 items passed, 0 s
+    figures: bench_cycles=1682 bench_latency_worst_cycles=0 bench_egress_bytes_per_cycle=126.08 bench_window_start_ns=211 bench_window_end_ns=1359
+
+``levels`` fails because the lane's own whole run (lane-5) fails on slack,
+clocks and electrical; it has a pending row. ``drc`` alone (``--only drc -j
+12``) was at 292 of its 890 windows at 17:45 UTC and had not reported when
+this record was last committed.
+
 What the second run found
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
