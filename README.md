@@ -57,8 +57,9 @@ extracted parasitics (`make measure`, same record).
 RTL freeze is declared on the RTL of commit `fc2dffb` (nothing under `rtl/`
 has changed since; see RTL freeze below).
 
-Function figures come from a CI trial of `make test` on a clean clone of commit
-`734d84b` (19 minutes beside the top's sign-off run and a lane trial). Placement figures are at the slow corner with ideal clocks,
+Function figures come from CI trials of `make test` on clean clones of commits
+`734d84b` (19 minutes beside the top's sign-off run and a lane trial) and
+`cc6fdde` (26 minutes beside the top's DRC). Placement figures are at the slow corner with ideal clocks,
 scan flops, clock gates, 5% derates and 30 ps of setup uncertainty; tree and
 route figures load the slow and fast corners with propagated clocks. Each run
 named below has its row in `runs/runs.csv`.
