@@ -186,9 +186,17 @@ again with the bench (``--only bench,goals -j 3``):
     figures: bench_cycles=1682 bench_latency_worst_cycles=0 bench_egress_bytes_per_cycle=126.08 bench_window_start_ns=211 bench_window_end_ns=1359
 
 ``levels`` fails because the lane's own whole run (lane-5) fails on slack,
-clocks and electrical; it has a pending row. ``drc`` alone (``--only drc -j
-12``) was at 292 of its 890 windows at 17:45 UTC and had not reported when
-this record was last committed.
+clocks and electrical; it has a pending row. ``drc`` ran alone (``--only drc -j
+12``, own output folder, 16:25 to 18:53 UTC, part of it beside a CI trial):
+
+::
+
+    PASS  drc          3 of 3 items passed, 8829 s
+            note: the deck ran on 890 of the die's 4446 windows; --seed draws others
+            note: 492060 markers lie in 16 rules that stock blocks break too, and are not judged
+
+The deck ran on a drawn fifth of the die's windows, as the tool chooses; the
+other windows were not checked in this pass.
 
 What the second run found
 ~~~~~~~~~~~~~~~~~~~~~~~~~
