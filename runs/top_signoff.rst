@@ -378,7 +378,8 @@ the four chains of one lane, and checks it at ``scan_out``:
 Not checked
 -----------
 
-- The checks that the second run had not reported when this record was last
-  committed are not in it.
-- ``--record`` writes the run's figures to ``runs/signoff.csv`` when the run
-  ends.
+- No whole run reached a verdict: the second run's checks and the four run
+  again alone make up the record, on the same checkout and layout.
+- Neither run wrote its figures to ``runs/signoff.csv``, since ``--record``
+  writes them when a whole run ends.
+- DRC ran on the 890 windows that the tool drew, not on the whole die.
