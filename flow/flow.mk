@@ -6,7 +6,7 @@ BUILD ?= build
 FLOW_DIR := flow
 export FLOW_HOME NUM_CORES BUILD FLOW_DIR
 
-FLOW_STAGES := synth floorplan pdn global_place place cts global_route route final
+FLOW_STAGES := synth floorplan pdn global_place place cts global_route route eco final
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk
 
 .PHONY: $(addprefix lane-,$(FLOW_STAGES) views image check check-reject esc-counts) \
@@ -78,10 +78,19 @@ VIEW_STAGE ?= final
 CTS_VARIABLES := CLOSING_CORNERS VT_FLAVORS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
                  SETUP_MARGIN HOLD_MARGIN
 ROUTE_VARIABLES := $(CTS_VARIABLES) ROUTING_ADJUSTMENT DETAILED_ROUTE_WNS_FLOOR DETAILED_ROUTE_ITERATIONS
+# ECO on the routed block: rounds of repair on its own extraction, then incremental routing.
+# Clock pins over ECO_CLOCK_SLEW ps at the slow corner get a larger driver.
+ECO_ROUNDS ?= 1
+ECO_SETUP_MARGIN ?= 10
+ECO_SLEW_MARGIN ?= 10
+ECO_CLOCK_SLEW ?= 65
+# Wires that come off before the round's detailed route: all, or only the touched nets'
+ECO_REROUTE ?= all
+ECO_VARIABLES := $(ROUTE_VARIABLES) ECO_ROUNDS ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_REROUTE
 
 export DESIGN_NAME SDC_FILE CLOCK_PERIOD MACROS BLOCKS RUN_DIR BLOCK_DIR CORNERS DONT_USE_CELLS \
        SYNTH_COUNT_ONLY RTL_FILES $(SYNTH_VARIABLES) $(FLOORPLAN_VARIABLES) $(PDN_VARIABLES) \
-       $(PLACE_VARIABLES) $(ROUTE_VARIABLES) SCAN_ENABLE VIEW_STAGE
+       $(PLACE_VARIABLES) $(ECO_VARIABLES) SCAN_ENABLE VIEW_STAGE
 
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
@@ -109,6 +118,7 @@ place: $(RUN_DIR)/place.odb
 cts: $(RUN_DIR)/cts.odb
 global_route: $(RUN_DIR)/global_route.odb
 route: $(RUN_DIR)/route.odb
+eco: $(RUN_DIR)/eco.odb
 final: $(RUN_DIR)/final.gds
 views: $(RUN_DIR)/views/$(DESIGN_NAME).lef
 image: $(RUN_DIR)/images/$(DESIGN_NAME)_route.png
@@ -178,6 +188,14 @@ $(RUN_DIR)/route.stamp: $(RUN_DIR)/global_route.odb FORCE
 $(RUN_DIR)/route.odb: $(RUN_DIR)/route.stamp
 	$(call run,route,env CORNERS="$(CLOSING_CORNERS)" $(OPENROAD) $(LIB)/route.tcl)
 
+# ECO on the routed block's own extraction
+$(RUN_DIR)/eco.stamp: $(RUN_DIR)/route.odb FORCE
+	$(call stamp,$(RUN_DIR)/route.odb $(SDC_FILE) $(BLOCK_VIEWS) $(LIB)/setup.tcl $(LIB)/report.tcl \
+	  $(LIB)/clocks.tcl $(LIB)/eco.tcl $(wildcard $(BLOCK_DIR)/eco.tcl),$(ECO_VARIABLES))
+
+$(RUN_DIR)/eco.odb: $(RUN_DIR)/eco.stamp
+	$(call run,eco,env CORNERS="$(CLOSING_CORNERS)" $(OPENROAD) $(LIB)/eco.tcl)
+
 # Final database, netlist and DEF, then the GDS streamed by KLayout. The kit's cells come
 # from its GDS. A macro without one (GDS_ALLOW_EMPTY) stays an empty cell of its name.
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -187,8 +205,8 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
            $(foreach block,$(BLOCKS),$(BUILD)/$(block)/final.gds)
 
-$(RUN_DIR)/final.stamp: $(RUN_DIR)/route.odb FORCE
-	$(call stamp,$(RUN_DIR)/route.odb $(SDC_FILE) $(BLOCK_VIEWS) $(LIB)/setup.tcl $(LIB)/report.tcl \
+$(RUN_DIR)/final.stamp: $(RUN_DIR)/eco.odb FORCE
+	$(call stamp,$(RUN_DIR)/eco.odb $(SDC_FILE) $(BLOCK_VIEWS) $(LIB)/setup.tcl $(LIB)/report.tcl \
 	  $(LIB)/clocks.tcl $(LIB)/final.tcl $(wildcard $(BLOCK_DIR)/final.tcl) \
 	  $(foreach block,$(BLOCKS),$(BUILD)/$(block)/final.gds),CLOSING_CORNERS GDS_ALLOW_EMPTY)
 
@@ -221,7 +239,7 @@ $(RUN_DIR)/views/$(DESIGN_NAME).lef: $(RUN_DIR)/views.stamp
 	$(call run,views_lef,env VIEW_PART=abstract $(OPENROAD) $(LIB)/views.tcl)
 
 # Picture of the routed block
-$(RUN_DIR)/images/$(DESIGN_NAME)_route.png: $(RUN_DIR)/route.odb scripts/layout_dump.tcl scripts/layout_image.py
+$(RUN_DIR)/images/$(DESIGN_NAME)_route.png: $(RUN_DIR)/eco.odb scripts/layout_dump.tcl scripts/layout_image.py
 	@mkdir -p $(RUN_DIR)/images
 	$(call run,image,env IMAGE_ODB=$< IMAGE_TSV=$(RUN_DIR)/images/$(DESIGN_NAME)_route.tsv \
 	  openroad -no_init -no_splash -exit scripts/layout_dump.tcl)

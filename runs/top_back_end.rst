@@ -520,6 +520,53 @@ The flow's IR estimate hangs each lane's 125 mW on one node at the middle of
 each of its supply pins, as in the earlier record, so its 7% is that node's
 drop and not the grid's; the sign-off run judges the drop.
 
+B13: repair on the routed database (probes, not kept)
+-----------------------------------------------------
+
+Before the ECO stage was given rounds on the top, three probe sessions read
+B13's final database with its own extraction (``final.spef``) and lane-5's
+views, to see what a round on the routed top could mend. They were scratch
+scripts outside the flow; their figures are at the slow corner unless named.
+
+The spine's 15,344 register clock pins arrive between 585.1 and 833.9 ps
+(5th per cent 724.7, median 775.1, 95th per cent 796.7 ps); the lanes'
+``clk`` pins at 442.1 to 462.9 ps. Three leaf nets lie far below the
+median: ``clknet_leaf_15_clk_regs`` (8 registers at 586.7 ps), ``net38294``
+(2 at 609.2) and ``clknet_leaf_13_clk_regs`` (7 at 664.8). The first one's
+buffer also feeds other clock cells, and the tree's leaf trimming gives such a
+leaf no chain; the other two drivers were not traced.
+
+At the slow corner 3,918 endpoints miss hold: 3,594 scan-in pins and 324 data
+pins; 2,721 by less than 20 ps, 419 by more than 40. Setup misses at 118
+endpoints: 98 data pins of station 3's record and config FIFO entries (worst
+-68.1 ps, launched by ``u_ingress3.launch_record`` and
+``u_broadcast.launch_config``) and 20 clock-gate enables (worst -167.1 ps).
+
+A probe with the slow and fast corners loaded then did what a round would do
+before routing:
+
+- A chain of ``BUFx2`` ahead of the registers of each leaf net whose latest
+  register is more than 60 ps before the median, one buffer for each 20 ps
+  below it (9 groups, 3 to 9 buffers each). The worst hold went from -183.4
+  to -114.6 ps. The new worst is at the fast corner, from
+  ``u_station2.lane_rec_data[120]_reg`` (clock at 401.6 ps) to the scan-in of
+  ``u_reset.g_column[2].column_stage3_reg`` (clock at 555.3 ps).
+- ``repair_timing -hold`` with a margin of 10 ps found 11,800 endpoints,
+  inserted 21,702 hold buffers and stopped at -99.2 ps (``RSZ-0064``), the
+  remaining paths having no setup slack to give.
+- ``repair_timing -setup`` with a margin of 10 ps found 432 endpoints and made
+  no progress in its first passes (``RSZ-0075``, ``makeBufferedNet failed`` on
+  the broadcast's repeated wire and the config FIFO's gate logic). It was
+  stopped there to free memory for the lane's route.
+
+So buffers do not close the top: its hold misses are clock skew between the
+corners (the gated branches and the reset columns arrive 150 ps late at the
+fast corner against the registers that feed them), and its setup misses are
+the clock gates' early clock. Both are for the clock tree, and a round on the
+routed top would cost a detailed route (about 2.5 hours) besides. The top's
+ECO stage is therefore set to extract and report only (``ECO_ROUNDS`` = 0 in
+``flow/jtx_top/config.mk``).
+
 Not checked
 -----------
 

@@ -58,3 +58,10 @@ DETAILED_ROUTE_WNS_FLOOR := -1000
 # Iterations are capped for the same reason. The router's later iterations only clear
 # what is left, and on the top a leftover must not cost hours.
 DETAILED_ROUTE_ITERATIONS := 20
+
+# ECO
+# The top's stage only extracts and reports. A round costs about a whole detailed route
+# (flow/lib/eco.tcl), and none has been run on the top yet: its misses (the clock gates'
+# enables, the early leaves, hold at the scan-in pins, which its global-route stage leaves
+# to the clock stage) are open in the clock tree.
+ECO_ROUNDS := 0

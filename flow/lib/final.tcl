@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/lib/report.tcl
 source $::env(FLOW_DIR)/lib/clocks.tcl
 
 set ::clock_tree_built 1
-load_stage route
+load_stage eco
 set block [ord::get_db_block]
 
 # Block hook: $BLOCK_DIR/final.tcl, when it exists, is sourced here at global level with
