@@ -358,6 +358,110 @@ setup margin belongs to the tree's stage alone (where hold repair still
 follows with the tree in place), global route repairs with the smaller margin
 it had, and the slew margin is cheap (167 buffers) and stays a candidate.
 
+ECO stage on the routed lane (lane-7)
+-------------------------------------
+
+With the margins upstream ruled out by lane-6, the flow gained an ``eco``
+stage between ``route`` and ``final`` (``flow/lib/eco.tcl``), run on lane-5's
+routed database at 12 threads (commit ``5f8dc82``). A round renames the nets
+that share a name with an instance (1,439 here; the SPEF reader would drop
+their parasitics, which hid the lane's clock delay chains from a first try of
+the stage, ``STA-1652``), extracts the routed block, reads the extraction at
+the slow and fast corners, takes the fillers out, and then repairs:
+``repair_design`` with a 10% slew and capacitance margin, setup repair with a
+10 ps margin, hold repair with the flow's 10 ps, and a larger driver for any
+clock net with a register clock pin over 65 ps at the slow corner. Only new
+and resized cells are legalised, the others locked. Its first lines:
+
+::
+
+    eco: 1439 nets renamed apart from instances
+    eco round 1 before: setup -40.9 ps, hold -3.0 ps, 57 slew and 0 capacitance misses
+    eco: clock driver clkbuf_1_1__f_clknet_port_regs BUFx12f_ASAP7_75t_SL -> BUFx16f_ASAP7_75t_SL (sink slew 78.0 ps)
+    eco round 1: 599 cells new or resized (1 clock drivers), 4 moved by legalization, 80206 nets rerouted
+
+The extraction reads what sign-off read on lane-5 (WNS -40.9 ps, hold
+-3.0 ps, 57 slew pins). Repair put 4 buffers on 8 nets for slew, resized 24
+cells for setup (21 threshold swaps, 3 larger) with one load-splitting buffer
+(resizer estimate +10.8 ps), inserted 571 hold buffers (+10.0 ps on its
+estimate, with no parasitics for the new nets, ``EST-0027``), and gave the
+port registers' clock buffer one size more: the 78.0 ps pin is
+``u_lane_egress.fresh_pair_reg/CLK``'s net, which sign-off read at 72.7 ps
+against 60 at TT.
+
+The first try routed only the 582 touched nets, keeping the other wires. The
+router passed over the whole lane all the same (pin access of every instance,
+702,226 guides, 34 GB at 8 and then 12 threads, a first iteration slower than
+the full route's) and stopped 50 minutes in with a segmentation fault after
+``checkConnectivity break, net rec_data[101]``, a port net that repair had not
+touched, with thousands of ``Error2: bp.y() >= ep.y()`` lines before it. So
+the stage now takes every signal wire off (``ECO_REROUTE = all``) and routes
+the lane afresh from the global routes, which the incremental global route has
+brought up to date for the touched nets. A round therefore costs a detailed
+route.
+
+The second try routed the lane afresh in 1 hour 44 minutes at 12 threads
+(23,511 violations after the first iteration, 3,055, 2,027, 50, 8, 8, then 0
+after the seventh), with 0 violations left, at a peak of 34 GB. The stage's closing
+lines:
+
+::
+
+    eco round 1: 0 violations left by the router
+    eco after 1 rounds: setup 5.4 ps, hold 5.7 ps, 6 slew and 0 capacitance misses
+    metrics: stage eco wns_ps 5.4 tns_ps 0.0 hold_ps 5.7 cells 701286 slvt_pct 2.0 cell_area_um2 27885 utilization_pct 95.7
+
+Those figures are too good by 8.8 ps. The final stage, a fresh session on an
+extraction of the same database (the SPEF files differ in their date line
+only), read WNS -3.4 ps at ``u_lane_egress.g_hold[2].u_slot_gate.u_icg_1``'s
+enable (from the ``text_ready`` input through a new hold buffer). Why the ECO
+session read better was not traced; a likely cause is the resizer's own
+estimates on the nets it had touched outliving the SPEF read after routing.
+The final stage is the stage to believe.
+
+The six slew misses left are the ones repair did not take: the escape unit's
+four clock gates' ``SE`` pins at the far end of the ``scan_en`` fanout (58
+loads on one ``BUFx24``, 345 ps), and the inputs of two hold buffers behind
+long wires from scatter flops (328 and 330 ps). Neither a second round nor
+the incremental route was affordable, so the lane's final stage gained a hook
+(``flow/jtx_lane/final.tcl``) that makes threshold swaps only, which keep each
+cell's outline and pins and move no wire: the driver of each pin over the
+limit goes to SLVT, and then every combinational cell on the data path of an
+endpoint under 5 ps of setup slack, pass by pass. ``repair_timing``'s own
+threshold swaps could not serve: in that session they crashed (segmentation
+fault in the global router's callback on ``swapMaster``). The hook's lines and
+the final stage's:
+
+::
+
+    final: before swaps: setup -3.4 ps, hold 5.7 ps, 6 slew misses
+    final: slew 344.9 ps at u_fmt_escape.u_clock_gate.u_icg/SE: driver load_slew4816 BUFx24_ASAP7_75t_L -> BUFx24_ASAP7_75t_SL
+    final: slew 328.4 ps at hold13141/A: driver u_text_scatter.slot_data\[330\]_reg SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_SL
+    final: slew 329.8 ps at hold13228/A: driver u_text_scatter.slot_data\[334\]_reg SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_SL
+    final: setup pass 1: 45 cells swapped, setup 8.6 ps
+    metrics: stage final wns_ps 8.6 tns_ps 0.0 hold_ps 5.7 cells 701286 slvt_pct 2.0 cell_area_um2 27885 utilization_pct 95.7
+
+Setup and hold are met on the flow's extraction at the slow and fast corners
+(+8.6 ps, +5.7 ps). The two hold buffers' inputs are mended; the four clock
+gates' ``SE`` pins are not (324.7 to 344.0 ps): an SLVT driver does not shorten
+the wire. They need a second buffer on ``scan_en`` and so a route. Two of
+the scatter's flops are now SLVT, which ``restrict_cells`` keeps repair from
+choosing; nothing in the limits bars it. The clock tree's insertion and spread
+did not change (``eco_clock.rpt`` against ``final_clock.rpt`` of lane-5:
+latest 395.2 against 394.9 ps after the port's arrival).
+
+The whole sign-off run on lane-7 (``runs/lane_signoff.rst``) met setup and hold
+at every corner, but failed routing, DRC and LVS, which lane-5 had passed. Its
+routing check said why: no wire of the database has a patch. The ECO stage
+had extracted the routed lane for its closing report and only then saved it,
+and extraction drops the router's patches from the database in memory (the
+flow's ``final`` stage has always written its database first for that
+reason). So the saved lane lacks the patches that give its vias their
+enclosure and its short wires their area. The stage now saves the database of
+its last round, written before any extraction, and the lane's final hook reads
+the stage's SPEF instead of extracting again. That fix is committed but has
+not been run: it needs the stage again (about 2 hours) and a sign-off run.
+
 Summary
 -------
 

@@ -95,3 +95,60 @@ reading OPEN with the row's reason beside its figure:
 ::
 
     SIGNOFF PARTIAL jtx_lane (not signed off): 0 passed; open: structure, slack, clocks, electrical; not run: lock, design, ...
+
+Second run, on lane-7
+---------------------
+
+Lane-7 is lane-5's routed database after the flow's ECO stage (one round of
+repair on its own extraction and a new detailed route of every net) and the
+lane's final-stage threshold swaps (``runs/lane_back_end.rst``, ECO stage on
+the routed lane). The whole run (``signoff run signoff/jtx_lane.toml -j 12
+--record``, working tree of commit ``5f8dc82`` with the final hook, about 35
+minutes) ended:
+
+::
+
+    FAIL  lvs          6 of 7 items passed, 556 s
+            fail gds/wires: 12 wires, vias or pins of the database are missing from the GDS: on M2 at 104.874 46.485 um, ... and 7 more
+    OPEN  electrical   7 of 13 items passed, 696 s
+            fail slew/func/SS: 4 pins over; worst u_fmt_escape.u_clock_gate.u_icg/SE 0.3412 ns (at most 0.32), ...
+    FAIL  slack        36 of 38 items passed, 700 s
+            fail pending/setup/func/SS: nothing fails under the pending row jtx_lane:slack:setup/func/SS: remove the row
+            fail pending/hold/*/FF: nothing fails under the pending row jtx_lane:slack:hold/*/FF: remove the row
+    FAIL  drc          2 of 8 items passed, 902 s
+            fail rule/V1.M2.EN.2: 26319 of 'enclosure of V1 by M2 on one side : 5nm' at (86.19, 53.27) in jtx_lane, ... and 26316 more
+    OPEN  clocks       8 of 10 items passed, 1238 s
+            fail slew/func/TT: 71.538 ps (at most 60), u_lane_egress.fresh_pair_reg/CLK; 1 of 10101 pins over
+    FAIL  routing      5 of 14 items passed, 1972 s
+            fail rules/Min_Area/M2: 22335 in .../routing/violations.txt: b64_text[13] at 88.677 103.059 um, ... and 22332 more
+            note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+    SIGNOFF FAIL jtx_lane (not signed off): 22 passed; failed: routing, drc, lvs, slack; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+(lines shortened; DRC also failed M2.S.2 once, M2.S.6 310 times, M3.S.6 2,366
+times and V1.S.3 12 times on the 84 of 420 windows it drew; routing also
+failed corner spacing on M2 to M6 and minimum area on M3 to M5.)
+
+What it shows:
+
+- Timing is met. Sign-off's own figures (``runs/signoff.csv``) are setup
+  +0.6 ps and hold +5.7 ps over both modes and all three corners; slack fails
+  only because its two pending rows must go, and they are removed.
+- The route is broken, and the cause is the ECO stage, not the router. The
+  stage extracted the routed lane to report on it and then saved the
+  database; extraction drops the router's patches, so the saved lane has
+  none. That is the minimum-area and corner-spacing misses of ``routing``,
+  the via-enclosure and spacing misses of ``drc``, and most likely the 12
+  stubs of ``gds/wires`` (the GDS streaming warned of short-edged M2 segments
+  at 15 places). lane-5's route, saved before its extraction, passed all
+  three. The stage now saves before it extracts; that fix is committed and
+  has not been run.
+- Electrical: 4 pins over 320 ps, all ``SE`` pins of the escape unit's clock
+  gates at the far end of the ``scan_en`` fanout (324.7 to 344.0 ps). They need
+  one more buffer on that net.
+- Clocks: ``u_lane_egress.fresh_pair_reg/CLK`` reads 71.5 ps at TT against 60
+  (72.7 on lane-5). The ECO stage gave its net's buffer one size more
+  (``BUFx12f`` to ``BUFx16f``), which took 1.2 ps.
+- Every other check passed, among them equivalence and the RTL comparison
+  of the new netlist, gate-level simulation (20 of 20), grid and IR, power
+  (57.4 mW) and goals. The lane's scan shift through lane-7's final netlist
+  passed too (4 chains, 10,101 flops, ``make scan-shift-lane``).

@@ -14,7 +14,8 @@
 # touched, with thousands of 'bp.y() >= ep.y()' lines before it. So with ECO_REROUTE =
 # all (the default) every signal wire comes off and the router starts afresh from the
 # global routes, which the incremental global route has brought up to date; with
-# ECO_REROUTE = touched only the touched nets' wires do.
+# ECO_REROUTE = touched only the touched nets' wires do, and the other nets keep wires
+# whose patches the round's extraction has dropped, so that setting is for trials only.
 source $::env(FLOW_DIR)/lib/setup.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 source $::env(FLOW_DIR)/lib/clocks.tcl
@@ -255,13 +256,28 @@ for {set round 1} {$round <= $rounds} {incr round} {
     write_db $run_dir/eco_round_$round.odb
 }
 
-# The last round's extraction judges the stage
+# The stage's database
+# extract_parasitics drops the router's patches from the database in memory, and a
+# database saved after it breaks sign-off's minimum-area, corner-spacing and via
+# enclosure rules and loses short stubs from the GDS (run lane-7, saved that way). So the
+# stage's database is the last one written before any extraction: the routed block of the
+# last round, or, with no round, the loaded one, saved here ahead of its extraction.
+set routed [expr {$round > $rounds ? $rounds : $round - 1}]
+if {$routed == 0} {
+    save_stage eco
+} else {
+    file copy -force $run_dir/eco_round_$routed.odb $run_dir/eco.odb
+}
+
+# The last extraction judges the stage. The final stage's hook reads it as eco.spef.
 if {$round > $rounds} {
     eco_extract final
     lassign [eco_misses] wns whs slews caps
     puts [format "eco after %d rounds: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
         $rounds $wns $whs $slews $caps]
+    file copy -force $run_dir/eco_final.spef $run_dir/eco.spef
+} else {
+    file copy -force $run_dir/eco_$round.spef $run_dir/eco.spef
 }
 report_stage eco
 report_clock_tree eco
-save_stage eco

@@ -8,7 +8,9 @@ load_stage eco
 set block [ord::get_db_block]
 
 # Block hook: $BLOCK_DIR/final.tcl, when it exists, is sourced here at global level with
-# the routed and filled block loaded and $block set, before anything is written.
+# the routed and filled block loaded and $block set, before anything is written. The
+# extraction corner X is defined for it.
+define_process_corner -ext_model_index 0 X
 set hook $::env(BLOCK_DIR)/final.tcl
 if {[file exists $hook]} {
     source $hook
@@ -49,7 +51,6 @@ write_def $run_dir/final.def
 
 # Timing on extracted parasitics
 # ASAP7 has one set of extraction rules, so every corner reads the same SPEF.
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $run_dir/final.spef
 foreach corner $::env(CORNERS) {

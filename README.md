@@ -19,8 +19,9 @@ The picture is drawn by `make images` (`scripts/layout_image.py`).
 
 ![Routed lane](doc/images/jtx_lane_route.png)
 
-The routed lane (run lane-5, flow commit `3d31685`), drawn the same way from its
-routed database: cells by unit, SRAMs grey; wires and fillers are not drawn.
+The routed lane (run lane-7: lane-5's placement and tree, rerouted by the ECO
+stage of commit `5f8dc82`), drawn the same way from its routed database: cells
+by unit, SRAMs grey; wires and fillers are not drawn.
 
 ![Placed top](doc/images/jtx_top_place.png)
 
@@ -39,9 +40,18 @@ The routed top (run top-b13), drawn the same way from its routed database.
 
 The design is not signed off. RTL, testbenches, reference model, protocol
 models, constraints and the flow from RTL to GDS exist for both levels. The
-lane is routed with no router violations and streamed to GDS (run lane-5,
-commit `3d31685` of the flow), and a whole `signoff` run has been made on it
-(`runs/lane_signoff.rst`). The top places and routes globally without overflow
+lane was first routed with no router violations and streamed to GDS (run
+lane-5, commit `3d31685` of the flow). The flow has since gained an ECO stage
+after detailed routing, which repairs on the routed lane's own extraction and
+routes it again, and threshold swaps in the lane's final stage (run lane-7,
+`runs/lane_back_end.rst`): the flow's extraction then reads setup +8.6 ps and
+hold +5.7 ps at SS and FF, where lane-5 read -40.9 and -3.0 ps. A whole
+`signoff` run on lane-7 (`runs/lane_signoff.rst`) no longer fails on slack,
+but its new route breaks the sign-off deck's DRC rules where lane-5's route
+did not, and 12 short M2 stubs of the database are missing from its GDS: the
+ECO stage saved the lane after extracting it, and extraction drops the
+router's patches (see Open items). The top (top-b13) still holds lane-5 and
+was not rebuilt with lane-7. The top places and routes globally without overflow
 (run top-b13, `runs/top_back_end.rst`); its first detailed route (14 threads)
 ended with no violations after seven iterations in 2 hours 31 minutes, and the
 top is streamed to GDS. On extracted parasitics it reads WNS -167.1 ps and
@@ -58,8 +68,9 @@ RTL freeze is declared on the RTL of commit `fc2dffb` (nothing under `rtl/`
 has changed since; see RTL freeze below).
 
 Function figures come from CI trials of `make test` on clean clones of commits
-`734d84b` (19 minutes beside the top's sign-off run and a lane trial) and
-`cc6fdde` (26 minutes beside the top's DRC). Placement figures are at the slow corner with ideal clocks,
+`734d84b` (19 minutes beside the top's sign-off run and a lane trial),
+`cc6fdde` (26 minutes beside the top's DRC) and `5f8dc82` (19 minutes beside
+the lane's ECO stage). Placement figures are at the slow corner with ideal clocks,
 scan flops, clock gates, 5% derates and 30 ps of setup uncertainty; tree and
 route figures load the slow and fast corners with propagated clocks. Each run
 named below has its row in `runs/runs.csv`.
@@ -73,6 +84,7 @@ named below has its row in `runs/runs.csv`.
 | Top placed timing (func, SS) | WNS no worse than -47 ps at placement | -15.4 ps, TNS -68 ps, hold +10.5 ps | top-b8 (committed floorplan, lane views from its global route) | met |
 | Lane after clock tree and global route | setup and hold met | WNS -3.4 ps, hold +5.0 ps, no overflow | lane-2 | met at global route |
 | Lane routed, extracted (flow's final stage) | setup and hold met at SS and FF | WNS -40.9 ps, TNS -233 ps, hold -3.0 ps; 0 router violations | lane-5 | missed |
+| Lane after the ECO stage and the final stage's threshold swaps, extracted | setup and hold met at SS and FF | WNS +8.6 ps, hold +5.7 ps; 0 router violations; 4 slew pins over 320 ps (clock gates' `SE` on `scan_en`); the saved database lost the router's patches (see Open items) | lane-7 | timing met, route broken |
 | Top clock tree and global route | setup and hold met, no overflow | clock stage WNS -209.2 ps, hold -141.3 ps after 18,863 hold buffers; global route no overflow, WNS -301.2 ps, hold -158.4 ps | top-b13 | overflow met, timing missed |
 | Clock insertion, top port to every sink | at most 595 ps at SS | 847.0 ps at a lane 4 register; the mean register about 790 ps (spine 585 to 834 ps, lanes 749 to 847 ps) | `make measure` on top-b13 with lane-5, flat, extracted | missed |
 | Clock skew over both levels | at most 100 ps | 261.9 ps at SS (spine register at 585.1 ps to lane 4 register at 847.0 ps) | `make measure` on top-b13 with lane-5, flat, extracted | missed |
@@ -84,9 +96,9 @@ named below has its row in `runs/runs.csv`.
 | Top cells | planned 28,000; synthesis may hold 1.5 times | 41,764 synthesized, 236 below the bar | `signoff --only size` | met, little margin |
 | Coverage | 90% of lines and branches | lane 100% / 99.2%, top 100% / 99.3% | `signoff --only coverage`, in CI at both levels | met |
 | Mutants | 85% of 30, 70% of 20 in control | lane and top 30/30 and 18/20 | `signoff --only mutants` | met |
-| Scan shift through every chain, final netlists | every chain shifts | top 8 chains of 12,019 flops through the spine and the lanes (96,152 flops, none out of place); lane 4 chains, 10,101 flops | `make scan-shift-top` on top-b13 with lane-5, `make scan-shift-lane` on lane-5 | met |
-| Lane sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | FAIL: 24 checks pass (DRC, LVS, routing, grid, IR, power, equivalence, gate-level simulation among them); structure, slack, clocks and electrical fail. Structure has since passed alone (`--only structure`), with the 106 reserved record bits listed as unread | lane-5, `runs/lane_signoff.rst` | open, every miss in `signoff/pending` |
-| Lane power (workload, TT) | no limit | 57.3 mW a lane | lane-5 sign-off | recorded |
+| Scan shift through every chain, final netlists | every chain shifts | top 8 chains of 12,019 flops through the spine and the lanes (96,152 flops, none out of place); lane 4 chains, 10,101 flops | `make scan-shift-top` on top-b13 with lane-5, `make scan-shift-lane` on lane-5 and on lane-7 | met |
+| Lane sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | lane-5: FAIL, 24 checks pass (DRC, LVS, routing among them); slack, clocks and electrical fail. lane-7: FAIL, 22 checks pass (equivalence, RTL comparison, gate-level simulation 20 of 20, grid, IR, power among them); setup +0.6 ps and hold +5.7 ps at every corner and mode (slack fails only on its two stale pending rows, since removed); routing, DRC and LVS fail on the lost patches; clocks (71.5 ps at one clock pin, TT) and electrical (4 pins) stay open | lane-5 and lane-7, `runs/lane_signoff.rst` | open, every miss in `signoff/pending` |
+| Lane power (workload, TT) | no limit | 57.4 mW a lane | lane-7 sign-off | recorded |
 | Top routed, extracted (flow's final stage) | setup and hold met at SS and FF | WNS -167.1 ps, TNS -3.43 ns, hold -183.4 ps; 0 router violations; GDS streamed | top-b13 | missed |
 | Top sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | second run (commit `734d84b`, stopped by the out-of-memory killer during DRC) and `--only` runs of the rest: 23 checks pass (equivalence and RTL comparison, gate-level simulation 20 of 20, bench, coverage, mutants, crossings, grid, LVS, routing, power and goals among them); slack (setup -167.1 ps, hold -183.4 ps), clocks (port skew 163.1 ps, clock slew 159.5 ps), electrical (205 slew pins at SS), IR drop (3.29%) and levels (the lane's run fails) fail; DRC passes alone (890 of 4,446 windows drawn) | top-b13, `runs/top_signoff.rst` | open, every reported miss in `signoff/pending` |
 | Flat timing and per-port report on extracted parasitics | setup and hold met; budgets met | func SS: WNS -167.1 ps (spine), -40.9 ps inside each lane, hold -183.4 ps (spine); every flat path across a lane edge met at SS in all eight contexts. func FF: setup met, hold -130.0 ps (spine), -27.6 ps from the spine into lane 5, -3.0 ps inside each lane. shift SS and FF: setup met, the same hold misses. Port budgets: 14 of 1,118 bounds over at SS (worst `text_valid` output, -91.6 ps), 282 at FF (input minimums of lanes 4 and 5, worst -43.4 ps) | `make measure MEASURE_FROM=signoff` on top-b13 with lane-5 | missed |
@@ -135,11 +147,33 @@ named below has its row in `runs/runs.csv`.
 - The top's global route hook leaves hold repair to the clock stage and repairs
   setup on the worst endpoint only, because both repairs ran 24 to 33 minutes
   on global-route parasitics without ending a pass (top-b11, top-b13).
-- The lane's detailed route takes 2 hours and 31 GB at 12 threads, so it
-  needs the machine nearly to itself. A trial repair stage after detailed
-  routing found that this OpenROAD's `detailed_route` routes the whole lane
-  again even for 98 touched nets, so the lane's setup, hold and slew misses
-  are to be fixed upstream (`runs/lane_back_end.rst`).
+- Lane-7's routed database has no router patches: the ECO stage of commit
+  `5f8dc82` extracted the routed lane for its report and saved it afterwards,
+  and extraction drops the patches. Sign-off then failed routing (minimum
+  area, corner spacing), DRC (V1 enclosure, corner spacing) and LVS (12 M2
+  stubs missing from the GDS), all of which lane-5's route passed. The stage
+  now saves its database before any extraction, and the lane's final hook
+  reads the stage's SPEF instead of extracting; this fix has not been run.
+  The next lane run is one ECO stage (about 2 hours at 12 threads, 34 GB) and
+  a whole sign-off run.
+- The lane's detailed route takes 2 hours and 31 GB at 12 threads, and an ECO
+  round costs as much: this OpenROAD's `detailed_route` passes over the whole
+  lane even for 582 touched nets, and with the other wires kept it crashed 50
+  minutes in (segmentation fault after `checkConnectivity break` on an
+  untouched port net), so the ECO stage routes every net afresh from the
+  updated global routes (`runs/lane_back_end.rst`).
+- The ECO stage's closing timing (setup +5.4 ps on lane-7) read 8.8 ps better
+  than a fresh session on the same extraction (-3.4 ps), which the final
+  stage's threshold swaps then mended; the cause was not traced.
+- Two lane misses need a route: the `scan_en` net to the escape unit's four
+  clock gates (one `BUFx24`, 58 loads, 341 ps at the far `SE` pins) wants a
+  second buffer, and `u_lane_egress.fresh_pair_reg`'s clock pin (71.5 ps at
+  TT) more than one size on its buffer.
+- Repair on the routed top was probed on top-b13 (`runs/top_back_end.rst`):
+  chains ahead of the three early leaves took the worst hold from -183.4 to
+  -114.6 ps, but 21,702 hold buffers then left -99.2 ps (fast-corner skew),
+  and setup repair made no progress on the clock gates' enables. The top's ECO
+  stage therefore only extracts (`ECO_ROUNDS` = 0).
 - The top's detailed route takes 2 hours 31 minutes at 14 threads (18 GB
   peak). Its thread count is not the 8 that `make signoff` pins.
 - Top scan chain k takes its spine segment from an equal share of the spine's
@@ -169,7 +203,7 @@ named below has its row in `runs/runs.csv`.
 ## RTL freeze
 
 RTL freeze is declared on the RTL of commit `fc2dffb`: nothing under `rtl/`
-has changed since, and the layouts of runs lane-5 and top-b13 are built from
+has changed since, and the layouts of runs lane-5, lane-7 and top-b13 are built from
 it. From here on, a change under `rtl/` needs a reason from a report, a review
 or a failing test, written in its commit.
 
@@ -182,8 +216,9 @@ flat timing) was read for RTL changes, and none was found to be called for:
   launching register's (`runs/top_signoff.rst`). The fix is in the tree.
 - The top's hold misses come from the tree's balance (gated against ungated
   branches, and at FF against SS).
-- The lane's setup (-40.9 ps) and hold (-3.0 ps) misses are routing's cost on
-  paths that met at global route, with no repair after detailed routing
+- The lane's setup (-40.9 ps) and hold (-3.0 ps) misses were routing's cost
+  on paths that met at global route, with no repair after detailed routing;
+  the ECO stage and the final stage's threshold swaps met both on lane-7
   (`runs/lane_back_end.rst`).
 - The top's gate-level simulation failed in the bench, which judged the lanes'
   assertions before reset had reached them. The bench was changed, not the RTL
@@ -238,6 +273,7 @@ no download:
 | `make cases` | regenerates every vector file |
 | `make model` | the Murphi protocol models (needs `rumur`) |
 | `make lane-place`, `make top-place` | flow through placement |
+| `make lane-eco` | lane through the ECO stage after detailed routing |
 | `make lane-final`, `make lane-views` | lane to GDS, and its hand-off views |
 | `make signoff` | both levels to GDS, `signoff` at each, then the project's own checks |
 | `make measure` | flat timing, lane port budgets, clock, SLVT, outline and channel checks |
