@@ -459,8 +459,27 @@ flow's ``final`` stage has always written its database first for that
 reason). So the saved lane lacks the patches that give its vias their
 enclosure and its short wires their area. The stage now saves the database of
 its last round, written before any extraction, and the lane's final hook reads
-the stage's SPEF instead of extracting again. That fix is committed but has
-not been run: it needs the stage again (about 2 hours) and a sign-off run.
+the stage's SPEF instead of extracting again. That fix is committed; its round
+has not been run, since it needs the stage again (about 2 hours) and a
+sign-off run.
+
+Its other paths were run in a scratch folder on lane-5's routed database
+(``ECO_ROUNDS`` = 0, then the final stage with the committed hook, 4
+threads). The stage saved the loaded lane ahead of its extraction (257.5 MB,
+as the routed database) and wrote the SPEF that the hook read. The hook's
+swaps alone then took lane-5 from -40.9 to +9.2 ps of setup, with no wire
+moved:
+
+::
+
+    final: before swaps: setup -40.9 ps, hold -3.0 ps, 57 slew misses
+    final: setup pass 1: 123 cells swapped, setup 2.0 ps
+    final: setup pass 2: 8 cells swapped, setup 9.2 ps
+    final: 5 drivers swapped for slew, 131 cells for setup
+    metrics: stage final wns_ps 9.2 tns_ps 0.0 hold_ps -3.0 cells 702147 slvt_pct 2.0 cell_area_um2 27885 utilization_pct 95.7
+
+Hold (-3.0 ps at FF) and 47 slew pins stay, as swaps cannot add delay or
+buffers. That database was not signed off and is not kept.
 
 Summary
 -------

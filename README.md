@@ -69,8 +69,9 @@ has changed since; see RTL freeze below).
 
 Function figures come from CI trials of `make test` on clean clones of commits
 `734d84b` (19 minutes beside the top's sign-off run and a lane trial),
-`cc6fdde` (26 minutes beside the top's DRC) and `5f8dc82` (19 minutes beside
-the lane's ECO stage). Placement figures are at the slow corner with ideal clocks,
+`cc6fdde` (26 minutes beside the top's DRC), `5f8dc82` (19 minutes beside
+the lane's ECO stage) and `4bafc93` (16 minutes); later commits change
+documents only. Placement figures are at the slow corner with ideal clocks,
 scan flops, clock gates, 5% derates and 30 ps of setup uncertainty; tree and
 route figures load the slow and fast corners with propagated clocks. Each run
 named below has its row in `runs/runs.csv`.
@@ -153,7 +154,10 @@ named below has its row in `runs/runs.csv`.
   area, corner spacing), DRC (V1 enclosure, corner spacing) and LVS (12 M2
   stubs missing from the GDS), all of which lane-5's route passed. The stage
   now saves its database before any extraction, and the lane's final hook
-  reads the stage's SPEF instead of extracting; this fix has not been run.
+  reads the stage's SPEF instead of extracting. The fix's round has not been
+  run; its no-round path and the hook ran in a scratch folder on lane-5's
+  routed lane, where the hook's threshold swaps alone took setup from -40.9
+  to +9.2 ps (hold -3.0 ps and 47 slew pins stay; not kept).
   The next lane run is one ECO stage (about 2 hours at 12 threads, 34 GB) and
   a whole sign-off run.
 - The lane's detailed route takes 2 hours and 31 GB at 12 threads, and an ECO
