@@ -185,9 +185,10 @@ named below has its row in `runs/runs.csv`.
   `u_lane2/scan_in[0]` miss its func budget. Segments should follow the lane
   columns.
 - The lane tree's delay buffers share names with their nets, and OpenSTA
-  would drop those nets' parasitics from the SPEF. The final stage renames
-  them (1,439 nets on lane-5) before extraction; `flow/jtx_lane/cts.tcl`
-  still creates them so.
+  would drop those nets' parasitics from the SPEF. The ECO stage renames
+  them (1,439 nets on lane-5) before its first extraction, and the final stage
+  checks again (0 left on lane-7); `flow/jtx_lane/cts.tcl` still creates them
+  so.
 - The generated table of `runs/synthesis_cells.rst` has a module column too
   narrow for its names, which docutils rejects (`flow/lib/cell_counts.tcl`).
 - Mutant survivors: lane `slot_is_bytes` stuck at 1 (two mutants) and top
