@@ -152,3 +152,30 @@ What it shows:
   of the new netlist, gate-level simulation (20 of 20), grid and IR, power
   (57.4 mW) and goals. The lane's scan shift through lane-7's final netlist
   passed too (4 chains, 10,101 flops, ``make scan-shift-lane``).
+
+Routing, DRC and LVS on lane-8
+------------------------------
+
+Lane-8 is the same ECO round as lane-7 (same repair, same router counts,
+0 violations left), made by the stage of commit ``4bafc93``, which keeps the
+round's database from before any extraction, and the same final-stage swaps
+(setup +8.6 ps, hold +5.7 ps, the same 4 slew pins on the flow's extraction).
+Its GDS streaming gave no short-edged segment warning (lane-7: 15). The three
+checks that lane-7 failed were run alone (``--only lvs,drc,routing -j 12``,
+about 13 minutes):
+
+::
+
+    FAIL  lvs          7 of 8 items passed, 294 s
+            fail pending/gds/wires: nothing fails under the pending row jtx_lane:lvs:gds/wires: remove the row
+    FAIL  routing      6 of 7 items passed, 722 s
+            fail pending/rules/*: nothing fails under the pending row jtx_lane:routing:rules/*: remove the row
+    FAIL  drc          3 of 5 items passed, 769 s
+            fail pending/rule/*: nothing fails under the pending row jtx_lane:drc:rule/*: remove the row
+            fail pending/gds/wires: nothing fails under the pending row jtx_lane:drc:gds/wires: remove the row
+            note: the deck ran on 84 of the die's 420 windows; --seed draws others
+
+So the lost patches were the whole cause, and the four rows are removed. No
+whole run was made on lane-8: by lane-7's run its other checks should read as
+they did there (slack met; clocks and electrical open), but that is an
+expectation, not a result.
