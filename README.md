@@ -195,8 +195,6 @@ named below has its row in `runs/runs.csv`.
   them (1,439 nets on lane-5) before its first extraction, and the final stage
   checks again (0 left on lane-7); `flow/jtx_lane/cts.tcl` still creates them
   so.
-- The generated table of `runs/synthesis_cells.rst` has a module column too
-  narrow for its names, which docutils rejects (`flow/lib/cell_counts.tcl`).
 - Mutant survivors: lane `slot_is_bytes` stuck at 1 (two mutants) and top
   `present != 0` stuck at 1 are unobservable under the source rules; the
   top's slice 4 upper flag is equivalent at `ESC_BYTES` = 16.
