@@ -61,15 +61,21 @@ foreach pin [get_pins -hierarchical *] {
     }
 }
 
-# Setup: every cell of the data path of an endpoint below 5 ps of slack goes to SLVT, path
-# by path, until none is left or no cell on them can be swapped. repair_timing's own
-# threshold swaps crash in this session (a segmentation fault in the global router's
+# Setup: every cell of the data path of an endpoint below LANE_SWAP_SLACK ps of slack goes
+# to SLVT, path by path, until none is left or no cell on them can be swapped. repair_timing's
+# own threshold swaps crash in this session (a segmentation fault in the global router's
 # callback on swapMaster, as no global route is loaded), so the swaps are made here.
+# Sign-off read lane-7's setup 8.0 ps below this session's (+0.6 against +8.6 ps), so the
+# swaps aim 15 ps above zero. A cell whose output carries a path within 15 ps of its hold
+# requirement at either corner stays, since a faster cell there takes hold slack.
+set lane_swap_slack 15.0
+set lane_hold_guard 15.0
 set swapped_setup 0
+set kept_for_hold 0
 for {set pass 1} {$pass <= 10} {incr pass} {
     set swaps 0
     foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                          -slack_max 5.0 -sort_by_slack] {
+                          -slack_max $lane_swap_slack -sort_by_slack] {
         foreach point [get_property $path_end points] {
             set pin [get_property $point pin]
             if {[get_property $pin direction] ne "output" || [string first / [get_full_name $pin]] < 0} {
@@ -82,6 +88,11 @@ for {set pass 1} {$pass <= 10} {incr pass} {
             }
             set faster [faster_flavor [$master getName]]
             if {$faster ne "" && [same_outline $master $faster]} {
+                set hold [get_property $pin slack_min]
+                if {$hold ne "" && $hold < $lane_hold_guard} {
+                    incr kept_for_hold
+                    continue
+                }
                 $inst swapMaster $faster
                 incr swaps
             }
@@ -90,11 +101,12 @@ for {set pass 1} {$pass <= 10} {incr pass} {
     set swapped_setup [expr {$swapped_setup + $swaps}]
     set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
     puts [format "final: setup pass %d: %d cells swapped, setup %.1f ps" $pass $swaps $wns]
-    if {$swaps == 0 || $wns >= 5.0} {
+    if {$swaps == 0 || $wns >= $lane_swap_slack} {
         break
     }
 }
-puts [format "final: %d drivers swapped for slew, %d cells for setup" $swapped_slew $swapped_setup]
+puts [format "final: %d drivers swapped for slew, %d cells for setup, %d left for hold" \
+    $swapped_slew $swapped_setup $kept_for_hold]
 puts [format "final: after swaps: setup %.1f ps, hold %.1f ps, %d slew misses" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
     [sta::max_slew_violation_count]]

@@ -1,0 +1,100 @@
+# jtx_lane ECO hook: two buffers that repair cannot place
+#
+# Sourced by flow/lib/eco.tcl at global level in the first round, with the routed lane's
+# extraction read, the fillers out and the incremental global route started, ahead of
+# repair. Both edits come from the whole sign-off run of lane-7 (runs/lane_signoff.rst):
+#
+# - electrical: scan_en reaches the escape unit's eleven clock gates through one BUFx24
+#   at the east end of a 140 um wire. The western gates' SE pins see up to 0.345 ns of
+#   slew at SS against the 0.32 ns limit. The function SDC holds scan_en at 0, so
+#   repair_design takes the net for a constant and leaves it alone. The gates west of
+#   ESCAPE_SPLIT_X get a buffer of their own at the east end of their group.
+# - clocks: u_lane_egress.fresh_pair_reg hangs on a first-level net of the register tree,
+#   76 um from its driver, among six leaf buffers; its clock pin saw 71.5 ps of slew at
+#   TT against 60. One size more on the driver took 1.2 ps. A buffer half way along the
+#   wire drives the register alone. Its clock comes about one buffer later, as the
+#   leaves' registers do; the hold repair that follows in this round sees that.
+
+set eco_dbu [$block getDbUnitsPerMicron]
+
+proc eco_new_buffer {master_name name x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc eco_pin_xy {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Scan enable of the escape unit's western clock gates
+set escape_split_x [expr {80.0 * $eco_dbu}]
+set first_gate [$block findInst u_fmt_escape.u_clock_gate.u_icg]
+if {$first_gate eq "NULL"} {
+    error "eco hook: u_fmt_escape.u_clock_gate.u_icg is not in the database"
+}
+set scan_net [[$first_gate findITerm SE] getNet]
+set west {}
+foreach iterm [$scan_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match u_fmt_escape.u_clock_gate.u_icg* [$inst getName]] && [$iterm getMTerm] ne "NULL"
+            && [[$iterm getMTerm] getName] eq "SE"} {
+        lassign [eco_pin_xy $iterm] x y
+        if {$x < $escape_split_x} {
+            lappend west [list $x $y $iterm]
+        }
+    }
+}
+if {[llength $west] < 2} {
+    error "eco hook: [llength $west] escape clock gates west of the split on [$scan_net getName]"
+}
+set east_x 0
+set mean_y 0
+foreach load $west {
+    set east_x [expr {max($east_x, [lindex $load 0])}]
+    set mean_y [expr {$mean_y + [lindex $load 1]}]
+}
+set mean_y [expr {$mean_y / [llength $west]}]
+set buffer [eco_new_buffer BUFx8_ASAP7_75t_L eco_scan_en_escape $east_x $mean_y]
+set net [odb::dbNet_create $block eco_scan_en_escape_net]
+[$buffer findITerm A] connect $scan_net
+[$buffer findITerm Y] connect $net
+foreach load $west {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $net
+}
+puts [format "eco hook: scan_en of %d escape clock gates behind eco_scan_en_escape at (%.2f, %.2f)" \
+    [llength $west] [expr {$east_x / double($eco_dbu)}] [expr {$mean_y / double($eco_dbu)}]]
+
+# Clock of u_lane_egress.fresh_pair_reg
+set register [$block findInst u_lane_egress.fresh_pair_reg]
+if {$register eq "NULL"} {
+    error "eco hook: u_lane_egress.fresh_pair_reg is not in the database"
+}
+set clock_pin [$register findITerm CLK]
+set clock_net [$clock_pin getNet]
+set driver ""
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set driver $iterm
+    }
+}
+if {$driver eq ""} {
+    error "eco hook: no driver on [$clock_net getName]"
+}
+lassign [eco_pin_xy $driver] driver_x driver_y
+lassign [eco_pin_xy $clock_pin] sink_x sink_y
+set buffer [eco_new_buffer BUFx4f_ASAP7_75t_SL eco_clock_fresh_pair \
+    [expr {($driver_x + $sink_x) / 2}] [expr {($driver_y + $sink_y) / 2}]]
+set net [odb::dbNet_create $block eco_clock_fresh_pair_net]
+$net setSigType CLOCK
+[$buffer findITerm A] connect $clock_net
+[$buffer findITerm Y] connect $net
+$clock_pin disconnect
+$clock_pin connect $net
+puts [format "eco hook: u_lane_egress.fresh_pair_reg/CLK behind eco_clock_fresh_pair on %s, driven by %s" \
+    [$clock_net getName] [[$driver getInst] getName]]
