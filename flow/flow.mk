@@ -9,13 +9,13 @@ export FLOW_HOME NUM_CORES BUILD FLOW_DIR
 FLOW_STAGES := synth floorplan pdn global_place place cts global_route route eco final
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk
 
-.PHONY: $(addprefix lane-,$(FLOW_STAGES) views image check check-reject esc-counts) \
+.PHONY: $(addprefix lane-,$(FLOW_STAGES) views image check check-reject esc-counts probe-tree) \
         $(addprefix top-,$(FLOW_STAGES) image check) flow-counts ci-flow FORCE
 
 ifndef FLOW_BLOCK
 
 # Public targets
-$(addprefix lane-,$(FLOW_STAGES) views image check check-reject esc-counts):
+$(addprefix lane-,$(FLOW_STAGES) views image check check-reject esc-counts probe-tree):
 	@$(FLOW_MAKE) FLOW_BLOCK=jtx_lane $(patsubst lane-%,%,$@)
 
 # The top is built against the lane's abstract and timing views. These come from the
@@ -108,7 +108,7 @@ define run
 	@$(2) > $(RUN_DIR)/logs/$(1).log 2>&1 || { tail -40 $(RUN_DIR)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: $(FLOW_STAGES) views image check check-reject esc-counts
+.PHONY: $(FLOW_STAGES) views image check check-reject esc-counts probe-tree
 
 synth: $(RUN_DIR)/synth.v
 floorplan: $(RUN_DIR)/floorplan.odb
@@ -122,6 +122,15 @@ eco: $(RUN_DIR)/eco.odb
 final: $(RUN_DIR)/final.gds
 views: $(RUN_DIR)/views/$(DESIGN_NAME).lef
 image: $(RUN_DIR)/images/$(DESIGN_NAME)_route.png
+
+# Clock tree probe on the placed lane (scripts/lane_tree_probe.tcl): the builder's natural
+# insertion with other arguments, gate splits or gate cells; it saves nothing.
+PROBE_ARGS ?= -sink_clustering_size 30 -sink_clustering_max_diameter 60
+PROBE_GATE_SINKS ?= 250
+PROBE_ICG ?= ICGx2_ASAP7_75t_SL
+probe-tree: $(RUN_DIR)/place.odb
+	env CORNERS=slow PROBE_ARGS="$(PROBE_ARGS)" PROBE_GATE_SINKS=$(PROBE_GATE_SINKS) PROBE_ICG=$(PROBE_ICG) \
+	  $(OPENROAD) scripts/lane_tree_probe.tcl
 
 # Synthesis
 $(RUN_DIR)/synth.stamp: FORCE

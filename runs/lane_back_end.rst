@@ -481,6 +481,66 @@ moved:
 Hold (-3.0 ps at FF) and 47 slew pins stay, as swaps cannot add delay or
 buffers. That database was not signed off and is not kept.
 
+Clock tree probe for the next pass
+----------------------------------
+
+Reading lane-8's extraction (``eco.odb`` with the stage's SPEF, slow corner)
+corrects a figure above: the lane's registers see the edge 319 to 395 ps after
+the lane's ``clk`` pin (the final stage's own report, ``clock: insertion clk:
+port arrival 280.0 ps ... latest 395.2 ps ... earliest 319.2 ps``). The 464.98
+and 674.91 ps that ``report_clock_skew`` printed on lane-5 are arrivals that
+include the SDC's 280 ps source latency (lane-8's arrival at the same latest
+register, ``u_text_packer.g_row[3].g_byte[29].value[0]_reg/CLK``, is 675.2 ps
+with it and 395.2 ps without), not latencies from the pin. What the lane-5
+report paired for its 209.9 ps of skew was not examined further. The tree is
+still 155 ps over the 240 ps planned.
+
+Where the 395 ps go, on the latest register's clock path (lane-8, SS,
+extracted): the pin's buffer and the builder's root take 50 ps, two trunk levels
+65 ps, and a leaf that drives the clock gates over long wires 70 to 95 ps, so the
+gates see the edge about 200 ps after the pin; the gate and the two or three
+buffer levels below it take 70 to 110 ps; the balancing chains (up to 13
+``BUFx2``, about 16 ps each) bring every other branch up to the latest.
+
+``make -f flow/flow.mk lane-probe-tree`` (``scripts/lane_tree_probe.tcl``)
+builds the lane's tree on the placed database with other builder arguments
+and reads the arrivals on the placement estimate at the slow corner before
+any balancing, so its latest register is a floor for the lane's insertion.
+Each run takes about a minute at 3 threads. The builder treats the clock
+gates as macro sinks (``CTS-0029 Macro sinks will be clustered in groups of up
+to 4 and with maximum cluster diameter of 168.0 um``), which is where the long
+leaf wires come from:
+
+======================================================  ====  =====  ======  =====  ======
+Variant (sink clustering 30 registers, 60 um in each)   Gate  Gates  Median  Max    Trunk
+                                                        regs         reg     reg    (gates)
+======================================================  ====  =====  ======  =====  ======
+Stage's arguments (macro clusters of 4, 168 um)          250   186   298.1   363.0  187.3
+Sink clusters of 20 registers, 30 um                     250   186   299.0   363.0  187.3
+Buffers every 50 um                                      250   186   303.5   370.2  189.9
+Macro clusters of 10, 40 um                              250   186   270.9   311.7  176.7
+Macro clusters of 16, 30 um                              250   186   266.6   304.6  179.1
+Macro clusters of 2, 20 um                               250   186   310.7   350.3  212.2
+Macro clusters of 10, 40 um, gates split at 80            80   256   268.0   298.4  192.2
+Same with ICGx4 gates                                     80   256   268.5   293.6  192.2
+Same with -balance_levels (ICGx2)                         80   256   268.0   298.4  192.2
+Macro clusters of 20, 50 um, gates split at 80            80   256   260.8   297.1  178.5
+Macro clusters of 10, 40 um, buffers every 30 um          80   256   271.2   303.5  188.5
+======================================================  ====  =====  ======  =====  ======
+
+(ps from the ``clk`` pin; "Trunk" is the median clock gate's arrival.) Larger
+macro clusters and smaller gate copies take the natural latest register from
+363 to about 297 ps; the other arguments change little. Below that the trunk to
+the gates (about 180 ps over four buffer levels from the north-edge pin) and
+the levels below each gate (70 to 100 ps) set the floor, so 240 ps needs a
+trunk of its own (fewer, stronger levels to the gates, as the top's trunk to the
+lanes is built) and gates that drive their registers through one level. These
+are probes on the placement estimate only; no variant was taken to a route, and
+the stage is unchanged. The first row and the row "Macro clusters of 10, 40
+um, gates split at 80" ran through the make target; the others ran an earlier
+copy of the same script by hand with the arguments shown, and gave the same
+figures on those two rows.
+
 Summary
 -------
 
@@ -506,8 +566,10 @@ Not checked
 
 The lane is routed (lane-5) and streamed to GDS; the whole ``signoff`` run on
 it is recorded in "Lane: first sign-off run". The extracted tree misses the
-planned insertion (240 ps) by more than before: 465 to 675 ps from the lane's
-``clk`` pin, 210 ps of spread, against 347 to 417 ps on the M5 estimate. The
+planned insertion (240 ps): the 465 to 675 ps first written here include the
+SDC's 280 ps source latency (see "Clock tree probe for the next pass"); from
+the lane's ``clk`` pin lane-8 reads 319 to 395 ps, against 347 to 417 ps on the
+M5 estimate. The
 ingress registers' place in that spread was not measured on the extracted
 tree. A shallower tree above the clock gates (fewer levels from the root, the
 west-end gates on a short branch) rather than more chains is still the fix,

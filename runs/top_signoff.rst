@@ -347,8 +347,12 @@ eight lanes (``build/measure/clock_tree_SS.rpt``):
 
 Both are missed: the mean register sees the edge about 790 ps after the ``clk``
 port against the planned 520 (280 to each lane's pin, 240 inside), since the
-lane's tree takes 465 to 675 ps from its pin on extracted wires and the spine
-is balanced to it.
+lane's tree takes more than planned and the spine is balanced to it. (This
+record first gave the lane's tree as 465 to 675 ps from its pin; those are
+arrivals that include the lane SDC's 280 ps source latency. Lane-8 reads 319
+to 395 ps from the pin, so the top's share up to the lanes' pins is about
+450 ps against 280; see "Clock tree probe for the next pass" in the lane's
+back-end record.)
 
 ``measure-clock-slew`` found no clock-path slew limit in either level's SDC
 (``set_max_transition -clock_path``), so it had nothing to measure at either

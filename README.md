@@ -111,13 +111,18 @@ named below has its row in `runs/runs.csv`.
 
 ### Open items
 
-- The lane's clock tree takes 465 to 675 ps from its `clk` pin on extracted
-  wires (347 to 417 ps on the M5 estimate that built it) against the 240 ps
-  planned. Its ungated registers sit behind 13 `BUFx2` delay buffers (about
-  190 ps) that balance them against the gated branches, whose feed from the
-  root is itself about 250 ps of wire-bound buffering. The next tree must be
-  shallower above the clock gates, and the extracted clock nets compared
-  with the estimate.
+- The lane's clock tree takes 319 to 395 ps from its `clk` pin on extracted
+  wires (lane-8; 347 to 417 ps on the M5 estimate that built it) against the
+  240 ps planned. (Earlier records gave 465 to 675 ps: those arrivals include
+  the SDC's 280 ps source latency.) Its ungated registers sit behind up to 13
+  `BUFx2` delay buffers that balance them against the gated branches; the
+  clock gates see the edge about 200 ps after the pin, through a leaf level
+  that the builder clusters at four gates over up to 168 um. Probes of the
+  builder on the placed lane (`make -f flow/flow.mk lane-probe-tree`,
+  `runs/lane_back_end.rst`, "Clock tree probe for the next pass") took the
+  natural latest register from 363 to about 297 ps with macro clusters of 10
+  to 20 gates within 40 to 50 um and gate copies of at most 80 registers;
+  240 ps needs a trunk of its own to the gates. No probe was routed.
 - The top's clock stage balances the spine by chains of `BUFx2` ahead of each
   gate and each leaf driver, legalises them and trims the leaf chains again
   (top-b13: 98% of the spine within 781 to 833 ps at SS). The balance holds at
