@@ -221,6 +221,31 @@ SDC pass. Each miss has its row in ``signoff/pending`` with its figure:
   had read 1.92% with estimated power.
 
 
+Where the static drop lies
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second run's voltage reports (``ir/VDD.voltage.csv`` and
+``ir/VSS.voltage.csv`` in its output folder, one line per instance terminal)
+were read by net and level. Each lane appears there as one line, its supply
+terminal, listed at the lane's middle; how the tool spreads a lane's current
+over its pins was not looked into. The lane's own drop inside (which its own
+run judges) is not in these figures.
+
+=========  ======================  ======================
+Net        Lanes (8 terminals)     Spine's worst cell
+=========  ======================  ======================
+VDD        18.5 to 23.0 mV         8.8 mV (1.26%)
+VSS        11.2 to 22.8 mV         8.1 mV (1.16%)
+=========  ======================  ======================
+
+Every figure over the 2% (14 mV) limit is at a lane: the spine's cells stay
+under it. Each lane draws about 82 mA from the top's M7 straps, which cross
+its M6 pins one strap of each net every 10.8 um (0.544 um wide), under an M8
+and M9 mesh of 1.6 um straps at the same pitch. The next grid has to carry more
+current down over the lanes (denser M7 over their pins, wider M8 and M9 straps,
+which carry no signals); that was not tried in this pass, since each sign-off
+IR run of the top takes about 3 hours.
+
 Flat timing and the project's own measurements
 ----------------------------------------------
 
