@@ -123,14 +123,22 @@ final: $(RUN_DIR)/final.gds
 views: $(RUN_DIR)/views/$(DESIGN_NAME).lef
 image: $(RUN_DIR)/images/$(DESIGN_NAME)_route.png
 
-# Clock tree probe on the placed lane (scripts/lane_tree_probe.tcl): the builder's natural
-# insertion with other arguments, gate splits or gate cells; it saves nothing.
+# Clock tree probe on the placed block (scripts/lane_tree_probe.tcl,
+# scripts/top_tree_probe.tcl): the builder's tree with other arguments, gate splits or
+# gate cells, before any balancing; it saves nothing. It reads the placed database as it
+# stands and rebuilds nothing (FLOW_BLOCK=jtx_top probe-tree for the top).
+ifeq ($(FLOW_BLOCK),jtx_lane)
 PROBE_ARGS ?= -sink_clustering_size 30 -sink_clustering_max_diameter 60
 PROBE_GATE_SINKS ?= 250
+else
+PROBE_ARGS ?=
+PROBE_GATE_SINKS ?= 0
+endif
 PROBE_ICG ?= ICGx2_ASAP7_75t_SL
-probe-tree: $(RUN_DIR)/place.odb
+probe-tree:
+	@test -f $(RUN_DIR)/place.odb || { echo "probe-tree: no $(RUN_DIR)/place.odb"; exit 1; }
 	env CORNERS=slow PROBE_ARGS="$(PROBE_ARGS)" PROBE_GATE_SINKS=$(PROBE_GATE_SINKS) PROBE_ICG=$(PROBE_ICG) \
-	  $(OPENROAD) scripts/lane_tree_probe.tcl
+	  $(OPENROAD) scripts/$(patsubst jtx_%,%,$(FLOW_BLOCK))_tree_probe.tcl
 
 # Synthesis
 $(RUN_DIR)/synth.stamp: FORCE

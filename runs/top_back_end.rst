@@ -567,6 +567,39 @@ routed top would cost a detailed route (about 2.5 hours) besides. The top's
 ECO stage is therefore set to extract and report only (``ECO_ROUNDS`` = 0 in
 ``flow/jtx_top/config.mk``).
 
+Clock gate lead: a probe for the next tree
+------------------------------------------
+
+The top's worst setup paths end at clock gates' enables, whose clock comes
+about 257 ps before the launching register's (top-b13, extracted). ``make -f
+flow/flow.mk FLOW_BLOCK=jtx_top NUM_CORES=3 probe-tree``
+(``scripts/top_tree_probe.tcl``) builds the spine's tree on top-b13's placed
+database as the stage does up to its spine tree, optionally splits the spine's
+clock gates by the lane stage's own rule (copies with the same enable, one for
+each strip of at most ``PROBE_GATE_SINKS`` registers from west to east, as
+``ICGx2_ASAP7_75t_SL``), and reads on the placement estimate at the slow
+corner each gate's lead: its latest register's arrival less its own. No
+balancing chains are added, so these leads are the builder's alone; the
+stage's leaf chains below a gate add to them. The lane's slow view read for
+the spine's target was lane-8's. About 90 s a probe at 3 threads:
+
+==========================================  =====  ==================  ======================
+Variant                                     Gates  Lead median / max   Spine registers (ps)
+==========================================  =====  ==================  ======================
+Stage's arguments, gates as synthesised        80  145.2 / 188.9       357.9 to 717.1
+Macro clusters of 10 gates within 40 um        80  151.6 / 200.5       357.7 to 721.6
+Gate copies of at most 80 registers           216   91.8 / 108.2       349.2 to 713.3
+Gate copies of at most 40 registers           408   81.8 /  93.4       348.9 to 702.5
+Gate copies of at most 20 registers           793   77.3 /  86.1       348.8 to 756.6
+==========================================  =====  ==================  ======================
+
+Copies of at most 40 registers take the lead from about 145 to 82 ps, which
+on top-b13's worst enable path (-167.1 ps) would win some 60 ps before any
+leaf chain; below 40 the gate's own delay and one buffer level remain. The
+next tree should split the spine's gates so, and balance above the gates
+rather than between them and their registers. Not routed; the stage is
+unchanged.
+
 Not checked
 -----------
 

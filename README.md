@@ -140,7 +140,11 @@ named below has its row in `runs/runs.csv`.
   (486 against 743 ps), since the builder's subtree below each gate is about
   260 ps deep. The subtree below the gates has to become shallower, with the
   balancing delay above them (`runs/top_signoff.rst`, Where the worst paths
-  come from). The plan's mid-span register would also mend these paths, but it
+  come from). A probe of the builder on the placed top
+  (`make -f flow/flow.mk FLOW_BLOCK=jtx_top probe-tree`, `runs/top_back_end.rst`)
+  split the spine's gates into copies of at most 40 registers and took each
+  gate's lead over its registers from about 145 to 82 ps on the placement
+  estimate; it was not routed. The plan's mid-span register would also mend these paths, but it
   would cost more than 400 cells (a 137-bit stage and two more FIFO entries for
   the longer credit loop), where the top's synthesis stands 236 cells below
   its bar.
