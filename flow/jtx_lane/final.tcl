@@ -68,36 +68,58 @@ foreach pin [get_pins -hierarchical *] {
 # Sign-off read lane-7's setup 8.0 ps below this session's (+0.6 against +8.6 ps), so the
 # swaps aim 15 ps above zero. A cell whose output carries a path within 15 ps of its hold
 # requirement at either corner stays, since a faster cell there takes hold slack.
+#
+# Each pass first gathers the cells of the paths by name and only then asks for slacks or
+# swaps: a slack query updates the timing, and the paths that find_timing_paths returned
+# are gone after it (a segmentation fault in Properties::getProperty on the lane-9 run).
 set lane_swap_slack 15.0
 set lane_hold_guard 15.0
-set swapped_setup 0
-set kept_for_hold 0
-for {set pass 1} {$pass <= 10} {incr pass} {
-    set swaps 0
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                          -slack_max $lane_swap_slack -sort_by_slack] {
+
+# Output pins of the swappable cells on the data paths of the given path ends, by name,
+# each with its pin (pins outlive a timing update, paths do not) and its cell's master
+proc path_cells {path_ends pattern} {
+    set pins [dict create]
+    foreach path_end $path_ends {
         foreach point [get_property $path_end points] {
             set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output" || [string first / [get_full_name $pin]] < 0} {
+            set name [get_full_name $pin]
+            if {[get_property $pin direction] ne "output" || [string first / $name] < 0} {
                 continue
             }
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            set master [$inst getMaster]
-            if {[regexp {^(S?DFF|SDF|ICG|D.Lx|DLL|DHL)} [$master getName]]} {
-                continue
-            }
-            set faster [faster_flavor [$master getName]]
-            if {$faster ne "" && [same_outline $master $faster]} {
-                set hold [get_property $pin slack_min]
-                if {$hold ne "" && $hold < $lane_hold_guard} {
-                    incr kept_for_hold
-                    continue
-                }
-                $inst swapMaster $faster
-                incr swaps
+            set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+            if {[regexp $pattern $master]} {
+                dict set pins $name [list $pin $master]
             }
         }
     }
+    return $pins
+}
+
+set swapped_setup 0
+set kept_for_hold [dict create]
+for {set pass 1} {$pass <= 10} {incr pass} {
+    set pins [path_cells [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                              -slack_max $lane_swap_slack -sort_by_slack] {^(?!(S?DFF|SDF|ICG|D.Lx|DLL|DHL))}]
+    set chosen {}
+    dict for {name entry} $pins {
+        lassign $entry pin master
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set faster [faster_flavor $master]
+        if {$faster eq "" || ![same_outline [$inst getMaster] $faster]} {
+            continue
+        }
+        set hold [get_property $pin slack_min]
+        if {$hold ne "" && $hold < $lane_hold_guard} {
+            dict set kept_for_hold [$inst getName] 1
+            continue
+        }
+        lappend chosen [list $inst $faster]
+    }
+    foreach choice $chosen {
+        lassign $choice inst faster
+        $inst swapMaster $faster
+    }
+    set swaps [llength $chosen]
     set swapped_setup [expr {$swapped_setup + $swaps}]
     set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
     puts [format "final: setup pass %d: %d cells swapped, setup %.1f ps" $pass $swaps $wns]
@@ -105,8 +127,51 @@ for {set pass 1} {$pass <= 10} {incr pass} {
         break
     }
 }
-puts [format "final: %d drivers swapped for slew, %d cells for setup, %d left for hold" \
-    $swapped_slew $swapped_setup $kept_for_hold]
+
+# Hold: the buffers on the data paths of endpoints within LANE_HOLD_TARGET ps of their hold
+# requirement go one flavor slower (SLVT to LVT, LVT to RVT), which keeps their outline and
+# pins, where the paths through them keep 40 ps of setup slack. Flat timing read hold inside
+# a lane 4 to 6 ps worse than the lane alone, so the target leaves that margin.
+set lane_hold_target 8.0
+proc slower_flavor {master} {
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} {
+        return ""
+    }
+    set candidate [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get {SL L L R} $vt]]
+    return [expr {$candidate eq "NULL" ? "" : $candidate}]
+}
+set swapped_hold 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set pins [path_cells [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                              -slack_max $lane_hold_target -sort_by_slack] {^BUF}]
+    set chosen {}
+    dict for {name entry} $pins {
+        lassign $entry pin master
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set slower [slower_flavor $master]
+        if {$slower eq "" || ![same_outline [$inst getMaster] $slower]} {
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        if {$setup eq "" || $setup < 40.0} {
+            continue
+        }
+        lappend chosen [list $inst $slower]
+    }
+    foreach choice $chosen {
+        lassign $choice inst slower
+        $inst swapMaster $slower
+    }
+    set swapped_hold [expr {$swapped_hold + [llength $chosen]}]
+    set whs [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "final: hold pass %d: %d buffers slowed, hold %.1f ps, setup %.1f ps" $pass [llength $chosen] \
+        $whs [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    if {[llength $chosen] == 0 || $whs >= $lane_hold_target} {
+        break
+    }
+}
+puts [format "final: %d drivers swapped for slew, %d cells for setup (%d left for hold), %d buffers for hold" \
+    $swapped_slew $swapped_setup [dict size $kept_for_hold] $swapped_hold]
 puts [format "final: after swaps: setup %.1f ps, hold %.1f ps, %d slew misses" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
     [sta::max_slew_violation_count]]
