@@ -6,7 +6,7 @@ BUILD ?= build
 FLOW_DIR := flow
 export FLOW_HOME NUM_CORES BUILD FLOW_DIR
 
-FLOW_STAGES := synth floorplan pdn global_place place cts global_route route eco final
+FLOW_STAGES := synth floorplan pdn global_place place cts global_route route eco patch final
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk
 
 .PHONY: $(addprefix lane-,$(FLOW_STAGES) views image check check-reject esc-counts probe-tree) \
@@ -87,10 +87,11 @@ ECO_CLOCK_SLEW ?= 65
 # Wires that come off before the round's detailed route: all, or only the touched nets'
 ECO_REROUTE ?= all
 ECO_VARIABLES := $(ROUTE_VARIABLES) ECO_ROUNDS ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_REROUTE
+FINAL_FROM ?= eco
 
 export DESIGN_NAME SDC_FILE CLOCK_PERIOD MACROS BLOCKS RUN_DIR BLOCK_DIR CORNERS DONT_USE_CELLS \
        SYNTH_COUNT_ONLY RTL_FILES $(SYNTH_VARIABLES) $(FLOORPLAN_VARIABLES) $(PDN_VARIABLES) \
-       $(PLACE_VARIABLES) $(ECO_VARIABLES) SCAN_ENABLE VIEW_STAGE
+       $(PLACE_VARIABLES) $(ECO_VARIABLES) SCAN_ENABLE VIEW_STAGE FINAL_FROM
 
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
@@ -119,6 +120,7 @@ cts: $(RUN_DIR)/cts.odb
 global_route: $(RUN_DIR)/global_route.odb
 route: $(RUN_DIR)/route.odb
 eco: $(RUN_DIR)/eco.odb
+patch: $(RUN_DIR)/patch.odb
 final: $(RUN_DIR)/final.gds
 views: $(RUN_DIR)/views/$(DESIGN_NAME).lef
 image: $(RUN_DIR)/images/$(DESIGN_NAME)_route.png
@@ -213,6 +215,16 @@ $(RUN_DIR)/eco.stamp: $(RUN_DIR)/route.odb FORCE
 $(RUN_DIR)/eco.odb: $(RUN_DIR)/eco.stamp
 	$(call run,eco,env CORNERS="$(CLOSING_CORNERS)" $(OPENROAD) $(LIB)/eco.tcl)
 
+# Slew and capacitance repair on the ECO stage's routed block, rerouting only the touched
+# nets (flow/lib/patch.tcl). The final stage starts from FINAL_FROM: eco, or patch where a
+# block's configuration names it.
+$(RUN_DIR)/patch.stamp: $(RUN_DIR)/eco.odb FORCE
+	$(call stamp,$(RUN_DIR)/eco.odb $(RUN_DIR)/eco.spef $(SDC_FILE) $(BLOCK_VIEWS) $(LIB)/setup.tcl \
+	  $(LIB)/report.tcl $(LIB)/clocks.tcl $(LIB)/patch.tcl,$(ROUTE_VARIABLES) ECO_SLEW_MARGIN)
+
+$(RUN_DIR)/patch.odb: $(RUN_DIR)/patch.stamp
+	$(call run,patch,env CORNERS="$(CLOSING_CORNERS)" $(OPENROAD) $(LIB)/patch.tcl)
+
 # Final database, netlist and DEF, then the GDS streamed by KLayout. The kit's cells come
 # from its GDS. A macro without one (GDS_ALLOW_EMPTY) stays an empty cell of its name.
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -222,10 +234,10 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
            $(foreach block,$(BLOCKS),$(BUILD)/$(block)/final.gds)
 
-$(RUN_DIR)/final.stamp: $(RUN_DIR)/eco.odb FORCE
-	$(call stamp,$(RUN_DIR)/eco.odb $(SDC_FILE) $(BLOCK_VIEWS) $(LIB)/setup.tcl $(LIB)/report.tcl \
+$(RUN_DIR)/final.stamp: $(RUN_DIR)/$(FINAL_FROM).odb FORCE
+	$(call stamp,$(RUN_DIR)/$(FINAL_FROM).odb $(SDC_FILE) $(BLOCK_VIEWS) $(LIB)/setup.tcl $(LIB)/report.tcl \
 	  $(LIB)/clocks.tcl $(LIB)/final.tcl $(wildcard $(BLOCK_DIR)/final.tcl) \
-	  $(foreach block,$(BLOCKS),$(BUILD)/$(block)/final.gds),CLOSING_CORNERS GDS_ALLOW_EMPTY)
+	  $(foreach block,$(BLOCKS),$(BUILD)/$(block)/final.gds),CLOSING_CORNERS GDS_ALLOW_EMPTY FINAL_FROM)
 
 $(RUN_DIR)/final.odb: $(RUN_DIR)/final.stamp
 	$(call run,final,env CORNERS="$(CLOSING_CORNERS)" $(OPENROAD) $(LIB)/final.tcl)
@@ -256,7 +268,7 @@ $(RUN_DIR)/views/$(DESIGN_NAME).lef: $(RUN_DIR)/views.stamp
 	$(call run,views_lef,env VIEW_PART=abstract $(OPENROAD) $(LIB)/views.tcl)
 
 # Picture of the routed block
-$(RUN_DIR)/images/$(DESIGN_NAME)_route.png: $(RUN_DIR)/eco.odb scripts/layout_dump.tcl scripts/layout_image.py
+$(RUN_DIR)/images/$(DESIGN_NAME)_route.png: $(RUN_DIR)/$(FINAL_FROM).odb scripts/layout_dump.tcl scripts/layout_image.py
 	@mkdir -p $(RUN_DIR)/images
 	$(call run,image,env IMAGE_ODB=$< IMAGE_TSV=$(RUN_DIR)/images/$(DESIGN_NAME)_route.tsv \
 	  openroad -no_init -no_splash -exit scripts/layout_dump.tcl)

@@ -43,7 +43,8 @@ test-layout:
 images: doc/images/jtx_lane_place.png doc/images/jtx_top_place.png doc/images/jtx_lane_route.png \
         doc/images/jtx_top_route.png
 
-# The routed lane, drawn by the flow's image target from eco.odb (routed, after the ECO stage)
+# The routed lane, drawn by the flow's image target from the final stage's input (FINAL_FROM: the
+# patch stage's database for the lane)
 doc/images/jtx_lane_route.png: lane-image
 	@mkdir -p doc/images
 	cp $(BUILD)/jtx_lane/images/jtx_lane_route.png $@

@@ -40,3 +40,9 @@ VT_FLAVORS := L R SL
 GPL_ROUTABILITY_DRIVEN := 1
 GPL_TIMING_DRIVEN := 1
 PLACE_DENSITY := 0.62
+
+# Closing
+# The ECO stage routes every net afresh after its repair, and that route can bring new
+# slew misses (lane-9: 55 pins behind three drivers). The patch stage repairs them on the
+# routed block and reroutes only the touched nets; the final stage starts from it.
+FINAL_FROM := patch

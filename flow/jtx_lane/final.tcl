@@ -7,13 +7,13 @@
 # the inputs of two hold buffers behind long wires from their flops. A swap to a faster
 # flavor keeps each cell's outline and pins, so it needs no routing, only a new GDS.
 
-# The ECO stage's extraction of this database. Extracting here would drop the router's
-# patches before the final stage saves the database (run lane-7 lost them so in the ECO
-# stage).
+# The extraction of this database by the stage that wrote it (eco.spef or patch.spef).
+# Extracting here would drop the router's patches before the final stage saves the
+# database (run lane-7 lost them so in the ECO stage).
 proc lane_parasitics {} {
     global run_dir
     foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $run_dir/eco.spef
+        read_spef -corner $corner $run_dir/$::env(FINAL_FROM).spef
     }
 }
 

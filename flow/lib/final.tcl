@@ -4,7 +4,8 @@ source $::env(FLOW_DIR)/lib/report.tcl
 source $::env(FLOW_DIR)/lib/clocks.tcl
 
 set ::clock_tree_built 1
-load_stage eco
+# The routed block: the ECO stage's, or the patch stage's where FINAL_FROM names it
+load_stage $::env(FINAL_FROM)
 set block [ord::get_db_block]
 
 # Block hook: $BLOCK_DIR/final.tcl, when it exists, is sourced here at global level with
