@@ -117,10 +117,48 @@ if {$slews == 0 && $caps == 0} {
         $changed [dict size $dirty] $rewired]
     global_route -end_incremental -congestion_report_file $run_dir/reports/patch_congestion.rpt
 
-    detailed_route \
-        -output_drc $run_dir/reports/patch_drc.rpt \
-        -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
-        -verbose 1
+    # The router can stop on a pin of an untouched net whose access point the kept wires
+    # block (DRT-1231, first seen on lane-10 at u_ingress.head_record[110]_reg/SE). That
+    # net's wires come off too and the route starts again, up to five times.
+    for {set attempt 1} {1} {incr attempt} {
+        set failed [catch {
+            detailed_route \
+                -output_drc $run_dir/reports/patch_drc.rpt \
+                -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+                -verbose 1
+        } message]
+        if {!$failed} {
+            break
+        }
+        # The error carries only its number; the pins are in this stage's log.
+        set log_name $run_dir/logs/patch.log
+        set pins {}
+        if {[file exists $log_name]} {
+            set file [open $log_name]
+            set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+            close $file
+        }
+        if {$attempt >= 5 || [llength $pins] == 0} {
+            error "patch: detailed route failed ($message) with no pin to free in $log_name"
+        }
+        foreach {match pin_name} $pins {
+            set pin_name [string map {\\ {}} $pin_name]
+            set slash [string last / $pin_name]
+            set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$slash - 1}]]]]
+            }
+            if {$inst eq "NULL"} {
+                error "patch: no instance for $pin_name after DRT-1231"
+            }
+            set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            puts "patch: route attempt $attempt stopped at $pin_name; wires of [$net getName] taken off"
+        }
+    }
     set violations 0
     if {[file exists $run_dir/reports/patch_drc.rpt]} {
         set file [open $run_dir/reports/patch_drc.rpt]
