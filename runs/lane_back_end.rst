@@ -481,6 +481,59 @@ moved:
 Hold (-3.0 ps at FF) and 47 slew pins stay, as swaps cannot add delay or
 buffers. That database was not signed off and is not kept.
 
+ECO round with the lane's own edits (lane-9)
+--------------------------------------------
+
+Lane-8's flow extraction and lane-7's sign-off run left two misses that repair
+does not reach: the ``SE`` pins of the escape unit's western clock gates at the
+end of a 140 um ``scan_en`` wire (up to 0.345 ns against 0.32; the function SDC
+holds ``scan_en`` at 0, so ``repair_design`` takes the net for a constant), and
+``u_lane_egress.fresh_pair_reg``'s clock pin, which hangs 76 um from its driver
+on a first-level net of the register tree (71.5 ps against 60 at TT). The
+lane's ECO hook (``flow/jtx_lane/eco.tcl``, commit ``91d4763``) puts a
+``BUFx8`` ahead of the seven gates west of x = 80 um and a ``BUFx4f`` (SLVT)
+half way along the register's clock wire, ahead of the round's repair:
+
+::
+
+    eco hook: scan_en of 7 escape clock gates behind eco_scan_en_escape at (73.52, 91.24)
+    eco hook: u_lane_egress.fresh_pair_reg/CLK behind eco_clock_fresh_pair on clknet_1_1__leaf_clknet_port_regs, driven by clkbuf_1_1__f_clknet_port_regs
+    eco round 1: 602 cells new or resized (0 clock drivers), 4 moved by legalization, 80206 nets rerouted
+    [INFO DRT-0267] cpu time = 17:25:45, elapsed time = 01:38:06, memory = 29590.23 (MB), peak = 33524.04 (MB)
+    eco round 1: 0 violations left by the router
+    eco after 1 rounds: setup 8.5 ps, hold 1.3 ps, 55 slew and 0 capacitance misses
+
+The repair was lane-8's (4 buffers on 8 nets, 24 cells resized, 573 hold
+buffers). The new route from scratch, however, left 55 pins over the slew
+limit, where lane-8's had left 6: nearly all are loads of two repair buffers
+in the packer and the token assembly (``place3768``, a ``BUFx10`` with 84
+loads in a 16 um box, and ``place3962``, a ``BUFx6f`` with 72), whose new wires
+came out longer. The round repairs before it routes, so nothing in it sees the
+new wires.
+
+The final stage's first try stopped with a segmentation fault in
+``Properties::getProperty``: the hook's new hold guard asked for a pin's hold
+slack, which updates the timing and frees the paths that
+``find_timing_paths`` had returned. The hook now gathers each pass's cells by
+pin before any slack query (commit ``2720b39``), and it also slows the buffers
+on paths within 8 ps of hold by one flavor where 40 ps of setup remain, since
+flat timing reads hold inside a lane 4 to 6 ps worse than the lane alone:
+
+::
+
+    final: before swaps: setup -1.8 ps, hold 1.3 ps, 55 slew misses
+    final: setup pass 1: 155 cells swapped, setup 17.1 ps
+    final: hold pass 1: 25 buffers slowed, hold 4.6 ps, setup 17.1 ps
+    final: 3 drivers swapped for slew, 155 cells for setup (0 left for hold), 25 buffers for hold
+    final: after swaps: setup 17.1 ps, hold 4.6 ps, 44 slew misses
+
+The whole sign-off run on lane-9 (``runs/lane_signoff.rst``) met setup (+10.9
+ps) and hold (+4.6 ps) in both modes at every corner; the clock pin and the
+escape gates' ``SE`` pins are mended, but 17 to 44 pins of the two repair
+buffers' nets are over the slew limit. A second full round would route every
+net again and could move the problem elsewhere, so the flow gained a patch
+stage instead (``flow/lib/patch.tcl``, below).
+
 Clock tree probe for the next pass
 ----------------------------------
 

@@ -179,3 +179,93 @@ So the lost patches were the whole cause, and the four rows are removed. No
 whole run was made on lane-8: by lane-7's run its other checks should read as
 they did there (slack met; clocks and electrical open), but that is an
 expectation, not a result.
+
+Third run, on lane-9
+--------------------
+
+Lane-9 is lane-5's routed lane through the ECO stage with the lane's own edits
+(a buffer on ``scan_en`` for the escape unit's western clock gates, one on
+``u_lane_egress.fresh_pair_reg``'s clock wire) and the final hook's swaps
+(``runs/lane_back_end.rst``, "ECO round with the lane's own edits").
+``signoff run signoff/jtx_lane.toml -j 10 --record`` ran whole from 05:15 to
+05:46 UTC, beside the patch stage's first tries. The tool's lines (the
+reason of the electrical pending row, repeated on each failing item, is
+shortened here):
+
+::
+
+    signoff 1.6d: jtx_lane (block, asap7); logs in /var/cache/froghopper/build/signoff/jtx_lane
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 42 s
+    PASS  structure    7 of 7 items passed, 48 s
+            note: unread inputs that are listed: 106
+    PASS  design       14 of 14 items passed, 48 s
+    PASS  bench        13 of 13 items passed, 67 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  equiv        6 of 6 items passed, 123 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+    PASS  coverage     3 of 3 items passed, 125 s
+            note: 10 points in constant functions, or in code that constants switch off, are not counted
+    PASS  placement    4 of 4 items passed, 126 s
+    PASS  crossings    2 of 2 items passed, 140 s
+            note: mode shift only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+    PASS  grid         7 of 7 items passed, 429 s
+    PASS  gatesim      20 of 20 items passed, 430 s
+    PASS  rtl          6 of 6 items passed, 494 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+    PASS  mutants      2 of 2 items passed, 512 s
+            note: all: set aside by rule, without proof, and redrawn: 1, 10. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: survivor 103 (control): rtl/jtx_lane_ingress.sv:251: u_ingress.slot_is_bytes stuck at 1
+            note: survivor 104 (control): rtl/jtx_lane_ingress.sv:261: 'head_record.kind == KIND_BYTES' stuck at 1, in the logic of u_ingress.slot_is_bytes
+    PASS  macros       7 of 7 items passed, 513 s
+    PASS  lvs          7 of 7 items passed, 618 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    OPEN  electrical   7 of 13 items passed, 696 s
+            fail slew/func/SS: 18 pins over; worst u_text_packer._15010_/A 0.326 ns (at most 0.32), u_text_packer._15011_/A1 0.326 ns (at most 0.32) [open: the pending row of lane-7's 4 SE pins]
+            fail slew/func/TT: 17 pins over; worst u_text_packer._15010_/A 0.3296 ns (at most 0.32), u_text_packer._15011_/A1 0.3296 ns (at most 0.32) [open: the pending row of lane-7's 4 SE pins]
+            fail slew/func/FF: 44 pins over; worst u_text_packer._15010_/A 0.35 ns (at most 0.32), u_text_packer._15011_/A1 0.35 ns (at most 0.32) [open: the pending row of lane-7's 4 SE pins]
+            fail slew/shift/SS: 18 pins over; worst u_text_packer._15010_/A 0.326 ns (at most 0.32), u_text_packer._15011_/A1 0.326 ns (at most 0.32) [open: the pending row of lane-7's 4 SE pins]
+            fail slew/shift/TT: 17 pins over; worst u_text_packer._15010_/A 0.3296 ns (at most 0.32), u_text_packer._15011_/A1 0.3296 ns (at most 0.32) [open: the pending row of lane-7's 4 SE pins]
+            fail slew/shift/FF: 44 pins over; worst u_text_packer._15010_/A 0.35 ns (at most 0.32), u_text_packer._15011_/A1 0.35 ns (at most 0.32) [open: the pending row of lane-7's 4 SE pins]
+            note: neither Liberty nor the SDC limits fanout
+    PASS  parasitics   3 of 3 items passed, 702 s
+    PASS  corners      11 of 11 items passed, 707 s
+            note: one set of RC rules serves the slow and the fast corner
+    PASS  slack        36 of 36 items passed, 707 s
+            note: paths that touch fakeram_256x128 are estimates: the timing views are typical only
+    PASS  power        3 of 3 items passed, 734 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: the power of fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+    PASS  exceptions   3 of 3 items passed, 1376 s
+    PASS  constrained  19 of 19 items passed, 1377 s
+    FAIL  clocks       10 of 11 items passed, 1377 s
+            fail pending/slew/*/TT: nothing fails under the pending row jtx_lane:clocks:slew/*/TT: remove the row
+    PASS  sdc          20 of 20 items passed, 1377 s
+    PASS  ir           2 of 2 items passed, 1414 s
+            note: static, with ideal supplies: VDD over its 26 pin shapes on M6; VSS over its 26 pin shapes on M6
+    PASS  drc          3 of 3 items passed, 1577 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+            note: the deck ran on 84 of the die's 420 windows; --seed draws others
+            note: 30178 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  routing      6 of 6 items passed, 1814 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_cycles=2293 bench_text_bytes_per_cycle=31.2 synth_cells=64958 die_area_um2=39877 core_area_um2=38071 cell_area_um2=10115 wire_length_um=5.4748e+05 power_mw=57.345 period_ns=0.941 setup_slack_ns=0.010854 hold_slack_ns=0.004621 timed_endpoints=42968 exceptions=2 excepted_endpoints=0
+    SIGNOFF FAIL jtx_lane (not signed off): 26 passed; failed: clocks; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup (+10.9 ps) and hold (+4.6 ps) are met in both modes at every corner, and
+routing, DRC (84 windows drawn), LVS, the grid and IR pass on the ECO stage's
+route. ``clocks`` fails only on its stale pending row: no clock pin is over the
+slew limit any more, so the row is removed. ``electrical`` stays open with the
+loads of two repair buffers (``u_text_packer._15010_/A``, 0.35 ns at FF; 18
+pins at SS, 17 at TT, 44 at FF) that the round's new route made slower (see
+the back-end record). The run wrote its figures to ``runs/signoff.csv``.

@@ -36,3 +36,4 @@ top-b13r,jtx_top,fc2dffb; top-b13 detailed route at 14 threads,final (extracted;
 lane-6,jtx_lane,734d84b with SETUP_MARGIN 40 and HOLD_MARGIN 20 at the tree and global route and repair_design slew and cap margins of 20% (trial; not kept),global route (stopped at the detailed route floor),-56.9,-1232.4,13.5,0,not routed,10754,50.8,4.5,lane_back_end.rst
 lane-7,jtx_lane,d5d3ff6 (lane-5's); lane-5 routed database with the ECO stage (one round; every wire rerouted at 12 threads) and threshold swaps in the final stage,final (extracted; cells and area with fill),8.6,0.0,5.7,0 (global route),0 after 7 iterations,27885,95.7,2.0,lane_back_end.rst
 lane-8,jtx_lane,d5d3ff6 (lane-5's); lane-5 routed database through the ECO stage of 4bafc93 (saves before it extracts) and the final hook's threshold swaps,final (extracted; cells and area with fill),8.6,0.0,5.7,0 (global route),0 after 7 iterations,27885,95.7,2.0,lane_back_end.rst
+lane-9,jtx_lane,d5d3ff6 (lane-5's); lane-5 routed database through the ECO stage with the lane's hook of 91d4763 (scan_en and clock buffers) and the final hook of 2720b39 (setup and hold swaps),final (extracted; cells and area with fill; 44 slew pins over),17.1,0.0,4.6,0 (global route),0 after 7 iterations,27885,95.7,2.0,lane_back_end.rst

@@ -43,17 +43,18 @@ models, constraints and the flow from RTL to GDS exist for both levels. The
 lane was first routed with no router violations and streamed to GDS (run
 lane-5, commit `3d31685` of the flow). The flow has since gained an ECO stage
 after detailed routing, which repairs on the routed lane's own extraction and
-routes it again, and threshold swaps in the lane's final stage (run lane-7,
-`runs/lane_back_end.rst`): the flow's extraction then reads setup +8.6 ps and
-hold +5.7 ps at SS and FF, where lane-5 read -40.9 and -3.0 ps. A whole
-`signoff` run on lane-7 (`runs/lane_signoff.rst`) no longer fails on slack,
-but its new route breaks the sign-off deck's DRC rules where lane-5's route
-did not, and 12 short M2 stubs of the database are missing from its GDS: the
-ECO stage saved the lane after extracting it, and extraction drops the
-router's patches. With the stage fixed to save first (commit `4bafc93`), the
-same round (run lane-8) passes routing, DRC and LVS run alone; no whole run
-has been made on it. The top (top-b13) still holds lane-5 and was not rebuilt
-with lane-7 or lane-8. The top places and routes globally without overflow
+routes it again (with the lane's own edits in its hook: a buffer on `scan_en`
+and one on a long clock wire), threshold swaps in the lane's final stage, and
+a patch stage that repairs slew on the routed lane and reroutes only the nets
+it touches (`runs/lane_back_end.rst`). A whole `signoff` run on lane-9 (the
+ECO stage with the hook, commit `2720b39`; `runs/lane_signoff.rst`) met setup
+(+10.9 ps) and hold (+4.6 ps) in both modes at SS, TT and FF and passed 26
+checks, routing, DRC and LVS among them; it failed only on its stale clock
+pending row (the clock pin is mended) and on the slew of 17 to 44 pins behind
+two repair buffers whose wires the ECO stage's new route lengthened. The
+patch stage is run on lane-9 as lane-10 (see Open items).
+The top (top-b13) still holds lane-5 and was not rebuilt
+with a later lane. The top places and routes globally without overflow
 (run top-b13, `runs/top_back_end.rst`); its first detailed route (14 threads)
 ended with no violations after seven iterations in 2 hours 31 minutes, and the
 top is streamed to GDS. On extracted parasitics it reads WNS -167.1 ps and
@@ -87,8 +88,8 @@ named below has its row in `runs/runs.csv`.
 | Top placed timing (func, SS) | WNS no worse than -47 ps at placement | -15.4 ps, TNS -68 ps, hold +10.5 ps | top-b8 (committed floorplan, lane views from its global route) | met |
 | Lane after clock tree and global route | setup and hold met | WNS -3.4 ps, hold +5.0 ps, no overflow | lane-2 | met at global route |
 | Lane routed, extracted (flow's final stage) | setup and hold met at SS and FF | WNS -40.9 ps, TNS -233 ps, hold -3.0 ps; 0 router violations | lane-5 | missed |
-| Lane after the ECO stage and the final stage's threshold swaps, extracted | setup and hold met at SS and FF | WNS +8.6 ps, hold +5.7 ps; 0 router violations; 4 slew pins over 320 ps (clock gates' `SE` on `scan_en`); lane-7's saved database lost the router's patches, lane-8's (stage fixed) kept them | lane-7, lane-8 | timing met |
-| Lane routing, DRC and LVS after the fixed ECO stage | pass | pass, run alone (`--only lvs,drc,routing`; DRC on 84 of 420 windows) | lane-8, `runs/lane_signoff.rst` | met |
+| Lane after the ECO stage and the final stage's threshold swaps, extracted | setup and hold met at SS and FF | lane-7 and lane-8: WNS +8.6 ps, hold +5.7 ps, 4 slew pins over 320 ps (clock gates' `SE` on `scan_en`); lane-9 (with the lane's ECO edits and hold swaps): WNS +17.1 ps, hold +4.6 ps, `SE` pins mended, 44 slew pins over behind two repair buffers; 0 router violations in each | lane-7, lane-8, lane-9 | timing met |
+| Lane routing, DRC and LVS after the fixed ECO stage | pass | pass, run alone on lane-8 and in the whole run on lane-9 (DRC on 84 of 420 windows) | lane-8, lane-9, `runs/lane_signoff.rst` | met |
 | Top clock tree and global route | setup and hold met, no overflow | clock stage WNS -209.2 ps, hold -141.3 ps after 18,863 hold buffers; global route no overflow, WNS -301.2 ps, hold -158.4 ps | top-b13 | overflow met, timing missed |
 | Clock insertion, top port to every sink | at most 595 ps at SS | 847.0 ps at a lane 4 register; the mean register about 790 ps (spine 585 to 834 ps, lanes 749 to 847 ps) | `make measure` on top-b13 with lane-5, flat, extracted | missed |
 | Clock skew over both levels | at most 100 ps | 261.9 ps at SS (spine register at 585.1 ps to lane 4 register at 847.0 ps) | `make measure` on top-b13 with lane-5, flat, extracted | missed |
@@ -101,7 +102,7 @@ named below has its row in `runs/runs.csv`.
 | Coverage | 90% of lines and branches | lane 100% / 99.2%, top 100% / 99.3% | `signoff --only coverage`, in CI at both levels | met |
 | Mutants | 85% of 30, 70% of 20 in control | lane and top 30/30 and 18/20 | `signoff --only mutants` | met |
 | Scan shift through every chain, final netlists | every chain shifts | top 8 chains of 12,019 flops through the spine and the lanes (96,152 flops, none out of place); lane 4 chains, 10,101 flops | `make scan-shift-top` on top-b13 with lane-5, `make scan-shift-lane` on lane-5 and on lane-7 | met |
-| Lane sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | lane-5: FAIL, 24 checks pass (DRC, LVS, routing among them); slack, clocks and electrical fail. lane-7: FAIL, 22 checks pass (equivalence, RTL comparison, gate-level simulation 20 of 20, grid, IR, power among them); setup +0.6 ps and hold +5.7 ps at every corner and mode (slack fails only on its two stale pending rows, since removed); routing, DRC and LVS fail on the lost patches; clocks (71.5 ps at one clock pin, TT) and electrical (4 pins) stay open | lane-5 and lane-7, `runs/lane_signoff.rst` | open, every miss in `signoff/pending` |
+| Lane sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | lane-5: FAIL (slack, clocks, electrical). lane-7: FAIL (routing, DRC, LVS on lost patches; clocks; electrical). lane-9: FAIL, 26 checks pass (slack: setup +10.9 ps, hold +4.6 ps at every corner and mode; routing, DRC, LVS, equivalence, RTL comparison, gate-level simulation 20 of 20, grid, IR, power among them); clocks fails only on its stale pending row (removed); electrical: 18 pins over 0.32 ns at SS, 17 at TT, 44 at FF, behind two repair buffers | lane-5, lane-7, lane-9, `runs/lane_signoff.rst` | open, every miss in `signoff/pending` |
 | Lane power (workload, TT) | no limit | 57.4 mW a lane | lane-7 sign-off | recorded |
 | Top routed, extracted (flow's final stage) | setup and hold met at SS and FF | WNS -167.1 ps, TNS -3.43 ns, hold -183.4 ps; 0 router violations; GDS streamed | top-b13 | missed |
 | Top sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | second run (commit `734d84b`, stopped by the out-of-memory killer during DRC) and `--only` runs of the rest: 23 checks pass (equivalence and RTL comparison, gate-level simulation 20 of 20, bench, coverage, mutants, crossings, grid, LVS, routing, power and goals among them); slack (setup -167.1 ps, hold -183.4 ps), clocks (port skew 163.1 ps, clock slew 159.5 ps), electrical (205 slew pins at SS), IR drop (3.29%) and levels (the lane's run fails) fail; DRC passes alone (890 of 4,446 windows drawn) | top-b13, `runs/top_signoff.rst` | open, every reported miss in `signoff/pending` |
@@ -184,10 +185,13 @@ named below has its row in `runs/runs.csv`.
 - The ECO stage's closing timing (setup +5.4 ps on lane-7) read 8.8 ps better
   than a fresh session on the same extraction (-3.4 ps), which the final
   stage's threshold swaps then mended; the cause was not traced.
-- Two lane misses need a route: the `scan_en` net to the escape unit's four
-  clock gates (one `BUFx24`, 58 loads, 341 ps at the far `SE` pins) wants a
-  second buffer, and `u_lane_egress.fresh_pair_reg`'s clock pin (71.5 ps at
-  TT) more than one size on its buffer.
+- Lane-9's remaining miss is slew on the loads of two repair buffers
+  (`place3768`, `place3962`; 18 pins at SS, 17 at TT, 44 at FF over 0.32 ns),
+  whose wires the ECO stage's route from scratch lengthened. The patch stage
+  (`flow/lib/patch.tcl`) repairs them on the routed lane from the ECO stage's
+  SPEF and reroutes only the touched nets; its first tries stopped on
+  `DRT-1231` at an untouched scan-enable pin, which the stage now frees, and
+  one was stopped by the out-of-memory killer when a CI trial ran beside it.
 - Repair on the routed top was probed on top-b13 (`runs/top_back_end.rst`):
   chains ahead of the three early leaves took the worst hold from -183.4 to
   -114.6 ps, but 21,702 hold buffers then left -99.2 ps (fast-corner skew),
