@@ -532,7 +532,52 @@ ps) and hold (+4.6 ps) in both modes at every corner; the clock pin and the
 escape gates' ``SE`` pins are mended, but 17 to 44 pins of the two repair
 buffers' nets are over the slew limit. A second full round would route every
 net again and could move the problem elsewhere, so the flow gained a patch
-stage instead (``flow/lib/patch.tcl``, below).
+stage instead (``flow/lib/patch.tcl``, next section).
+
+Patch stage on lane-9 (lane-10, not finished)
+---------------------------------------------
+
+The patch stage (``flow/lib/patch.tcl``, run with ``FINAL_FROM=patch``)
+loads the ECO stage's database, which was saved before any extraction and so
+keeps the router's patches, reads the ECO stage's SPEF of that same database
+instead of extracting, repairs slew and capacitance only, and takes the wires
+off the touched nets alone. On lane-9 its repair was small:
+
+::
+
+    patch before: setup -1.8 ps, hold 1.3 ps, 55 slew and 0 capacitance misses
+    [INFO RSZ-0034] Found 8 slew violations.
+    [INFO RSZ-0038] Inserted 3 buffers in 8 nets.
+    patch: 3 cells new, resized or moved; 6 nets touched, 3 of them had wires
+
+The detailed route, however, did not finish in three tries (12 threads):
+
+- The first (05:17 UTC) stopped in its first iteration with ``[ERROR
+  DRT-1231] Pin u_ingress.head_record\[110\]_reg/SE does not have access
+  point``, on a scan-enable net that the repair had not touched. The stage now
+  reads such pins from its log, takes their nets' wires off too and routes
+  again, up to five times (commit ``8dd1ed3``).
+- The second (05:37) freed that net and routed again, and was stopped by the
+  kernel's out-of-memory killer in its second iteration (33 GB resident), when
+  a CI trial ran beside it.
+- The third (06:31) freed the same net; the router then passed over the whole
+  lane as in a full route, with 860 violations after its first iteration and
+  707 after its second, for six touched nets and one freed. In the third
+  iteration it stopped on a second untouched pin (``DRT-1231`` at
+  ``u_fmt_decimal.digits_q\[333\]_reg/D``); the stage freed that net too and
+  started the route over from its first iteration. That attempt was stopped by
+  hand at 07:46 UTC, as it could not end in time for a sign-off run in this
+  session.
+
+So with the other wires kept, this router treats the kept wires as its own
+first pass, repairs hundreds of conflicts among them, and stops on every pin
+whose access they block; each stop costs a new route from the start. The next
+try should find the blocked pins before routing, or free the wires around
+the touched cells, rather than learn them one stop at a time. The lane's
+last complete database stays lane-9's, and the lane's configuration keeps the
+final stage on the ECO stage's database (``FINAL_FROM = eco``), so that
+``make`` rebuilds lane-9; ``FINAL_FROM=patch`` on make's command line runs the
+patch stage.
 
 Clock tree probe for the next pass
 ----------------------------------

@@ -44,5 +44,8 @@ PLACE_DENSITY := 0.62
 # Closing
 # The ECO stage routes every net afresh after its repair, and that route can bring new
 # slew misses (lane-9: 55 pins behind three drivers). The patch stage repairs them on the
-# routed block and reroutes only the touched nets; the final stage starts from it.
-FINAL_FROM := patch
+# routed block and reroutes only the touched nets, but its detailed route has not yet
+# finished on the lane (DRT-1231 stops on untouched pins, each a new start; lane-10), so
+# the final stage starts from the ECO stage, as lane-9 did. FINAL_FROM=patch on make's
+# command line takes the patch stage's database instead.
+FINAL_FROM := eco

@@ -45,14 +45,16 @@ lane-5, commit `3d31685` of the flow). The flow has since gained an ECO stage
 after detailed routing, which repairs on the routed lane's own extraction and
 routes it again (with the lane's own edits in its hook: a buffer on `scan_en`
 and one on a long clock wire), threshold swaps in the lane's final stage, and
-a patch stage that repairs slew on the routed lane and reroutes only the nets
-it touches (`runs/lane_back_end.rst`). A whole `signoff` run on lane-9 (the
+a patch stage meant to repair slew on the routed lane and reroute only the
+nets it touches (`runs/lane_back_end.rst`; its route has not yet finished). A whole `signoff` run on lane-9 (the
 ECO stage with the hook, commit `2720b39`; `runs/lane_signoff.rst`) met setup
 (+10.9 ps) and hold (+4.6 ps) in both modes at SS, TT and FF and passed 26
 checks, routing, DRC and LVS among them; it failed only on its stale clock
 pending row (the clock pin is mended) and on the slew of 17 to 44 pins behind
 two repair buffers whose wires the ECO stage's new route lengthened. The
-patch stage is run on lane-9 as lane-10 (see Open items).
+patch stage's three tries on lane-9 (lane-10) did not finish (see Open
+items), so lane-9 is the lane's last complete database, and the committed
+configuration rebuilds it.
 The top (top-b13) still holds lane-5 and was not rebuilt
 with a later lane. The top places and routes globally without overflow
 (run top-b13, `runs/top_back_end.rst`); its first detailed route (14 threads)
@@ -188,10 +190,15 @@ named below has its row in `runs/runs.csv`.
 - Lane-9's remaining miss is slew on the loads of two repair buffers
   (`place3768`, `place3962`; 18 pins at SS, 17 at TT, 44 at FF over 0.32 ns),
   whose wires the ECO stage's route from scratch lengthened. The patch stage
-  (`flow/lib/patch.tcl`) repairs them on the routed lane from the ECO stage's
-  SPEF and reroutes only the touched nets; its first tries stopped on
-  `DRT-1231` at an untouched scan-enable pin, which the stage now frees, and
-  one was stopped by the out-of-memory killer when a CI trial ran beside it.
+  (`flow/lib/patch.tcl`, `FINAL_FROM=patch`) repairs them on the routed lane
+  from the ECO stage's SPEF (3 buffers, 6 nets touched) and reroutes only the
+  touched nets, but its detailed route did not finish in three tries
+  (lane-10): the router passes over the whole lane with the kept wires (860
+  violations after its first iteration) and stops with `DRT-1231` on
+  untouched pins whose access the kept wires block, each stop a new start from
+  the first iteration; one try was stopped by the out-of-memory killer when a
+  CI trial ran beside it. The blocked pins have to be found, or the wires
+  around the touched cells freed, before the route starts.
 - Repair on the routed top was probed on top-b13 (`runs/top_back_end.rst`):
   chains ahead of the three early leaves took the worst hold from -183.4 to
   -114.6 ps, but 21,702 hold buffers then left -99.2 ps (fast-corner skew),
