@@ -534,6 +534,11 @@ buffers' nets are over the slew limit. A second full round would route every
 net again and could move the problem elsewhere, so the flow gained a patch
 stage instead (``flow/lib/patch.tcl``, next section).
 
+``make scan-shift-lane`` on lane-9's final netlist (with the new ``scan_en``
+buffer) passed: ``CHAIN 0`` to ``CHAIN 3 PASS`` (2,525, 2,525, 2,525 and
+2,526 flops), ``scan_shift: 10101 flops, 0 out of place, 0 missing, 0 on no
+chain``, ``SCAN SHIFT PASS``.
+
 Patch stage on lane-9 (lane-10, not finished)
 ---------------------------------------------
 

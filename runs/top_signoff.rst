@@ -387,6 +387,64 @@ the lane's cells and 2.2% of the top's (limit 32%), lane utilization 49.0%
 (held to 45 to 51%) at an outline of 1.96:1, and the widest channel between
 lanes 10.15 um (limit 12 um).
 
+Flat measurements again, with lane-9
+------------------------------------
+
+``make measure-flat``, ``measure-ports`` and ``measure-clock`` ran again
+side by side with ``MEASURE_FROM=flow MEASURE_THREADS=4`` (07:46 UTC onwards):
+the top's flow database, netlist and extraction of top-b13 (unchanged), and the
+lane's of lane-9 (``build/jtx_lane/final.v`` and ``final.spef``, the flow's
+own extraction), read once in each of the eight lanes. The earlier
+measurement read both levels' files as their sign-off runs had exported them;
+ASAP7 has one set of extraction rules, but the flow's and sign-off's
+extractions of the top are not the same files, which may account for the
+small changes on paths that never enter a lane (port to spine: setup -123.4
+against -119.7 ps, hold -5.5 against -3.8 ps).
+
+::
+
+    func   SS      -167.1    -3564.3      121    -183.4     3633  propagated extracted
+    func   FF       110.9        0.0        0    -130.0     6807  propagated extracted
+
+By levels (worst slack in ps, failing endpoints), where lane-9 changed them:
+
+==================  ================  ================  ===================
+From, to            Setup SS          Hold SS           Hold FF
+==================  ================  ================  ===================
+inside each lane    +24.6             +13.0             +4.6
+spine to lanes      +37.0 (lane 2)    +208.3 (lane 0)   -10.1, 1 (lane 5)
+spine to port       +51.3             +15.4             -9.5, 1
+==================  ================  ================  ===================
+
+The spine's own misses are top-b13's (setup -167.1 ps, 110 endpoints; hold
+-183.4 ps at SS and -130.0 ps at FF). Inside each lane setup and hold are now
+met flat, at SS and FF (lane-5 had read -40.9 and -3.0 ps); the lane's hold
+alone (+4.6 ps at sign-off) and flat (+4.6 ps) agree here.
+
+Port budgets (``port_budget_SS.rpt``, ``port_budget_FF.rpt``): 14 of 1,118
+bounds over at SS and 305 at FF (lane-5: 14 and 282). Worst margins over
+budget:
+
+==========  ======  ==============  ==============
+Bus         Bound   SS              FF
+==========  ======  ==============  ==============
+rec_data    min     met             -24.6 (lane 4)
+rec_ready   max     -91.1 (lane 1)  met
+rec_ready   min     -22.3 (lane 2)  met
+rec_valid   min     met             -44.4 (lane 5)
+rst_n       max     -39.3 (lane 2)  met
+scan_in     max     -15.6 (lane 2)  met
+scan_in     min     met             -8.9 (lane 3)
+text_ready  min     met             -0.3 (lane 5)
+text_valid  max     -92.8 (lane 6)  met
+==========  ======  ==============  ==============
+
+Clock insertion and skew (``clock_tree_SS.rpt``): 845.8 ps at
+``u_lane4/u_text_packer.g_row[3].g_byte[29].value[5]_reg/CLK`` against 595,
+and 260.7 ps of skew against 100 (spine 585.1 to 833.9 ps, lanes 750.8 to
+845.8 ps). The shift-mode flat sessions, the clock-slew and level
+measurements were not run again with lane-9.
+
 Scan shift through the final netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -75,8 +75,10 @@ has changed since; see RTL freeze below).
 Function figures come from CI trials of `make test` on clean clones of commits
 `734d84b` (19 minutes beside the top's sign-off run and a lane trial),
 `cc6fdde` (26 minutes beside the top's DRC), `5f8dc82` (19 minutes beside
-the lane's ECO stage) and `4bafc93` (16 minutes); later commits change
-documents only. Placement figures are at the slow corner with ideal clocks,
+the lane's ECO stage), `4bafc93` (16 minutes), `8dd1ed3` (19 minutes,
+beside the lane's patch stage, which it pushed out of memory) and `fb95053`
+(17 minutes, beside the flat measurements); later commits change documents
+only. Placement figures are at the slow corner with ideal clocks,
 scan flops, clock gates, 5% derates and 30 ps of setup uncertainty; tree and
 route figures load the slow and fast corners with propagated clocks. Each run
 named below has its row in `runs/runs.csv`.
@@ -93,8 +95,8 @@ named below has its row in `runs/runs.csv`.
 | Lane after the ECO stage and the final stage's threshold swaps, extracted | setup and hold met at SS and FF | lane-7 and lane-8: WNS +8.6 ps, hold +5.7 ps, 4 slew pins over 320 ps (clock gates' `SE` on `scan_en`); lane-9 (with the lane's ECO edits and hold swaps): WNS +17.1 ps, hold +4.6 ps, `SE` pins mended, 44 slew pins over behind two repair buffers; 0 router violations in each | lane-7, lane-8, lane-9 | timing met |
 | Lane routing, DRC and LVS after the fixed ECO stage | pass | pass, run alone on lane-8 and in the whole run on lane-9 (DRC on 84 of 420 windows) | lane-8, lane-9, `runs/lane_signoff.rst` | met |
 | Top clock tree and global route | setup and hold met, no overflow | clock stage WNS -209.2 ps, hold -141.3 ps after 18,863 hold buffers; global route no overflow, WNS -301.2 ps, hold -158.4 ps | top-b13 | overflow met, timing missed |
-| Clock insertion, top port to every sink | at most 595 ps at SS | 847.0 ps at a lane 4 register; the mean register about 790 ps (spine 585 to 834 ps, lanes 749 to 847 ps) | `make measure` on top-b13 with lane-5, flat, extracted | missed |
-| Clock skew over both levels | at most 100 ps | 261.9 ps at SS (spine register at 585.1 ps to lane 4 register at 847.0 ps) | `make measure` on top-b13 with lane-5, flat, extracted | missed |
+| Clock insertion, top port to every sink | at most 595 ps at SS | 845.8 ps at a lane 4 register; the mean register about 790 ps (spine 585 to 834 ps, lanes 751 to 846 ps) | `make measure-clock` on top-b13 with lane-9, flat, extracted (top-b13 with lane-5: 847.0 ps) | missed |
+| Clock skew over both levels | at most 100 ps | 260.7 ps at SS (spine register at 585.1 ps to lane 4 register at 845.8 ps) | `make measure-clock` on top-b13 with lane-9, flat, extracted | missed |
 | Static IR drop at the top | at most 2% | 3.29% VDD, 3.26% VSS (routed top, sign-off); the placed estimate had read 1.92% | top-b13 sign-off, `runs/top_signoff.rst` | missed |
 | Lane utilization, outline | 48%, near 2:1 | 49.0% on the final lane, 1.96:1 | `make measure` on lane-5 | met |
 | SLVT share | at most 32% of cells at each level | lane 4.1%, top 2.2% (final databases) | `make measure` on lane-5, top-b13 | met |
@@ -103,12 +105,12 @@ named below has its row in `runs/runs.csv`.
 | Top cells | planned 28,000; synthesis may hold 1.5 times | 41,764 synthesized, 236 below the bar | `signoff --only size` | met, little margin |
 | Coverage | 90% of lines and branches | lane 100% / 99.2%, top 100% / 99.3% | `signoff --only coverage`, in CI at both levels | met |
 | Mutants | 85% of 30, 70% of 20 in control | lane and top 30/30 and 18/20 | `signoff --only mutants` | met |
-| Scan shift through every chain, final netlists | every chain shifts | top 8 chains of 12,019 flops through the spine and the lanes (96,152 flops, none out of place); lane 4 chains, 10,101 flops | `make scan-shift-top` on top-b13 with lane-5, `make scan-shift-lane` on lane-5 and on lane-7 | met |
+| Scan shift through every chain, final netlists | every chain shifts | top 8 chains of 12,019 flops through the spine and the lanes (96,152 flops, none out of place); lane 4 chains, 10,101 flops | `make scan-shift-top` on top-b13 with lane-5, `make scan-shift-lane` on lane-5, lane-7 and lane-9 | met |
 | Lane sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | lane-5: FAIL (slack, clocks, electrical). lane-7: FAIL (routing, DRC, LVS on lost patches; clocks; electrical). lane-9: FAIL, 26 checks pass (slack: setup +10.9 ps, hold +4.6 ps at every corner and mode; routing, DRC, LVS, equivalence, RTL comparison, gate-level simulation 20 of 20, grid, IR, power among them); clocks fails only on its stale pending row (removed); electrical: 18 pins over 0.32 ns at SS, 17 at TT, 44 at FF, behind two repair buffers | lane-5, lane-7, lane-9, `runs/lane_signoff.rst` | open, every miss in `signoff/pending` |
-| Lane power (workload, TT) | no limit | 57.4 mW a lane | lane-7 sign-off | recorded |
+| Lane power (workload, TT) | no limit | 57.3 mW a lane | lane-9 sign-off | recorded |
 | Top routed, extracted (flow's final stage) | setup and hold met at SS and FF | WNS -167.1 ps, TNS -3.43 ns, hold -183.4 ps; 0 router violations; GDS streamed | top-b13 | missed |
 | Top sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | second run (commit `734d84b`, stopped by the out-of-memory killer during DRC) and `--only` runs of the rest: 23 checks pass (equivalence and RTL comparison, gate-level simulation 20 of 20, bench, coverage, mutants, crossings, grid, LVS, routing, power and goals among them); slack (setup -167.1 ps, hold -183.4 ps), clocks (port skew 163.1 ps, clock slew 159.5 ps), electrical (205 slew pins at SS), IR drop (3.29%) and levels (the lane's run fails) fail; DRC passes alone (890 of 4,446 windows drawn) | top-b13, `runs/top_signoff.rst` | open, every reported miss in `signoff/pending` |
-| Flat timing and per-port report on extracted parasitics | setup and hold met; budgets met | func SS: WNS -167.1 ps (spine), -40.9 ps inside each lane, hold -183.4 ps (spine); every flat path across a lane edge met at SS in all eight contexts. func FF: setup met, hold -130.0 ps (spine), -27.6 ps from the spine into lane 5, -3.0 ps inside each lane. shift SS and FF: setup met, the same hold misses. Port budgets: 14 of 1,118 bounds over at SS (worst `text_valid` output, -91.6 ps), 282 at FF (input minimums of lanes 4 and 5, worst -43.4 ps) | `make measure MEASURE_FROM=signoff` on top-b13 with lane-5 | missed |
+| Flat timing and per-port report on extracted parasitics | setup and hold met; budgets met | top-b13 with lane-9 (flow extraction of each level), func SS: WNS -167.1 ps (spine), -123.4 ps from ports into the spine, met inside each lane (+24.6 ps), hold -183.4 ps (spine); every flat path across a lane edge met at SS in all eight contexts. func FF: setup met, hold -130.0 ps (spine), -10.1 ps from the spine into lane 5, -9.5 ps to one port, met inside each lane (+4.6 ps). Port budgets: 14 of 1,118 bounds over at SS (worst `text_valid` output, -92.8 ps), 305 at FF (input minimums, worst `rec_valid` of lane 5, -44.4 ps). Shift mode was last measured with lane-5 (setup met, the same spine hold misses) | `make measure-flat measure-ports MEASURE_FROM=flow` on top-b13 with lane-9, `runs/top_signoff.rst` | missed |
 
 `signoff/pending` lists the misses that the project's own scripts measure.
 
@@ -232,8 +234,8 @@ named below has its row in `runs/runs.csv`.
 ## RTL freeze
 
 RTL freeze is declared on the RTL of commit `fc2dffb`: nothing under `rtl/`
-has changed since, and the layouts of runs lane-5, lane-7 and top-b13 are built from
-it. From here on, a change under `rtl/` needs a reason from a report, a review
+has changed since, and the layouts of runs lane-5, lane-7, lane-9 and top-b13 are built
+from it. From here on, a change under `rtl/` needs a reason from a report, a review
 or a failing test, written in its commit.
 
 The first full pass (both levels routed, streamed to GDS, whole sign-off runs,
@@ -247,8 +249,8 @@ flat timing) was read for RTL changes, and none was found to be called for:
   branches, and at FF against SS).
 - The lane's setup (-40.9 ps) and hold (-3.0 ps) misses were routing's cost
   on paths that met at global route, with no repair after detailed routing;
-  the ECO stage and the final stage's threshold swaps met both on lane-7
-  (`runs/lane_back_end.rst`).
+  the ECO stage and the final stage's threshold swaps met both on lane-7 and
+  lane-9 (`runs/lane_back_end.rst`).
 - The top's gate-level simulation failed in the bench, which judged the lanes'
   assertions before reset had reached them. The bench was changed, not the RTL
   (commit `734d84b`).
