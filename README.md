@@ -19,9 +19,10 @@ The picture is drawn by `make images` (`scripts/layout_image.py`).
 
 ![Routed lane](doc/images/jtx_lane_route.png)
 
-The routed lane (run lane-7: lane-5's placement and tree, rerouted by the ECO
-stage of commit `5f8dc82`), drawn the same way from its routed database: cells
-by unit, SRAMs grey; wires and fillers are not drawn.
+The routed lane (run lane-9: lane-5's placement and tree, rerouted by the ECO
+stage with the lane's hook of commit `91d4763`), drawn the same way from its
+routed database by `make images` at commit `e88bbd0`: cells by unit, SRAMs
+grey; wires and fillers are not drawn.
 
 ![Placed top](doc/images/jtx_top_place.png)
 
