@@ -403,8 +403,12 @@ against -119.7 ps, hold -5.5 against -3.8 ps).
 
 ::
 
+    Flat timing of jtx_top and eight jtx_lane (ps)
+    mode   corner setup WNS  setup TNS  failing      hold  failing  clocks    parasitics
     func   SS      -167.1    -3564.3      121    -183.4     3633  propagated extracted
     func   FF       110.9        0.0        0    -130.0     6807  propagated extracted
+    shift  SS      4786.6        0.0        0    -183.4     3633  propagated extracted
+    shift  FF      5132.6        0.0        0    -130.0     6807  propagated extracted
 
 By levels (worst slack in ps, failing endpoints), where lane-9 changed them:
 
@@ -442,8 +446,9 @@ text_valid  max     -92.8 (lane 6)  met
 Clock insertion and skew (``clock_tree_SS.rpt``): 845.8 ps at
 ``u_lane4/u_text_packer.g_row[3].g_byte[29].value[5]_reg/CLK`` against 595,
 and 260.7 ps of skew against 100 (spine 585.1 to 833.9 ps, lanes 750.8 to
-845.8 ps). The shift-mode flat sessions, the clock-slew and level
-measurements were not run again with lane-9.
+845.8 ps). The shift-mode sessions (done at 08:33 UTC) give the same hold
+misses as func, with setup met. The clock-slew and level measurements were
+not run again with lane-9.
 
 Scan shift through the final netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -111,7 +111,7 @@ named below has its row in `runs/runs.csv`.
 | Lane power (workload, TT) | no limit | 57.3 mW a lane | lane-9 sign-off | recorded |
 | Top routed, extracted (flow's final stage) | setup and hold met at SS and FF | WNS -167.1 ps, TNS -3.43 ns, hold -183.4 ps; 0 router violations; GDS streamed | top-b13 | missed |
 | Top sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | second run (commit `734d84b`, stopped by the out-of-memory killer during DRC) and `--only` runs of the rest: 23 checks pass (equivalence and RTL comparison, gate-level simulation 20 of 20, bench, coverage, mutants, crossings, grid, LVS, routing, power and goals among them); slack (setup -167.1 ps, hold -183.4 ps), clocks (port skew 163.1 ps, clock slew 159.5 ps), electrical (205 slew pins at SS), IR drop (3.29%) and levels (the lane's run fails) fail; DRC passes alone (890 of 4,446 windows drawn) | top-b13, `runs/top_signoff.rst` | open, every reported miss in `signoff/pending` |
-| Flat timing and per-port report on extracted parasitics | setup and hold met; budgets met | top-b13 with lane-9 (flow extraction of each level), func SS: WNS -167.1 ps (spine), -123.4 ps from ports into the spine, met inside each lane (+24.6 ps), hold -183.4 ps (spine); every flat path across a lane edge met at SS in all eight contexts. func FF: setup met, hold -130.0 ps (spine), -10.1 ps from the spine into lane 5, -9.5 ps to one port, met inside each lane (+4.6 ps). Port budgets: 14 of 1,118 bounds over at SS (worst `text_valid` output, -92.8 ps), 305 at FF (input minimums, worst `rec_valid` of lane 5, -44.4 ps). Shift mode was last measured with lane-5 (setup met, the same spine hold misses) | `make measure-flat measure-ports MEASURE_FROM=flow` on top-b13 with lane-9, `runs/top_signoff.rst` | missed |
+| Flat timing and per-port report on extracted parasitics | setup and hold met; budgets met | top-b13 with lane-9 (flow extraction of each level), func SS: WNS -167.1 ps (spine), -123.4 ps from ports into the spine, met inside each lane (+24.6 ps), hold -183.4 ps (spine); every flat path across a lane edge met at SS in all eight contexts. func FF: setup met, hold -130.0 ps (spine), -10.1 ps from the spine into lane 5, -9.5 ps to one port, met inside each lane (+4.6 ps). Port budgets: 14 of 1,118 bounds over at SS (worst `text_valid` output, -92.8 ps), 305 at FF (input minimums, worst `rec_valid` of lane 5, -44.4 ps). shift SS and FF: setup met, the same hold misses | `make measure-flat measure-ports MEASURE_FROM=flow` on top-b13 with lane-9, `runs/top_signoff.rst` | missed |
 
 `signoff/pending` lists the misses that the project's own scripts measure.
 
