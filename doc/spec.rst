@@ -1024,9 +1024,13 @@ The lane's grid has M1 and M2 rails on every row, M5 straps (0.12 um) and M6
 straps (0.288 um) on a 5.4 um pitch, and its power pins on M6. Over each SRAM
 the core's M5 straps are joined by one more pair between each two of them,
 with vias down to the SRAM's M4 supply pins. The top repeats the rails and
-straps in the spine and channels, adds M7 straps (0.544 um on 10.8 um) across
-the whole die that drop onto the lanes' M6 pins, and carries an M8 and M9
-mesh (1.6 um straps on 21.6 um) that the bumps feed.
+straps in the spine and channels, adds M7 straps (0.544 um, one of each net
+every 5.4 um) across the whole die that drop onto the lanes' M6 pins, and
+carries an M8 and M9 mesh (3.2 um straps, one of each net every 10.8 um) that
+the bumps feed. The first routed top had M7 straps every 10.8 um and 1.6 um
+mesh straps, and read 3.29% of static drop, all of it over 2% at the lanes'
+supply terminals; the denser M7 and wider mesh are its answer, not yet
+measured on a routed top.
 
 The static IR drop may be at most 3% of the supply on each rail. A lane's drop
 is measured from its M6 pins, which themselves sit at the top's drop, so the
@@ -1039,8 +1043,8 @@ The bumps sit on a 50 um square grid, VDD and VSS alternating, so each VDD
 bump serves about 5,000 um2 and a lane of the planned size lies under about
 five bumps of each net. ASAP7's M8 and M9 have an 80 nm pitch and are not
 the thick top metal of a production process, and the mesh covers
-1.6 / 21.6 = 7.4% of the die per net on each layer, so its sheet resistance
-is about 13.5 times that of solid M9. Most of the top's drop is
+3.2 / 10.8 = 30% of the die per net on each layer, so its sheet resistance
+is about 3.4 times that of solid M9. Most of the top's drop is
 therefore spreading around each bump, which grows with the current a bump
 serves (the square of the pitch) and with the logarithm of the pitch over the
 width the bump lands on. A bump's landing must be at least one strap pitch
@@ -1062,10 +1066,15 @@ A lane has four chains stitched by placement. Its flops are split into four
 equal groups from west to east, and each chain runs down the west half of its
 strip and back up the east half, so both of its ends lie at the north edge
 near the scan pins. The top has eight chains. Top chain k runs through spine
-segment k (segment 2s is the south half of column s, 2s+1 the north half) and
-then through the four chains of lane k in turn, from ``scan_in[k]`` to
-``scan_out[k]``. So a top chain is as long as one lane's flops plus an eighth
-of the spine's.
+segment k (segment 2s is the south half of column s's spine flops, 2s+1 the
+north half) and then through the four chains of lane k in turn, from
+``scan_in[k]`` to ``scan_out[k]``. Column s's spine flops are those between
+the midlines to its neighbouring lane columns, so that each segment ends
+beside its own lanes' scan pins. A top chain is as long as one lane's flops
+plus its segment. On the placement of run top-b13 the segments held 1,092 to
+1,144 flops in the three western columns and about 4,340 in the eastern one,
+where egress and station 3 sit, so the longest chain is about 14,450 flops
+against 12,020 with equal shares.
 
 Shift runs at 100 MHz with ``scan_en`` high. The SRAM wrapper forces every
 chip enable low while ``scan_en`` is high, so shifting cannot write the

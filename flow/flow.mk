@@ -109,7 +109,7 @@ define run
 	@$(2) > $(RUN_DIR)/logs/$(1).log 2>&1 || { tail -40 $(RUN_DIR)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: $(FLOW_STAGES) views image check check-reject esc-counts probe-tree
+.PHONY: $(FLOW_STAGES) views image check check-reject esc-counts probe-tree probe-cts
 
 synth: $(RUN_DIR)/synth.v
 floorplan: $(RUN_DIR)/floorplan.odb
@@ -141,6 +141,23 @@ probe-tree:
 	@test -f $(RUN_DIR)/place.odb || { echo "probe-tree: no $(RUN_DIR)/place.odb"; exit 1; }
 	env CORNERS=slow PROBE_ARGS="$(PROBE_ARGS)" PROBE_GATE_SINKS=$(PROBE_GATE_SINKS) PROBE_ICG=$(PROBE_ICG) \
 	  $(OPENROAD) scripts/$(patsubst jtx_%,%,$(FLOW_BLOCK))_tree_probe.tcl
+
+# Top clock stage probe (scripts/top_cts_probe.tcl): the stage's hook (PROBE_HOOK) on the
+# placed top up to legalisation, timing before repair, then the registers' and lane pins'
+# clock arrivals at each corner (scripts/clock_spread.py). It rebuilds nothing, and writes
+# the hook's intermediate databases to the run folder, so give it a BUILD of its own.
+PROBE_HOOK ?= $(BLOCK_DIR)/cts.tcl
+probe-cts:
+	@test -f $(RUN_DIR)/place.odb || { echo "probe-cts: no $(RUN_DIR)/place.odb"; exit 1; }
+	@mkdir -p $(RUN_DIR)/logs
+	env CORNERS="$(CLOSING_CORNERS)" PROBE_HOOK=$(PROBE_HOOK) $(OPENROAD) scripts/top_cts_probe.tcl \
+	  > $(RUN_DIR)/logs/probe_cts.log 2>&1 || { tail -20 $(RUN_DIR)/logs/probe_cts.log; exit 1; }
+	@grep '^cts:\|^probe:' $(RUN_DIR)/logs/probe_cts.log
+	for corner in slow fast; do \
+	  env CORNERS=$$corner CLOCK_ODB=$(RUN_DIR)/probe_cts.odb CLOCK_TSV=$(RUN_DIR)/probe_cts_$$corner.tsv \
+	    $(OPENROAD) $(BLOCK_DIR)/clock_arrivals.tcl > $(RUN_DIR)/logs/probe_cts_$$corner.log 2>&1 || exit 1; \
+	done
+	python3 scripts/clock_spread.py $(RUN_DIR)/probe_cts_slow.tsv $(RUN_DIR)/probe_cts_fast.tsv
 
 # Synthesis
 $(RUN_DIR)/synth.stamp: FORCE

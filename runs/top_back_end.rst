@@ -612,3 +612,61 @@ Not checked
 - The final-stage hook (bump feed points and the IR run) ran only in its
   feed-point part, outside the flow.
 
+
+Clock stage for B14: gate copies and leaves of their own
+---------------------------------------------------------
+
+Two changes to the top's clock stage hook (``flow/jtx_top/cts.tcl``), each from
+a reading of top-b13:
+
+- Every spine clock gate becomes ``ICGx2_ASAP7_75t_SL``, and a gate with more
+  than 40 registers is split into copies with the same enables, one for each
+  strip of its registers from west to east (the probe above: lead 145 to
+  82 ps).
+- A tree buffer or gate that drives registers together with further tree
+  buffers or gates gives its registers a leaf buffer of their own
+  (``clock_leaf_split_*``), so that the leaf chains can delay them. On
+  top-b13 the earliest registers (``u_egress1``'s FIFO, 512 ps flat on
+  extracted wires) hung on such a ``BUFx16f``, and were the top's worst hold
+  path (-183.4 ps). The builder's dummy loads do not count as tree loads.
+
+``make -f flow/flow.mk FLOW_BLOCK=jtx_top BUILD=<own folder> probe-cts``
+(``scripts/top_cts_probe.tcl``) runs a hook on the placed top, legalises, and
+reports timing on the placement estimate at the slow and fast corners before
+the stage's setup and hold repair; ``flow/jtx_top/clock_arrivals.tcl`` then
+reads the arrivals at each corner and ``scripts/clock_spread.py`` sums them up.
+Both hooks ran on top-b13's placed database with lane-9's views (lane
+insertion 273.0 to 359.3 ps in its slow view), at 2 threads each, beside the
+lane's ECO stage; the B13 hook is commit ``9baba0f``'s. Arrivals are from the
+``clk`` port.
+
+==============================  ==================  ==================
+Figure                          B13 hook            B14 hook
+==============================  ==================  ==================
+Gate copies                     none                328 (408 gates)
+Registers with a leaf of their  none                221 drivers
+own
+Spine registers, SS             639.0 to 874.5      766.4 to 837.6
+(least to greatest; median)     (801.6)             (791.0)
+Spine registers, FF             412.7 to 571.8      465.3 to 566.9
+Lane clk pins, SS / FF          479.7 to 482.5 /    472.2 to 475.0 /
+                                321.9 to 324.2      319.2 to 321.6
+Setup WNS / TNS before repair   -336.4 ps / -20.9   -299.8 ps / -41.9
+                                ns                  ns
+Hold WNS before repair          -163.2 ps           -112.2 ps
+==============================  ==================  ==================
+
+With the lane's slow view (273.0 to 359.3 ps inside the lane) the lanes'
+registers come at about 745 to 834 ps at SS on this estimate, so the spread
+over both levels on the placement estimate is about 93 ps with the B14 hook
+against about 236 ps with B13's. The setup TNS doubles because each gate copy's
+enable is an endpoint of its own on the same failing paths (the worst is now
+``u_egress0``'s FIFO gates, -299.8 ps; B13's was ``u_station3``'s record FIFO
+gates, -336.4 ps). The worst hold endpoints before repair are
+``u_ingress1.launch_record`` registers' ``D`` from the ports. The lane
+insertion stays at about 800 ps from the port at SS, against 595: the trunk
+takes about 470 ps to the lanes' pins, where the plan gives 280.
+
+Run B14 takes the top from floorplan to global route with these hooks, the
+M7, M8 and M9 grid of ``flow/jtx_top/pdn.tcl`` (M7 straps every 5.4 um,
+3.2 um mesh straps) and the spine's scan segments by lane column.

@@ -49,3 +49,8 @@ PLACE_DENSITY := 0.62
 # the final stage starts from the ECO stage, as lane-9 did. FINAL_FROM=patch on make's
 # command line takes the patch stage's database instead.
 FINAL_FROM := eco
+# The ECO stage's repair aims 30% below the slew limit (224 ps), not the flow's 10%. Its
+# route from scratch lengthens some nets: net3768 read between 240 and 288 ps on lane-5's
+# route, below the 10% aim, and 350 ps on lane-9's new route (+22% or more). On lane-5's
+# route 44 nets carry a pin over 240 ps, 8 over 288 ps.
+ECO_SLEW_MARGIN := 30

@@ -85,6 +85,68 @@ while {$found} {
     }
 }
 
+# Clock gates
+# Every spine gate becomes an SLVT ICGx2, and a gate with more than 40 registers is split
+# into copies with the same enables, one for each strip of its registers from west to
+# east, as the lane's stage does with 250. The builder's subtree below a gate of the
+# spine was about 145 ps deep on the placed top (top-b13), and the gate's enable path
+# lost that lead against the period (the top's worst setup paths end at gates' enables).
+# A probe of the builder on the same placement (runs/top_back_end.rst, Clock gate lead)
+# read a lead of 82 ps with copies of at most 40 registers, 92 ps with 80, 77 ps with 20.
+proc place_beside {inst x y} {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+set gate_sinks 40
+set copies 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    $inst swapMaster $gate_master
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $x $y $iterm]
+        }
+    }
+    set count [expr {int(ceil([llength $sinks] / double($gate_sinks)))}]
+    if {$count < 2} {
+        continue
+    }
+    set sinks [lsort -integer -index 0 $sinks]
+    for {set part 0} {$part < $count} {incr part} {
+        set group [lrange $sinks [expr {$part * [llength $sinks] / $count}] \
+            [expr {($part + 1) * [llength $sinks] / $count - 1}]]
+        set x 0
+        set y 0
+        foreach sink $group {
+            incr x [lindex $sink 0]
+            incr y [lindex $sink 1]
+        }
+        set gate $inst
+        if {$part > 0} {
+            set gate [odb::dbInst_create $block $gate_master "[$inst getName]_$part"]
+            foreach term {CLK ENA SE} {
+                [$gate findITerm $term] connect [[$inst findITerm $term] getNet]
+            }
+            set net [odb::dbNet_create $block "[$gated_net getName]_$part"]
+            $net setSigType CLOCK
+            [$gate findITerm GCLK] connect $net
+            foreach sink $group {
+                [lindex $sink 2] disconnect
+                [lindex $sink 2] connect $net
+            }
+            incr copies
+        }
+        place_beside $gate [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    }
+}
+puts "cts: $copies clock gate copies"
+
 # Spine tree
 clock_tree_synthesis \
     -root_buf BUFx24_ASAP7_75t_L \
@@ -266,6 +328,82 @@ proc pad_groups {group_of kind} {
     puts [format "cts: spine registers %.1f to %.1f ps; %d padding buffers ahead of %d of %d %s groups" \
         $earliest $latest $pads $padded [dict size $latest_by_group] $kind]
 }
+
+# Registers beside other clock loads
+# A tree buffer or gate that drives registers and also further tree buffers or gates
+# cannot take a chain for its registers alone without delaying everything below it, so
+# its registers stayed early: on top-b13 the earliest registers (u_egress1's FIFO, 512 ps
+# flat on extracted wires, the top's worst hold path at -183.4 ps) hung on a BUFx16f
+# that drove nine loads over 110 um. Such registers move to a leaf buffer of their own
+# beside them, which the leaf chains below can then delay.
+proc tree_drivers {root_net} {
+    set drivers {}
+    set nets [list $root_net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                set output [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set output [[$inst findITerm GCLK] getNet]
+            } else {
+                continue
+            }
+            if {$output ne "NULL"} {
+                lappend drivers [list $inst $output]
+                lappend nets $output
+            }
+        }
+    }
+    return $drivers
+}
+set leaf_splits 0
+foreach pair [tree_drivers $clock_net] {
+    lassign $pair driver net
+    set registers {}
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match SDF* $master]} {
+            lappend registers $iterm
+        } elseif {[string match BUF* $master] || [string match ICG* $master]} {
+            # The builder's dummy loads (clkload) are neither, and stay.
+            incr others
+        }
+    }
+    if {[llength $registers] == 0 || $others == 0} {
+        continue
+    }
+    set x 0
+    set y 0
+    foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] rx ry
+        incr x $rx
+        incr y $ry
+    }
+    set master [expr {[llength $registers] > 16 ? "BUFx8_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_leaf_split_$leaf_splits]
+    set leaf_net [odb::dbNet_create $block clock_leaf_split_${leaf_splits}_net]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $net
+    [$leaf findITerm Y] connect $leaf_net
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $leaf_net
+    }
+    place_beside $leaf [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]
+    incr leaf_splits
+}
+puts "cts: $leaf_splits tree drivers gave their registers a leaf buffer of their own"
 
 # Branches first, then the leaves within them: the builder's tree of the ungated
 # registers alone spread them over 220 ps across the die once its padding was out.

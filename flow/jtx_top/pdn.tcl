@@ -14,12 +14,19 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # Whole die
 # M7 crosses the lanes and drops onto their M6 pins. M8 and M9 carry no signals, so
-# their straps are spread evenly with one of each net every 10.8 um, which gives the
-# mesh about 2.7 ohm a square for each net and lets a 21.6 um bump pad land on two
-# straps of its own net wherever it sits.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+# their straps are spread evenly with one of each net every 10.8 um, which lets a
+# 21.6 um bump pad land on two straps of its own net wherever it sits.
+# The routed top of run top-b13 read 3.29% of static drop on VDD against 2%, and every
+# point over 2% was a lane's supply terminal (18.5 to 23.0 mV), with the spine's worst
+# cell at 8.8 mV (runs/top_signoff.rst, Where the static drop lies): the current of
+# about 82 mA a lane has to come down through the mesh and M7 over the lanes. So M7 has
+# one strap of each net every 5.4 um instead of 10.8, twice the straps and cuts onto the
+# lanes' M6 pins, and M8 and M9 straps are 3.2 um wide instead of 1.6 (about 1.35 ohm a
+# square for each net instead of 2.7). The M8 and M9 straps keep their centre lines, so
+# the bump feed points of the sign-off configuration still lie on them.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 3.2 -spacing 2.2 -pitch 10.8 -offset 1.9
+add_pdn_stripe -grid core -layer M9 -width 3.2 -spacing 2.2 -pitch 10.8 -offset 1.9
 
 # The kit's rules want 45 nm between V6 cuts and 57 nm between V8 cuts, wider than
 # pdngen's default arrays, so both connections get an explicit cut pitch. Between M6 and

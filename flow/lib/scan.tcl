@@ -208,10 +208,32 @@ proc scan_chains_through_blocks {block count block_chains} {
     if {[llength $blocks] != $count} {
         error "scan: $count chains but [llength $blocks] hardened blocks"
     }
-    set segments {}
-    foreach column [scan_columns [scan_flops $block] [expr {$count / 2}]] {
-        lappend segments {*}[scan_halves $column]
+    # A column's segment takes the flops between the midlines to its neighbouring
+    # columns, so that it ends beside its own blocks' scan pins. Equal shares from west to
+    # east put chain 2's segment in station 3, and u_lane2/scan_in[0] missed its budget.
+    set columns [expr {$count / 2}]
+    set column_x {}
+    for {set column 0} {$column < $columns} {incr column} {
+        lappend column_x [expr {0.25 * ([lindex [scan_center [lindex $blocks [expr {2 * $column}]]] 0]
+                                      + [lindex [scan_center [lindex $blocks [expr {2 * $column + 1}]]] 0])}]
     }
+    set groups [dict create]
+    foreach flop [scan_flops $block] {
+        set x [expr {0.5 * [lindex [scan_center $flop] 0]}]
+        set column 0
+        while {$column < $columns - 1 && $x > 0.5 * ([lindex $column_x $column] + [lindex $column_x [expr {$column + 1}]])} {
+            incr column
+        }
+        dict lappend groups $column $flop
+    }
+    set segments {}
+    for {set column 0} {$column < $columns} {incr column} {
+        if {![dict exists $groups $column]} {
+            error "scan: no spine flop lies in column $column"
+        }
+        lappend segments {*}[scan_halves [dict get $groups $column]]
+    }
+    puts "scan: spine segments of [join [lmap segment $segments {llength $segment}] {, }] flops"
     set chains {}
     for {set chain 0} {$chain < $count} {incr chain} {
         set elements [scan_flop_elements [scan_snake [lindex $segments $chain] $band south]]
