@@ -1026,7 +1026,7 @@ the core's M5 straps are joined by one more pair between each two of them,
 with vias down to the SRAM's M4 supply pins. The top repeats the rails and
 straps in the spine and channels, adds M7 straps (0.544 um, one of each net
 every 5.4 um) across the whole die that drop onto the lanes' M6 pins, and
-carries an M8 and M9 mesh (3.2 um straps, one of each net every 10.8 um) that
+carries an M8 and M9 mesh (2.0 um straps, the kit's widest, one of each net every 10.8 um) that
 the bumps feed. The first routed top had M7 straps every 10.8 um and 1.6 um
 mesh straps, and read 3.29% of static drop, all of it over 2% at the lanes'
 supply terminals; the denser M7 and wider mesh are its answer, not yet
@@ -1043,8 +1043,8 @@ The bumps sit on a 50 um square grid, VDD and VSS alternating, so each VDD
 bump serves about 5,000 um2 and a lane of the planned size lies under about
 five bumps of each net. ASAP7's M8 and M9 have an 80 nm pitch and are not
 the thick top metal of a production process, and the mesh covers
-3.2 / 10.8 = 30% of the die per net on each layer, so its sheet resistance
-is about 3.4 times that of solid M9. Most of the top's drop is
+2.0 / 10.8 = 18.5% of the die per net on each layer, so its sheet resistance
+is about 5.4 times that of solid M9. Most of the top's drop is
 therefore spreading around each bump, which grows with the current a bump
 serves (the square of the pitch) and with the logarithm of the pitch over the
 width the bump lands on. A bump's landing must be at least one strap pitch

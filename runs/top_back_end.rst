@@ -669,4 +669,4 @@ takes about 470 ps to the lanes' pins, where the plan gives 280.
 
 Run B14 takes the top from floorplan to global route with these hooks, the
 M7, M8 and M9 grid of ``flow/jtx_top/pdn.tcl`` (M7 straps every 5.4 um,
-3.2 um mesh straps) and the spine's scan segments by lane column.
+2.0 um mesh straps, the kit's widest) and the spine's scan segments by lane column.

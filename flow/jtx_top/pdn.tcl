@@ -21,12 +21,13 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # cell at 8.8 mV (runs/top_signoff.rst, Where the static drop lies): the current of
 # about 82 mA a lane has to come down through the mesh and M7 over the lanes. So M7 has
 # one strap of each net every 5.4 um instead of 10.8, twice the straps and cuts onto the
-# lanes' M6 pins, and M8 and M9 straps are 3.2 um wide instead of 1.6 (about 1.35 ohm a
-# square for each net instead of 2.7). The M8 and M9 straps keep their centre lines, so
-# the bump feed points of the sign-off configuration still lie on them.
+# lanes' M6 pins, and M8 and M9 straps are 2.0 um wide, the kit's widest (PDN-0107),
+# instead of 1.6 (about 2.2 ohm a square for each net instead of 2.7). The M8 and M9
+# straps keep their centre lines, so the bump feed points of the sign-off configuration
+# still lie on them.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 3.2 -spacing 2.2 -pitch 10.8 -offset 1.9
-add_pdn_stripe -grid core -layer M9 -width 3.2 -spacing 2.2 -pitch 10.8 -offset 1.9
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.5
 
 # The kit's rules want 45 nm between V6 cuts and 57 nm between V8 cuts, wider than
 # pdngen's default arrays, so both connections get an explicit cut pitch. Between M6 and
