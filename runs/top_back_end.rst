@@ -667,6 +667,32 @@ gates, -336.4 ps). The worst hold endpoints before repair are
 insertion stays at about 800 ps from the port at SS, against 595: the trunk
 takes about 470 ps to the lanes' pins, where the plan gives 280.
 
+A reading of the B14 hook's worst setup path (``u_station0.text_valid_reg``
+to the gate of ``u_egress0``'s FIFO entry 0, 1,000 um of repeated wire, 560 ps)
+showed the gate still 180 ps ahead of its registers: the leaf pass had put
+five ``BUFx2`` below the gate, ahead of each of its leaves, since the branch
+pass's chains had moved the latest register from 704 to 766 ps. So in the leaf
+pass each register's branch (its gate) is a group as well, and what every
+leaf below a gate still needs goes ahead of the gate. The same probe of this
+third hook (committed as B14's), beside the first two:
+
+==============================  ==================  ==================
+Figure                          B14 hook, first     B14 hook, as run
+==============================  ==================  ==================
+Leaf-pass chain buffers         4,419 at 1,521      2,080 at 939 of
+                                of 1,659 groups     2,068 groups
+Spine registers, SS             766.4 to 837.6      751.2 to 859.1
+(least to greatest; median)     (791.0)             (787.0)
+Spine registers, FF             465.3 to 566.9      463.9 to 566.1
+Setup WNS / TNS before repair   -299.8 ps / -41.9   -270.7 ps / -33.7
+                                ns                  ns
+Hold WNS before repair          -112.2 ps           -108.8 ps
+==============================  ==================  ==================
+
+The spread at SS widens by 37 ps at its late end, since a leaf with no chain
+of its own below its gate has nothing for the trim after legalisation to take
+off.
+
 Run B14 takes the top from floorplan to global route with these hooks, the
 M7, M8 and M9 grid of ``flow/jtx_top/pdn.tcl`` (M7 straps every 5.4 um,
 2.0 um mesh straps, the kit's widest) and the spine's scan segments by lane column.

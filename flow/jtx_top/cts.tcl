@@ -249,6 +249,15 @@ proc pad_groups {group_of kind} {
         if {![dict exists $latest_by_group $group] || $arrival > [dict get $latest_by_group $group]} {
             dict set latest_by_group $group $arrival
         }
+        # In the leaf pass each register's branch (its clock gate) is a group too, so that
+        # what every leaf below a gate still needs goes ahead of the gate, not below it.
+        if {$kind eq "leaf"} {
+            set branch [clock_branch [[$block findInst $name] findITerm CLK]]
+            if {$branch ne "" && $branch ne $group
+                    && (![dict exists $latest_by_group $branch] || $arrival > [dict get $latest_by_group $branch])} {
+                dict set latest_by_group $branch $arrival
+            }
+        }
     }
     close $file
     # A group's driver may also feed other groups' drivers, so a chain ahead of it delays
