@@ -1047,9 +1047,12 @@ the thick top metal of a production process, and the mesh covers
 is about 5.4 times that of solid M9. Most of the top's drop is
 therefore spreading around each bump, which grows with the current a bump
 serves (the square of the pitch) and with the logarithm of the pitch over the
-width the bump lands on. A bump's landing must be at least one strap pitch
-(21.6 um) wide, so that it always reaches at least one M9 strap of its own
-net. The top's IR run takes its feed points at those straps.
+width the bump lands on. A bump's pad is 21.6 um wide, two strap pitches, so
+that it always covers two M9 straps of its own net. The top's IR run takes
+its feed points where those straps cross the M8 straps of the same net under
+the pad. (The flow's final stage of the top and the sign-off configuration's
+feed points place the bumps on a 40 um grid, not the 50 um stated above; the
+two have not yet been brought to one pitch.)
 
 
 Scan

@@ -584,6 +584,91 @@ final stage on the ECO stage's database (``FINAL_FROM = eco``), so that
 ``make`` rebuilds lane-9; ``FINAL_FROM=patch`` on make's command line runs the
 patch stage.
 
+ECO stage with a 30% slew aim and hold swaps on the clock path (lane-11)
+------------------------------------------------------------------------
+
+Lane-9's slew misses sat on the loads of two repair buffers whose wires the
+ECO stage's route from scratch had lengthened. On lane-5's route (the ECO
+stage's input, read with its first extraction) ``net3768`` had pins between 240
+and 288 ps, under the flow's aim of 10% below the 320 ps limit, and 350 ps
+after lane-9's new route, so the route moved that net's slew by 22% or more.
+The lane's configuration now sets ``ECO_SLEW_MARGIN = 30``: the ECO stage
+repairs down to 224 ps. On lane-5's route 44 nets had a pin over 240 ps and 8
+over 288 ps.
+
+Run lane-11 (commit ``6deb1a2`` for the lane's settings; the ECO stage's hook
+of ``91d4763``) took lane-5's routed database through one ECO round at 12
+threads, beside top probes and the top's first stages:
+
+::
+
+    eco round 1 before: setup -40.9 ps, hold -3.0 ps, 57 slew and 0 capacitance misses
+    [INFO RSZ-0038] Inserted 77 buffers in 83 nets.
+    [INFO RSZ-0032] Inserted 581 hold buffers.
+    eco round 1: 685 cells new or resized (0 clock drivers), 6 moved by legalization, 80206 nets rerouted
+    [INFO DRT-0267] cpu time = 18:12:06, elapsed time = 01:43:24, memory = 30291.58 (MB), peak = 33795.40 (MB)
+    eco round 1: 0 violations left by the router
+    eco after 1 rounds: setup 8.1 ps, hold -19.6 ps, 2 slew and 0 capacitance misses
+
+The router went from 15,523 violations after its first iteration to none
+after its sixth. The slew misses were gone but for two hold buffers' inputs
+(326.6 and 322.9 ps), whose drivers the final stage's slew pass took to SLVT.
+The new route moved clock arrivals, though, and two scan paths from one flop's
+``QN`` straight into the next flop's ``SI`` missed hold:
+``u_text_scatter.slot_data[382]_reg`` to ``u_token_asm.plan_arrays[2]_reg``
+(-19.6 ps at FF; the capturing flop's clock came 36 ps after the launching
+one's) and ``slot_data[510]_reg`` to ``u_text_packer.accept_pointer[14]_reg``
+(-8.8 ps at SS). A path with no buffer has nothing for the final stage's hold
+pass to slow.
+
+The first final stage (the hook of commit ``2720b39``) left setup +15.0 ps,
+hold -19.6 ps and no slew miss, and a whole ``signoff`` run on it
+(``-j 10 --record``, 35 minutes) gave ``SIGNOFF FAIL jtx_lane (not signed
+off): 26 passed; failed: slack, electrical``: routing, DRC, LVS, IR, clocks and
+the rest passed; ``electrical`` failed only because its pending row (lane-9's
+slew pins) had nothing left under it, and ``slack`` failed on the two paths
+above in both modes (``hold/func/FF: -0.019576 ns``, ``hold/func/SS:
+-0.014397 ns``, 2 of 21,191 endpoints), with setup +8.2 ps. The lane's scan
+shift simulation on this netlist passed (``SCAN SHIFT PASS``, 10,101 flops).
+
+The final hook (``flow/jtx_lane/final.tcl``) now has a last hold pass that
+swaps no data-path cell: for each endpoint still under zero, the launching
+flop and then the clock cells above it go one flavor slower, and then the
+clock cells above the capturing flop go to SLVT, one swap at a time, each kept
+only where the endpoint gains, setup WNS does not fall below the smaller of its
+value before and 15 ps, no other endpoint comes to miss hold and the hold TNS
+falls; it aims at 2 ps. The pass was run first in a probe session on the
+first final database (same extraction), where swaps that put
+``slot_data[379]`` and ``[377]`` under zero were refused, then in the final
+stage:
+
+::
+
+    final: hold at u_token_asm.plan_arrays[2]_reg/SI -19.6 -> -11.5 ps: u_text_scatter.slot_data\[382\]_reg SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R
+    final: hold at u_token_asm.plan_arrays[2]_reg/SI -11.5 -> -10.0 ps: clkbuf_4_13__f_u_text_scatter.g_slot\[1\].u_slot_gate.gclk BUFx12f_ASAP7_75t_SL -> BUFx12f_ASAP7_75t_L
+    final: hold at u_token_asm.plan_arrays[2]_reg/SI -10.0 -> -7.1 ps: clkbuf_4_13__f_u_text_scatter.g_slot\[1\].u_slot_gate.gclk BUFx12f_ASAP7_75t_L -> BUFx12f_ASAP7_75t_R
+    final: hold at u_token_asm.plan_arrays[2]_reg/SI -7.1 -> -5.9 ps: clkbuf_2_3_0_u_text_scatter.g_slot\[1\].u_slot_gate.gclk BUFx24_ASAP7_75t_SL -> BUFx24_ASAP7_75t_L
+    final: hold at u_token_asm.plan_arrays[2]_reg/SI -5.9 -> -2.8 ps: clkbuf_2_3_0_u_text_scatter.g_slot\[1\].u_slot_gate.gclk BUFx24_ASAP7_75t_L -> BUFx24_ASAP7_75t_R
+    final: hold at u_token_asm.plan_arrays[2]_reg/SI -2.8 -> -1.4 ps: clkbuf_0_u_text_scatter.g_slot\[1\].u_slot_gate.gclk BUFx12f_ASAP7_75t_SL -> BUFx12f_ASAP7_75t_L
+    final: hold at u_token_asm.plan_arrays[2]_reg/SI -1.4 -> 0.1 ps: u_text_scatter.g_slot\[1\].u_slot_gate.u_icg ICGx2_ASAP7_75t_SL -> ICGx2_ASAP7_75t_L
+    final: 7 clock-path cells swapped for hold
+    final: after swaps: setup 15.0 ps, hold 0.1 ps, 0 slew misses
+
+The gate's swap also delayed ``slot_data[510]``, which shares it, so the
+second path needed no swap of its own. The 2 ps aim was not reached: the
+next swap on the path was refused. These swaps leave clock buffers and one
+gate in RVT and LVT inside the lane's tree.
+
+While the ECO stage ran, a change to ``flow/lib/scan.tcl`` (the top's scan
+segments; the lane's chains are stitched by ``scan_chains_flat``, which did
+not change) made the lane's floorplan and global placement stamps stale, and
+the first ``make final`` began to rebuild the lane from its floorplan. It was
+stopped in global placement. The floorplan it wrote was the same as before
+(the power grid stage, which hashes it, did not rerun), and the global
+placement database was marked current by hand, since its inputs differ from
+the ones that built it only in a procedure the lane does not call. A build
+from a clean checkout rebuilds every stage.
+
 Clock tree probe for the next pass
 ----------------------------------
 

@@ -269,3 +269,105 @@ slew limit any more, so the row is removed. ``electrical`` stays open with the
 loads of two repair buffers (``u_text_packer._15010_/A``, 0.35 ns at FF; 18
 pins at SS, 17 at TT, 44 at FF) that the round's new route made slower (see
 the back-end record). The run wrote its figures to ``runs/signoff.csv``.
+
+Lane-11: SIGNOFF PASS
+---------------------
+
+Lane-11 is lane-5's routed database through the ECO stage with the lane's
+slew aim of 30% below the limit (``ECO_SLEW_MARGIN = 30``, commit
+``6deb1a2``) and the final stage's hook with its clock-path hold swaps
+(``runs/lane_back_end.rst``, ECO stage with a 30% slew aim and hold swaps on
+the clock path).
+
+The first whole run on it, with the final hook of commit ``2720b39`` (before
+the hold swaps), 35 minutes at ``-j 10``, failed on two scan paths' hold and on
+the electrical pending row that had nothing left under it:
+
+::
+
+    FAIL  electrical   13 of 14 items passed, 1101 s
+    FAIL  slack        30 of 36 items passed, 1110 s
+            fail hold/func/SS: -0.014397 ns (at least 0), u_text_scatter.slot_data[382]_reg/QN to u_token_asm.plan_arrays[2]_reg/SI; 2 of 21191 endpoints miss, by 0.02318 ns in all
+            fail hold/func/TT: -0.016875 ns (at least 0), u_text_scatter.slot_data[382]_reg/QN to u_token_asm.plan_arrays[2]_reg/SI; 2 of 21191 endpoints miss, by 0.02401 ns in all
+            fail hold/func/FF: -0.019576 ns (at least 0), u_text_scatter.slot_data[382]_reg/QN to u_token_asm.plan_arrays[2]_reg/SI; 2 of 21191 endpoints miss, by 0.02611 ns in all
+    SIGNOFF FAIL jtx_lane (not signed off): 26 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The row (lane-9's slew pins) was removed and the final stage run again with the
+hold swaps. The whole run on that database (``signoff run
+signoff/jtx_lane.toml -j 10 --record``, 36 minutes, beside the top's detailed
+route and flat measurements), as the tool printed it:
+
+::
+
+    signoff 1.6d: jtx_lane (block, asap7); logs in /var/cache/froghopper/build/signoff/jtx_lane
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 54 s
+    PASS  design       14 of 14 items passed, 56 s
+    PASS  structure    7 of 7 items passed, 63 s
+            note: unread inputs that are listed: 106
+    PASS  bench        13 of 13 items passed, 95 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  coverage     3 of 3 items passed, 108 s
+            note: 10 points in constant functions, or in code that constants switch off, are not counted
+    PASS  crossings    2 of 2 items passed, 168 s
+            note: mode shift only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+    PASS  equiv        6 of 6 items passed, 192 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+    PASS  gatesim      20 of 20 items passed, 466 s
+    PASS  rtl          6 of 6 items passed, 491 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+    PASS  grid         7 of 7 items passed, 525 s
+    PASS  macros       7 of 7 items passed, 542 s
+    PASS  placement    4 of 4 items passed, 543 s
+    PASS  lvs          7 of 7 items passed, 629 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  mutants      2 of 2 items passed, 741 s
+            note: all: set aside by rule, without proof, and redrawn: 1, 10. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: survivor 103 (control): rtl/jtx_lane_ingress.sv:251: u_ingress.slot_is_bytes stuck at 1
+            note: survivor 104 (control): rtl/jtx_lane_ingress.sv:261: 'head_record.kind == KIND_BYTES' stuck at 1, in the logic of u_ingress.slot_is_bytes
+    PASS  electrical   13 of 13 items passed, 867 s
+            note: neither Liberty nor the SDC limits fanout
+    PASS  parasitics   3 of 3 items passed, 870 s
+    PASS  corners      11 of 11 items passed, 872 s
+            note: one set of RC rules serves the slow and the fast corner
+    PASS  slack        36 of 36 items passed, 873 s
+            note: paths that touch fakeram_256x128 are estimates: the timing views are typical only
+    PASS  power        3 of 3 items passed, 880 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: the power of fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+    PASS  exceptions   3 of 3 items passed, 1579 s
+    PASS  constrained  19 of 19 items passed, 1581 s
+    PASS  clocks       10 of 10 items passed, 1581 s
+    PASS  sdc          20 of 20 items passed, 1582 s
+    PASS  ir           2 of 2 items passed, 1801 s
+            note: static, with ideal supplies: VDD over its 26 pin shapes on M6; VSS over its 26 pin shapes on M6
+    PASS  drc          3 of 3 items passed, 1842 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+            note: the deck ran on 84 of the die's 420 windows; --seed draws others
+            note: 30289 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  routing      6 of 6 items passed, 2150 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_cycles=2293 bench_text_bytes_per_cycle=31.2 synth_cells=64958 die_area_um2=39877 core_area_um2=38071 cell_area_um2=10127 wire_length_um=5.4737e+05 power_mw=57.327 period_ns=0.941 setup_slack_ns=0.007981 hold_slack_ns=9.2e-05 timed_endpoints=42968 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS jtx_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +8.0 ps at SS in ``func`` (+149.4 ps at TT, +218.3 ps at FF) and hold
++1.8 ps at SS, +1.5 ps at TT and +0.1 ps at FF in both modes (from the run's
+``timing/MODE/CORNER`` reports). The hold margin at FF is the path that the
+final stage's swaps brought from -19.6 ps to +0.1 ps
+(``u_text_scatter.slot_data[382]_reg`` to
+``u_token_asm.plan_arrays[2]_reg/SI``); a later route or flat context that
+moves that pair's clocks by a picosecond undoes it. The run wrote its figures
+to ``runs/signoff.csv``. The scan shift simulation of the same final netlist
+(``make scan-shift-lane``, run beside it) passed: ``CHAIN 0`` to ``CHAIN 3
+PASS``, ``scan_shift: 10101 flops, 0 out of place, 0 missing, 0 on no chain``,
+``SCAN SHIFT PASS``.

@@ -38,3 +38,5 @@ lane-7,jtx_lane,d5d3ff6 (lane-5's); lane-5 routed database with the ECO stage (o
 lane-8,jtx_lane,d5d3ff6 (lane-5's); lane-5 routed database through the ECO stage of 4bafc93 (saves before it extracts) and the final hook's threshold swaps,final (extracted; cells and area with fill),8.6,0.0,5.7,0 (global route),0 after 7 iterations,27885,95.7,2.0,lane_back_end.rst
 lane-9,jtx_lane,d5d3ff6 (lane-5's); lane-5 routed database through the ECO stage with the lane's hook of 91d4763 (scan_en and clock buffers) and the final hook of 2720b39 (setup and hold swaps),final (extracted; cells and area with fill; 44 slew pins over),17.1,0.0,4.6,0 (global route),0 after 7 iterations,27885,95.7,2.0,lane_back_end.rst
 lane-10,jtx_lane,d5d3ff6 (lane-5's); lane-9's ECO database through the patch stage of 8dd1ed3 (3 buffers; 6 nets rerouted with the other wires kept),patch (detailed route not finished: DRT-1231 stops on untouched pins; one try killed out of memory; last try stopped by hand),,,,not routed,860 after iteration 1 and 707 after iteration 2 of the third try,,,,lane_back_end.rst
+top-b14,jtx_top,fc2dffb; clock stage of 89f9830 (gate copies of 40; leaves of their own; chains above gates); grid of dd8148d; scan segments by lane column; lane-9's views,global route (no hold repair there),-126.8,-67656.2,-120.1,0,not yet routed,13036,76.4,2.6,top_back_end.rst
+lane-11,jtx_lane,d5d3ff6 (lane-5's); lane-5 routed database through the ECO stage with ECO_SLEW_MARGIN 30 (6deb1a2) and the final hook's clock-path hold swaps,final (extracted; cells and area with fill),15.0,0.0,0.1,0 (global route),0 after 6 iterations,27885,95.7,2.1,lane_back_end.rst

@@ -28,6 +28,9 @@ B11  pins within the spine, free port columns, regions       -253.7    -5.46    
      taken out before the tree (clock stage)
 B12  B11 with a 80 um spine (trial, not kept), clock stage   -185.4    -6.39     -158.4
 B13  B11 with the chains trimmed after legalisation          -209.2    -4.04     -141.3
+B14  gate copies of 40, leaves of their own, chains above    -106.6    -9.61     -112.0
+     gates, M7 every 5.4 um, 2 um mesh, scan by column
+     (clock stage)
 ===  ======================================================  ========  ========  =========
 
 B2 and B4 are the clock-tree stage after setup and hold repair, which failed
@@ -696,3 +699,55 @@ off.
 Run B14 takes the top from floorplan to global route with these hooks, the
 M7, M8 and M9 grid of ``flow/jtx_top/pdn.tcl`` (M7 straps every 5.4 um,
 2.0 um mesh straps, the kit's widest) and the spine's scan segments by lane column.
+
+B14: floorplan to global route
+------------------------------
+
+B14 ran from floorplan to global route in a build folder of its own, with
+lane-9's views (the lane's LEF is lane-5's floorplan; its timing views are
+lane-9's), at 3 threads beside the lane's runs, on commit ``89f9830`` (the
+grid as in commit ``dd8148d``'s fix: ``PDN-0107`` refused 3.2 um M8 straps, so
+they are 2.0 um, the kit's widest). Floorplan to placement took 17 minutes, the
+clock stage 21 minutes (B13: 73), global route 37 minutes.
+
+::
+
+    scan: spine segments of 1144, 1144, 1092, 1092, 1093, 1094, 4342, 4343 flops
+    cts: 328 clock gate copies
+    cts: 221 tree drivers gave their registers a leaf buffer of their own
+    cts: spine registers 353.9 to 725.7 ps; 4037 padding buffers ahead of 408 of 409 branch groups
+    cts: spine registers 469.7 to 789.1 ps; 1932 padding buffers ahead of 955 of 2069 leaf groups
+    cts: after legalisation, spine registers 758.1 to 888.3 ps (1% 784.7, median 809.1, 99% 857.1); 0 chain buffers removed, 21 added
+    cts: 15344 registers from 767.2 to 897.4 ps, mean 819.0 ps, lane clk pins 457.3 ps
+    cts: 3 delay stages ahead of the lane for -45.5 ps, lane registers 824.5 ps against spine registers 819.0 ps
+    [INFO RSZ-0032] Inserted 7959 hold buffers.
+    metrics: stage cts wns_ps -106.6 tns_ps -9614.0 hold_ps -112.0 cells 76273 slvt_pct 1.5 cell_area_um2 13012 utilization_pct 76.4
+    metrics: stage global_route wns_ps -126.8 tns_ps -67656.2 hold_ps -120.1 cells 76394 slvt_pct 2.6 cell_area_um2 13036 utilization_pct 76.4
+
+==============================  ====================  ====================
+Figure (placement estimate      B13                   B14
+before global route)
+==============================  ====================  ====================
+Clock stage: setup WNS / TNS    -209.2 ps / -4.04 ns  -106.6 ps / -9.61 ns
+Clock stage: hold WNS           -141.3 ps             -112.0 ps
+Hold buffers                    18,863                7,959
+Global route: setup WNS / TNS   -301.2 ps / -75.9 ns  -126.8 ps / -67.7 ns
+Global route: hold WNS          -158.4 ps             -120.1 ps
+Global route overflow           0                     0
+Wire length (global route)      1,726,287 um          1,731,661 um
+==============================  ====================  ====================
+
+The worst setup paths after the clock stage run from ``u_ingress3`` and
+``u_broadcast`` at the west edge to the gate copies of ``u_station3``'s record
+and config FIFOs at the east end (six ``BUFx16f`` repeaters, 550 ps of wire),
+and the gate's clock still leads its launching register by about 190 ps at
+capture (603 against 829 ps): two chain buffers stay below the gate, where one
+leaf below it needed fewer, and the builder's two ``BUFx24`` levels under each
+copy. The TNS grows because each gate copy's enable is an endpoint of its own.
+The slew report of the clock stage lists ``u_station1.u_beat_gate``'s seven
+copies at 379 to 411 ps on ``ENA``: one enable net now drives seven gates.
+Clock insertion on the estimate is still about 820 ps at SS (the trunk takes
+457 ps to the lanes' pins), against 595.
+
+Its detailed route was started at 8 threads after global route (10:59 UTC),
+beside the lane's runs; it had not ended when this record was written.

@@ -170,6 +170,107 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         break
     }
 }
+# Hold under zero: the launch goes later, or the capture earlier. A scan path from one
+# flop's QN straight into the next flop's SI has no buffer to slow, and on lane-11 two such
+# paths were left at -19.6 ps and -8.8 ps (FF and SS) when the ECO stage's new route moved
+# the clock arrivals apart. For each endpoint still under zero, the launching flop and the
+# clock cells above it (its leaf buffer and up to four levels more) go one flavor slower at
+# a time, and then the clock cells above the capturing flop go to SLVT, until the endpoint
+# has 2 ps of hold slack (sign-off read lane-11's worst hold at FF as the flow did,
+# -19.58 ps, on the same path). Each swap is kept
+# only where the endpoint gains, the setup WNS stays at or above the smaller of its value
+# before and the swap target, no other endpoint comes to miss hold, and the hold TNS falls.
+proc hold_failures {} {
+    set names {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+        lappend names [get_full_name [get_property $path_end endpoint]]
+    }
+    return $names
+}
+proc clock_input_pin {cell} {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+        if {[string match */CLK [get_full_name $pin]]} {
+            return $pin
+        }
+    }
+    return ""
+}
+# The cell of a pin, and the clock buffers and gates above it, up to five levels
+proc clock_cells {pin} {
+    set cell [get_cells -of_objects $pin]
+    set cells [list $cell]
+    set clock_pin [clock_input_pin $cell]
+    for {set level 0} {$level < 5 && [llength $clock_pin] == 1} {incr level} {
+        set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $clock_pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            break
+        }
+        set driver_cell [get_cells -of_objects $driver]
+        set master [get_property [get_lib_cells -of_objects $driver_cell] name]
+        if {[string match BUF* $master]} {
+            set clock_pin [get_pins -of_objects $driver_cell -filter "direction == input"]
+        } elseif {[string match ICG* $master]} {
+            set clock_pin [clock_input_pin $driver_cell]
+        } else {
+            break
+        }
+        lappend cells $driver_cell
+    }
+    return $cells
+}
+proc try_hold_swap {inst flavor_of end_pin} {
+    global lane_swap_slack
+    set master [$inst getMaster]
+    set other [$flavor_of [$master getName]]
+    if {$other eq "" || ![same_outline $master $other]} {
+        return 0
+    }
+    set end_before [get_property $end_pin slack_min]
+    set wns_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set tns_before [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+    set failures_before [hold_failures]
+    $inst swapMaster $other
+    set end_after [get_property $end_pin slack_min]
+    set wns_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set tns_after [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+    set new_failures 0
+    if {$end_after > $end_before && $wns_after >= min($wns_before, $lane_swap_slack) && $tns_after > $tns_before} {
+        foreach name [hold_failures] {
+            if {$name ni $failures_before} {
+                incr new_failures
+            }
+        }
+        if {$new_failures == 0} {
+            puts [format "final: hold at %s %.1f -> %.1f ps: %s %s -> %s" [get_full_name $end_pin] \
+                $end_before $end_after [$inst getName] [$master getName] [$other getName]]
+            return 1
+        }
+    }
+    $inst swapMaster $master
+    return 0
+}
+set lane_hold_floor 2.0
+set targets {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 -slack_max 0.0] {
+    lappend targets [list [get_property $path_end endpoint] [get_property $path_end startpoint]]
+}
+set launch_swaps 0
+foreach target $targets {
+    lassign $target end_pin start_pin
+    foreach cell [clock_cells $start_pin] {
+        set inst [sta::sta_to_db_inst $cell]
+        while {[get_property $end_pin slack_min] < $lane_hold_floor && [try_hold_swap $inst slower_flavor $end_pin]} {
+            incr launch_swaps
+        }
+    }
+    foreach cell [lrange [clock_cells $end_pin] 1 end] {
+        set inst [sta::sta_to_db_inst $cell]
+        while {[get_property $end_pin slack_min] < $lane_hold_floor && [try_hold_swap $inst faster_flavor $end_pin]} {
+            incr launch_swaps
+        }
+    }
+}
+puts [format "final: %d clock-path cells swapped for hold" $launch_swaps]
 puts [format "final: %d drivers swapped for slew, %d cells for setup (%d left for hold), %d buffers for hold" \
     $swapped_slew $swapped_setup [dict size $kept_for_hold] $swapped_hold]
 puts [format "final: after swaps: setup %.1f ps, hold %.1f ps, %d slew misses" \
