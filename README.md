@@ -19,9 +19,10 @@ The picture is drawn by `make images` (`scripts/layout_image.py`).
 
 ![Routed lane](doc/images/jtx_lane_route.png)
 
-The routed lane (run lane-9: lane-5's placement and tree, rerouted by the ECO
-stage with the lane's hook of commit `91d4763`), drawn the same way from its
-routed database by `make images` at commit `e88bbd0`: cells by unit, SRAMs
+The routed lane (run lane-11, signed off: lane-5's placement and tree,
+rerouted by the ECO stage with the lane's hook of commit `91d4763` and its slew
+aim of commit `6deb1a2`), drawn the same way from its routed database by the
+lane's image rule of `make images` at commit `a21e021`: cells by unit, SRAMs
 grey; wires and fillers are not drawn.
 
 ![Placed top](doc/images/jtx_top_place.png)
@@ -39,23 +40,26 @@ The routed top (run top-b13), drawn the same way from its routed database.
 
 ## Status
 
-The design is not signed off. RTL, testbenches, reference model, protocol
-models, constraints and the flow from RTL to GDS exist for both levels. The
-lane was first routed with no router violations and streamed to GDS (run
-lane-5, commit `3d31685` of the flow). The flow has since gained an ECO stage
-after detailed routing, which repairs on the routed lane's own extraction and
-routes it again (with the lane's own edits in its hook: a buffer on `scan_en`
-and one on a long clock wire), threshold swaps in the lane's final stage, and
-a patch stage meant to repair slew on the routed lane and reroute only the
-nets it touches (`runs/lane_back_end.rst`; its route has not yet finished). A whole `signoff` run on lane-9 (the
-ECO stage with the hook, commit `2720b39`; `runs/lane_signoff.rst`) met setup
-(+10.9 ps) and hold (+4.6 ps) in both modes at SS, TT and FF and passed 26
-checks, routing, DRC and LVS among them; it failed only on its stale clock
-pending row (the clock pin is mended) and on the slew of 17 to 44 pins behind
-two repair buffers whose wires the ECO stage's new route lengthened. The
-patch stage's three tries on lane-9 (lane-10) did not finish (see Open
-items), so lane-9 is the lane's last complete database, and the committed
-configuration rebuilds it.
+The block is not signed off; the lane partition is. RTL, testbenches,
+reference model, protocol models, constraints and the flow from RTL to GDS
+exist for both levels.
+
+**Lane: SIGNOFF PASS** on run lane-11 (commit `a21e021`;
+`runs/lane_signoff.rst`, Lane-11: SIGNOFF PASS): `signoff run
+signoff/jtx_lane.toml` whole, in `func` and `shift` at SS, TT and FF, 28
+checks pass (setup +8.0 ps, hold +0.1 ps at FF and +1.8 ps at SS; routing, DRC,
+LVS, IR, electrical, clocks, equivalence, gate-level simulation among them).
+Lane-11 is lane-5's placement, tree and route (lane-5 was the lane's first
+route with no router violations) taken through the flow's ECO stage, which
+repairs on the routed lane's own extraction and routes every net again (with
+the lane's edits in its hook: a buffer on `scan_en` and one on a long clock
+wire), now repairing slew down to 30% below the limit, since the new route
+lengthens some nets by 22% or more; then the final stage's threshold swaps,
+whose last hold pass slows the launching side of two scan paths on the clock
+path (`runs/lane_back_end.rst`). The hold margin at FF is 0.1 ps. A
+rebuild from a clean checkout routes again, at the thread count it is given,
+and need not reproduce lane-11 (see Open items).
+
 The top (top-b13) still holds lane-5 and was not rebuilt
 with a later lane. The top places and routes globally without overflow
 (run top-b13, `runs/top_back_end.rst`); its first detailed route (14 threads)
@@ -66,6 +70,18 @@ hold -183.4 ps. Two whole `signoff` runs were started on the routed top
 session, the second was stopped by the out-of-memory killer during DRC after
 every other check but routing, levels and goals had reported. Those four ran
 again alone; the results are in the table below.
+
+The top's next pass, run top-b14 (`runs/top_back_end.rst`, B14), took a new
+clock stage (spine gates split into copies of at most 40 registers, registers
+beside other tree loads on leaf buffers of their own, the balancing chains
+ahead of the gates rather than below them), a denser M7 and wider M8 and M9
+grid, and scan segments by lane column from floorplan to global route, in a
+build folder of its own with lane-9's views: clock stage WNS -106.6 ps and hold
+-112.0 ps after 7,959 hold buffers (top-b13: -209.2 ps and -141.3 ps after
+18,863), global route WNS -126.8 ps and hold -120.1 ps with no overflow
+(top-b13: -301.2 ps and -158.4 ps). Its detailed route was started at 8
+threads and had not ended at the commit of these figures, so top-b13 stays the
+top's routed database.
 Flat timing, the lane port budgets in all eight contexts, flat clock
 insertion and skew, and the level figures have been measured on both levels'
 extracted parasitics (`make measure`, same record).
@@ -93,9 +109,9 @@ named below has its row in `runs/runs.csv`.
 | Top placed timing (func, SS) | WNS no worse than -47 ps at placement | -15.4 ps, TNS -68 ps, hold +10.5 ps | top-b8 (committed floorplan, lane views from its global route) | met |
 | Lane after clock tree and global route | setup and hold met | WNS -3.4 ps, hold +5.0 ps, no overflow | lane-2 | met at global route |
 | Lane routed, extracted (flow's final stage) | setup and hold met at SS and FF | WNS -40.9 ps, TNS -233 ps, hold -3.0 ps; 0 router violations | lane-5 | missed |
-| Lane after the ECO stage and the final stage's threshold swaps, extracted | setup and hold met at SS and FF | lane-7 and lane-8: WNS +8.6 ps, hold +5.7 ps, 4 slew pins over 320 ps (clock gates' `SE` on `scan_en`); lane-9 (with the lane's ECO edits and hold swaps): WNS +17.1 ps, hold +4.6 ps, `SE` pins mended, 44 slew pins over behind two repair buffers; 0 router violations in each | lane-7, lane-8, lane-9 | timing met |
-| Lane routing, DRC and LVS after the fixed ECO stage | pass | pass, run alone on lane-8 and in the whole run on lane-9 (DRC on 84 of 420 windows) | lane-8, lane-9, `runs/lane_signoff.rst` | met |
-| Top clock tree and global route | setup and hold met, no overflow | clock stage WNS -209.2 ps, hold -141.3 ps after 18,863 hold buffers; global route no overflow, WNS -301.2 ps, hold -158.4 ps | top-b13 | overflow met, timing missed |
+| Lane after the ECO stage and the final stage's threshold swaps, extracted | setup and hold met at SS and FF | lane-7 and lane-8: WNS +8.6 ps, hold +5.7 ps, 4 slew pins over 320 ps (clock gates' `SE` on `scan_en`); lane-9 (with the lane's ECO edits and hold swaps): WNS +17.1 ps, hold +4.6 ps, `SE` pins mended, 44 slew pins over behind two repair buffers; lane-11 (slew repaired down to 30% below the limit, clock-path hold swaps): WNS +15.0 ps, hold +0.1 ps, no slew pin over; 0 router violations in each | lane-7, lane-8, lane-9, lane-11 | met on lane-11 |
+| Lane routing, DRC and LVS after the fixed ECO stage | pass | pass, run alone on lane-8 and in the whole runs on lane-9 and lane-11 (DRC on 84 of 420 windows) | lane-8, lane-9, lane-11, `runs/lane_signoff.rst` | met |
+| Top clock tree and global route | setup and hold met, no overflow | top-b13: clock stage WNS -209.2 ps, hold -141.3 ps after 18,863 hold buffers; global route no overflow, WNS -301.2 ps, hold -158.4 ps. top-b14 (new clock stage, lane-9's views): clock stage WNS -106.6 ps, hold -112.0 ps after 7,959 hold buffers; global route no overflow, WNS -126.8 ps, hold -120.1 ps | top-b13, top-b14 | overflow met, timing missed |
 | Clock insertion, top port to every sink | at most 595 ps at SS | 845.8 ps at a lane 4 register; the mean register about 790 ps (spine 585 to 834 ps, lanes 751 to 846 ps) | `make measure-clock` on top-b13 with lane-9, flat, extracted (top-b13 with lane-5: 847.0 ps) | missed |
 | Clock skew over both levels | at most 100 ps | 260.7 ps at SS (spine register at 585.1 ps to lane 4 register at 845.8 ps) | `make measure-clock` on top-b13 with lane-9, flat, extracted | missed |
 | Static IR drop at the top | at most 2% | 3.29% VDD, 3.26% VSS (routed top, sign-off); the placed estimate had read 1.92% | top-b13 sign-off, `runs/top_signoff.rst` | missed |
@@ -106,9 +122,9 @@ named below has its row in `runs/runs.csv`.
 | Top cells | planned 28,000; synthesis may hold 1.5 times | 41,764 synthesized, 236 below the bar | `signoff --only size` | met, little margin |
 | Coverage | 90% of lines and branches | lane 100% / 99.2%, top 100% / 99.3% | `signoff --only coverage`, in CI at both levels | met |
 | Mutants | 85% of 30, 70% of 20 in control | lane and top 30/30 and 18/20 | `signoff --only mutants` | met |
-| Scan shift through every chain, final netlists | every chain shifts | top 8 chains of 12,019 flops through the spine and the lanes (96,152 flops, none out of place); lane 4 chains, 10,101 flops | `make scan-shift-top` on top-b13 with lane-5, `make scan-shift-lane` on lane-5, lane-7 and lane-9 | met |
-| Lane sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | lane-5: FAIL (slack, clocks, electrical). lane-7: FAIL (routing, DRC, LVS on lost patches; clocks; electrical). lane-9: FAIL, 26 checks pass (slack: setup +10.9 ps, hold +4.6 ps at every corner and mode; routing, DRC, LVS, equivalence, RTL comparison, gate-level simulation 20 of 20, grid, IR, power among them); clocks fails only on its stale pending row (removed); electrical: 18 pins over 0.32 ns at SS, 17 at TT, 44 at FF, behind two repair buffers | lane-5, lane-7, lane-9, `runs/lane_signoff.rst` | open, every miss in `signoff/pending` |
-| Lane power (workload, TT) | no limit | 57.3 mW a lane | lane-9 sign-off | recorded |
+| Scan shift through every chain, final netlists | every chain shifts | top 8 chains of 12,019 flops through the spine and the lanes (96,152 flops, none out of place); lane 4 chains, 10,101 flops | `make scan-shift-top` on top-b13 with lane-5, `make scan-shift-lane` on lane-5, lane-7, lane-9 and lane-11 | met |
+| Lane sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | lane-5: FAIL (slack, clocks, electrical). lane-7: FAIL (routing, DRC, LVS on lost patches; clocks; electrical). lane-9: FAIL, 26 checks pass (slack: setup +10.9 ps, hold +4.6 ps at every corner and mode; routing, DRC, LVS, equivalence, RTL comparison, gate-level simulation 20 of 20, grid, IR, power among them); clocks fails only on its stale pending row (removed); electrical: 18 pins over 0.32 ns at SS, 17 at TT, 44 at FF, behind two repair buffers. lane-11: SIGNOFF PASS, 28 checks pass (setup +8.0 ps at SS, hold +0.1 ps at FF, +1.8 ps at SS) | lane-5, lane-7, lane-9, lane-11, `runs/lane_signoff.rst` | met (lane-11) |
+| Lane power (workload, TT) | no limit | 57.3 mW a lane | lane-9 and lane-11 sign-off | recorded |
 | Top routed, extracted (flow's final stage) | setup and hold met at SS and FF | WNS -167.1 ps, TNS -3.43 ns, hold -183.4 ps; 0 router violations; GDS streamed | top-b13 | missed |
 | Top sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | second run (commit `734d84b`, stopped by the out-of-memory killer during DRC) and `--only` runs of the rest: 23 checks pass (equivalence and RTL comparison, gate-level simulation 20 of 20, bench, coverage, mutants, crossings, grid, LVS, routing, power and goals among them); slack (setup -167.1 ps, hold -183.4 ps), clocks (port skew 163.1 ps, clock slew 159.5 ps), electrical (205 slew pins at SS), IR drop (3.29%) and levels (the lane's run fails) fail; DRC passes alone (890 of 4,446 windows drawn) | top-b13, `runs/top_signoff.rst` | open, every reported miss in `signoff/pending` |
 | Flat timing and per-port report on extracted parasitics | setup and hold met; budgets met | top-b13 with lane-9 (flow extraction of each level), func SS: WNS -167.1 ps (spine), -123.4 ps from ports into the spine, met inside each lane (+24.6 ps), hold -183.4 ps (spine); every flat path across a lane edge met at SS in all eight contexts. func FF: setup met, hold -130.0 ps (spine), -10.1 ps from the spine into lane 5, -9.5 ps to one port, met inside each lane (+4.6 ps). Port budgets: 14 of 1,118 bounds over at SS (worst `text_valid` output, -92.8 ps), 305 at FF (input minimums, worst `rec_valid` of lane 5, -44.4 ps). shift SS and FF: setup met, the same hold misses | `make measure-flat measure-ports MEASURE_FROM=flow` on top-b13 with lane-9, `runs/top_signoff.rst` | missed |
@@ -138,6 +154,10 @@ named below has its row in `runs/runs.csv`.
   that also feed other leaves (flat, extracted: `u_egress1` FIFO registers at
   512 ps with 133 ps of clock slew, behind a `BUFx16f` that drives nine loads
   over 110 um), which is the top's worst hold path (-183.4 ps at SS).
+  Top-b14's clock stage gives such registers a leaf buffer of their own and
+  puts the chains ahead of the gates: on the placement estimate its spine
+  registers lie at 758 to 888 ps at SS after legalisation, and the clock
+  stage needs 7,959 hold buffers instead of 18,863.
 - The top's worst setup paths (-167.1 ps flat on extracted parasitics) run from
   the descriptor broadcast at the west edge to the clock gates of station 3's
   config FIFO, through 600 ps of repeated wire. The data path takes 774 ps of
@@ -150,15 +170,22 @@ named below has its row in `runs/runs.csv`.
   (`make -f flow/flow.mk FLOW_BLOCK=jtx_top probe-tree`, `runs/top_back_end.rst`)
   split the spine's gates into copies of at most 40 registers and took each
   gate's lead over its registers from about 145 to 82 ps on the placement
-  estimate; it was not routed. The plan's mid-span register would also mend these paths, but it
+  estimate; top-b14 splits them so (clock stage WNS -106.6 ps against
+  -209.2), but the gate still leads its launching register by about 190 ps
+  at capture, since chains of up to two buffers and the builder's two levels
+  stay below it, and six repeated wires of about 90 ps each from the west edge
+  to station 3 remain. The plan's mid-span register would also mend these paths, but it
   would cost more than 400 cells (a 137-bit stage and two more FIFO entries for
   the longer credit loop), where the top's synthesis stands 236 cells below
   its bar.
 - The top's static IR drop on its routed layout is 3.29% on VDD (worst over
   lane 1 in the north row) and 3.26% on VSS against the 2% limit, with the
   bump points that `power.sources` gives; the placed top's estimate had read
-  1.92%. The M7 straps down to the lanes' M6 pins and the bump pitch were not
-  revisited in this pass.
+  1.92%. The grid now has M7 straps every 5.4 um (was 10.8) over the lanes'
+  M6 pins and 2.0 um M8 and M9 straps (was 1.6; 2.0 is the kit's widest), on
+  top-b14, whose drop has not been measured. The flow's final stage of the top
+  and `power.sources` put the bumps on a 40 um grid, where the specification
+  states 50 um; the two have not been brought to one pitch.
 - `make signoff` has not been run from a clean checkout. At the 8 threads it
   pins it would take about 14 hours (two detailed routes of 2 to 4 hours each,
   two whole sign-off runs), more than one working session, so it is to run
@@ -190,18 +217,23 @@ named below has its row in `runs/runs.csv`.
 - The ECO stage's closing timing (setup +5.4 ps on lane-7) read 8.8 ps better
   than a fresh session on the same extraction (-3.4 ps), which the final
   stage's threshold swaps then mended; the cause was not traced.
-- Lane-9's remaining miss is slew on the loads of two repair buffers
-  (`place3768`, `place3962`; 18 pins at SS, 17 at TT, 44 at FF over 0.32 ns),
-  whose wires the ECO stage's route from scratch lengthened. The patch stage
-  (`flow/lib/patch.tcl`, `FINAL_FROM=patch`) repairs them on the routed lane
-  from the ECO stage's SPEF (3 buffers, 6 nets touched) and reroutes only the
-  touched nets, but its detailed route did not finish in three tries
-  (lane-10): the router passes over the whole lane with the kept wires (860
-  violations after its first iteration) and stops with `DRT-1231` on
-  untouched pins whose access the kept wires block, each stop a new start from
-  the first iteration; one try was stopped by the out-of-memory killer when a
-  CI trial ran beside it. The blocked pins have to be found, or the wires
-  around the touched cells freed, before the route starts.
+- Lane-9's slew misses (loads of two repair buffers whose wires the ECO
+  stage's route from scratch lengthened) are mended on lane-11 by repairing
+  down to 30% below the limit. The patch stage (`flow/lib/patch.tcl`,
+  `FINAL_FROM=patch`), which was to reroute only the touched nets, did not
+  finish in three tries (lane-10): the router passes over the whole lane with
+  the kept wires and stops with `DRT-1231` on untouched pins. It stays in the
+  flow, unused.
+- The lane's hold margin is thin: +0.1 ps at FF on
+  `u_text_scatter.slot_data[382]_reg` to `u_token_asm.plan_arrays[2]_reg/SI`,
+  a scan path with no cell between the flops, which the final stage's last
+  hold pass brought from -19.6 ps by slowing the launching flop and four clock
+  cells above it (to RVT and LVT) in lane-11. Inside the flat top the lanes'
+  hold read 4 to 6 ps worse than the lane alone on earlier lanes. The ECO
+  stage's route from scratch moves clock arrivals by 20 ps and more from run
+  to run, so a rebuild (or a rebuild at another thread count, such as
+  `make signoff`'s 8) need not reproduce lane-11's result; a hold buffer on
+  such scan paths before routing would give margin.
 - Repair on the routed top was probed on top-b13 (`runs/top_back_end.rst`):
   chains ahead of the three early leaves took the worst hold from -183.4 to
   -114.6 ps, but 21,702 hold buffers then left -99.2 ps (fast-corner skew),
@@ -209,10 +241,13 @@ named below has its row in `runs/runs.csv`.
   stage therefore only extracts (`ECO_ROUNDS` = 0).
 - The top's detailed route takes 2 hours 31 minutes at 14 threads (18 GB
   peak). Its thread count is not the 8 that `make signoff` pins.
-- Top scan chain k takes its spine segment from an equal share of the spine's
-  flops, which puts chain 2's segment in station 3 and makes
-  `u_lane2/scan_in[0]` miss its func budget. Segments should follow the lane
-  columns.
+- Top scan chain k now takes its spine segment from the spine flops of lane
+  column k / 2 (between the midlines to the neighbouring columns), so that it
+  ends beside lane k's scan pins; with equal shares chain 2's segment lay in
+  station 3 and `u_lane2/scan_in[0]` missed its func budget. The segments are
+  unequal (about 1,100 flops in the three western columns, 4,340 in the
+  eastern one on top-b14), so the longest top chain is about 14,450 flops. Only
+  top-b14 is stitched so; its scan shift simulation has not been run.
 - The lane tree's delay buffers share names with their nets, and OpenSTA
   would drop those nets' parasitics from the SPEF. The ECO stage renames
   them (1,439 nets on lane-5) before its first extraction, and the final stage
@@ -235,7 +270,7 @@ named below has its row in `runs/runs.csv`.
 ## RTL freeze
 
 RTL freeze is declared on the RTL of commit `fc2dffb`: nothing under `rtl/`
-has changed since, and the layouts of runs lane-5, lane-7, lane-9 and top-b13 are built
+has changed since, and the layouts of runs lane-5, lane-7, lane-9, lane-11, top-b13 and top-b14 are built
 from it. From here on, a change under `rtl/` needs a reason from a report, a review
 or a failing test, written in its commit.
 
