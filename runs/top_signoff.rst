@@ -475,3 +475,29 @@ Not checked
 - Neither run wrote its figures to ``runs/signoff.csv``, since ``--record``
   writes them when a whole run ends.
 - DRC ran on the 890 windows that the tool drew, not on the whole die.
+
+Flat timing with lane-11
+------------------------
+
+``make measure-flat MEASURE_FROM=flow MEASURE_THREADS=3`` on top-b13 with
+lane-11's final netlist and extraction in each of the eight lanes (49 minutes,
+beside the lane's sign-off run and the top's detailed route of top-b14). Its
+summary, as written:
+
+::
+
+    Flat timing of jtx_top and eight jtx_lane (ps)
+    mode   corner setup WNS  setup TNS  failing      hold  failing  clocks    parasitics
+    func   SS      -167.1    -3579.3      121    -183.4     3661  propagated extracted
+    func   FF       110.9        0.0        0    -130.0     6807  propagated extracted
+    shift  SS      4797.0        0.0        0    -183.4     3661  propagated extracted
+    shift  FF      5137.7        0.0        0    -130.0     6807  propagated extracted
+
+By levels, func SS: setup -167.1 ps spine to spine (110 endpoints), -124.8 ps
+port to spine (11), +22.1 ps inside each lane, every lane edge met; hold
+-183.4 ps spine to spine, -7.6 ps port to spine (59), +1.8 ps inside each
+lane. func FF: hold -130.0 ps spine to spine, -9.9 ps spine to one port,
+-8.2 ps spine into lane 5, +0.1 ps inside each lane, the same figure as the
+lane alone. The port budget, clock and level measurements were not run again
+with lane-11 (the port session was stopped to free memory for a CI trial);
+their figures stay those with lane-9.

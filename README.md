@@ -94,8 +94,8 @@ Function figures come from CI trials of `make test` on clean clones of commits
 `cc6fdde` (26 minutes beside the top's DRC), `5f8dc82` (19 minutes beside
 the lane's ECO stage), `4bafc93` (16 minutes), `8dd1ed3` (19 minutes,
 beside the lane's patch stage, which it pushed out of memory) and `fb95053`
-(17 minutes, beside the flat measurements); later commits change documents
-only. Placement figures are at the slow corner with ideal clocks,
+(17 minutes, beside the flat measurements) and `faf6557` (20 minutes, beside
+the top's detailed route of top-b14); later commits change documents only. Placement figures are at the slow corner with ideal clocks,
 scan flops, clock gates, 5% derates and 30 ps of setup uncertainty; tree and
 route figures load the slow and fast corners with propagated clocks. Each run
 named below has its row in `runs/runs.csv`.
@@ -127,7 +127,7 @@ named below has its row in `runs/runs.csv`.
 | Lane power (workload, TT) | no limit | 57.3 mW a lane | lane-9 and lane-11 sign-off | recorded |
 | Top routed, extracted (flow's final stage) | setup and hold met at SS and FF | WNS -167.1 ps, TNS -3.43 ns, hold -183.4 ps; 0 router violations; GDS streamed | top-b13 | missed |
 | Top sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | second run (commit `734d84b`, stopped by the out-of-memory killer during DRC) and `--only` runs of the rest: 23 checks pass (equivalence and RTL comparison, gate-level simulation 20 of 20, bench, coverage, mutants, crossings, grid, LVS, routing, power and goals among them); slack (setup -167.1 ps, hold -183.4 ps), clocks (port skew 163.1 ps, clock slew 159.5 ps), electrical (205 slew pins at SS), IR drop (3.29%) and levels (the lane's run fails) fail; DRC passes alone (890 of 4,446 windows drawn) | top-b13, `runs/top_signoff.rst` | open, every reported miss in `signoff/pending` |
-| Flat timing and per-port report on extracted parasitics | setup and hold met; budgets met | top-b13 with lane-9 (flow extraction of each level), func SS: WNS -167.1 ps (spine), -123.4 ps from ports into the spine, met inside each lane (+24.6 ps), hold -183.4 ps (spine); every flat path across a lane edge met at SS in all eight contexts. func FF: setup met, hold -130.0 ps (spine), -10.1 ps from the spine into lane 5, -9.5 ps to one port, met inside each lane (+4.6 ps). Port budgets: 14 of 1,118 bounds over at SS (worst `text_valid` output, -92.8 ps), 305 at FF (input minimums, worst `rec_valid` of lane 5, -44.4 ps). shift SS and FF: setup met, the same hold misses | `make measure-flat measure-ports MEASURE_FROM=flow` on top-b13 with lane-9, `runs/top_signoff.rst` | missed |
+| Flat timing and per-port report on extracted parasitics | setup and hold met; budgets met | top-b13 with lane-11 (flow extraction of each level), func SS: WNS -167.1 ps (spine), -124.8 ps from ports into the spine, met inside each lane (+22.1 ps), hold -183.4 ps (spine), -7.6 ps from ports into the spine, +1.8 ps inside each lane; every flat setup path across a lane edge met at SS in all eight contexts. func FF: setup met, hold -130.0 ps (spine), -8.2 ps from the spine into lane 5, -9.9 ps to one port, +0.1 ps inside each lane. shift SS and FF: setup met, the same hold misses. Port budgets (top-b13 with lane-9, not measured again): 14 of 1,118 bounds over at SS (worst `text_valid` output, -92.8 ps), 305 at FF (input minimums, worst `rec_valid` of lane 5, -44.4 ps) | `make measure-flat MEASURE_FROM=flow` on top-b13 with lane-11; `make measure-ports MEASURE_FROM=flow` on top-b13 with lane-9; `runs/top_signoff.rst` | missed |
 
 `signoff/pending` lists the misses that the project's own scripts measure.
 
