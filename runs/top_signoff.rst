@@ -498,6 +498,13 @@ port to spine (11), +22.1 ps inside each lane, every lane edge met; hold
 -183.4 ps spine to spine, -7.6 ps port to spine (59), +1.8 ps inside each
 lane. func FF: hold -130.0 ps spine to spine, -9.9 ps spine to one port,
 -8.2 ps spine into lane 5, +0.1 ps inside each lane, the same figure as the
-lane alone. The port budget, clock and level measurements were not run again
-with lane-11 (the port session was stopped to free memory for a CI trial);
-their figures stay those with lane-9.
+lane alone.
+
+``make measure-ports measure-clock MEASURE_FROM=flow MEASURE_THREADS=4`` on the
+same pair, run after a CI trial (36 minutes): port budgets 14 of 1,118 bounds
+over at SS (worst ``u_lane6/text_valid`` output max, -92.3 ps; ``u_lane1``
+``rec_ready`` -90.6 ps), 292 at FF (input minimums; worst ``u_lane5``
+``rec_valid`` -43.7 ps, ``u_lane4`` ``rec_data`` -23.9 ps; ``text_ready`` is
+now met, +0.3 ps); clock insertion 846.9 ps at a lane 4 register and skew
+261.8 ps (spine 585.1 to 833.9 ps, lanes 748.8 to 846.9 ps). The level
+measurements were not run again with lane-11.
