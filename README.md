@@ -94,8 +94,9 @@ Function figures come from CI trials of `make test` on clean clones of commits
 `cc6fdde` (26 minutes beside the top's DRC), `5f8dc82` (19 minutes beside
 the lane's ECO stage), `4bafc93` (16 minutes), `8dd1ed3` (19 minutes,
 beside the lane's patch stage, which it pushed out of memory) and `fb95053`
-(17 minutes, beside the flat measurements) and `faf6557` (20 minutes, beside
-the top's detailed route of top-b14); later commits change documents only. Placement figures are at the slow corner with ideal clocks,
+(17 minutes, beside the flat measurements), `faf6557` (20 minutes, beside
+the top's detailed route of top-b14) and `48d50b3` (21 minutes, the same);
+later commits change documents only. Placement figures are at the slow corner with ideal clocks,
 scan flops, clock gates, 5% derates and 30 ps of setup uncertainty; tree and
 route figures load the slow and fast corners with propagated clocks. Each run
 named below has its row in `runs/runs.csv`.
