@@ -102,7 +102,7 @@ chip enable low and opens every clock gate.
 Power
 -----
 
-The block is fed from bumps on a 40 um square grid, VDD and VSS alternating,
+The block is fed from bumps on a 50 um square grid, VDD and VSS alternating,
 each landing on a 21.6 um pad over the M9 straps of its net. The feed points
 that the IR analysis uses are listed in ``signoff/jtx_top.toml``. The static
 drop is shared as 1% of the supply inside a lane and 2% at the top, so a chip

@@ -1050,9 +1050,8 @@ serves (the square of the pitch) and with the logarithm of the pitch over the
 width the bump lands on. A bump's pad is 21.6 um wide, two strap pitches, so
 that it always covers two M9 straps of its own net. The top's IR run takes
 its feed points where those straps cross the M8 straps of the same net under
-the pad. (The flow's final stage of the top and the sign-off configuration's
-feed points place the bumps on a 40 um grid, not the 50 um stated above; the
-two have not yet been brought to one pitch.)
+the pad. At the 50 um pitch the top has 81 VDD and 80 VSS bumps, with 324 and
+320 feed points.
 
 
 Scan

@@ -118,270 +118,172 @@ reason = "Bits 135 to 133 and 255 to 153 of every ingress record are reserved in
 workload = "test=workload,seed=1"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
-# Bumps on a 40 um square grid, VDD and VSS alternating, with 21.6 um pads. Each net
-# is fed on M9 where the pad's two straps of that net cross its two M8 straps.
+# Bumps on the specification's 50 um square grid, VDD and VSS alternating, with 21.6 um
+# pads. Each net is fed on M9 where the pad's two straps of that net cross its two M8
+# straps. The list is the final stage's reports/power_sources.toml.
 sources.VDD = [
-    ["M9", 19.980, 19.980], ["M9", 19.980, 30.780], ["M9", 30.780, 19.980], ["M9", 30.780, 30.780],
-    ["M9", 19.980, 106.380], ["M9", 19.980, 117.180], ["M9", 30.780, 106.380], ["M9", 30.780, 117.180],
-    ["M9", 19.980, 181.980], ["M9", 19.980, 192.780], ["M9", 30.780, 181.980], ["M9", 30.780, 192.780],
-    ["M9", 19.980, 257.580], ["M9", 19.980, 268.380], ["M9", 30.780, 257.580], ["M9", 30.780, 268.380],
-    ["M9", 19.980, 343.980], ["M9", 19.980, 354.780], ["M9", 30.780, 343.980], ["M9", 30.780, 354.780],
-    ["M9", 63.180, 63.180], ["M9", 63.180, 73.980], ["M9", 73.980, 63.180], ["M9", 73.980, 73.980],
-    ["M9", 63.180, 138.780], ["M9", 63.180, 149.580], ["M9", 73.980, 138.780], ["M9", 73.980, 149.580],
-    ["M9", 63.180, 225.180], ["M9", 63.180, 235.980], ["M9", 73.980, 225.180], ["M9", 73.980, 235.980],
-    ["M9", 63.180, 300.780], ["M9", 63.180, 311.580], ["M9", 73.980, 300.780], ["M9", 73.980, 311.580],
-    ["M9", 95.580, 19.980], ["M9", 95.580, 30.780], ["M9", 106.380, 19.980], ["M9", 106.380, 30.780],
-    ["M9", 95.580, 106.380], ["M9", 95.580, 117.180], ["M9", 106.380, 106.380], ["M9", 106.380, 117.180],
-    ["M9", 95.580, 181.980], ["M9", 95.580, 192.780], ["M9", 106.380, 181.980], ["M9", 106.380, 192.780],
-    ["M9", 95.580, 257.580], ["M9", 95.580, 268.380], ["M9", 106.380, 257.580], ["M9", 106.380, 268.380],
-    ["M9", 95.580, 343.980], ["M9", 95.580, 354.780], ["M9", 106.380, 343.980], ["M9", 106.380, 354.780],
-    ["M9", 138.780, 63.180], ["M9", 138.780, 73.980], ["M9", 149.580, 63.180], ["M9", 149.580, 73.980],
-    ["M9", 138.780, 138.780], ["M9", 138.780, 149.580], ["M9", 149.580, 138.780], ["M9", 149.580, 149.580],
-    ["M9", 138.780, 225.180], ["M9", 138.780, 235.980], ["M9", 149.580, 225.180], ["M9", 149.580, 235.980],
-    ["M9", 138.780, 300.780], ["M9", 138.780, 311.580], ["M9", 149.580, 300.780], ["M9", 149.580, 311.580],
-    ["M9", 181.980, 19.980], ["M9", 181.980, 30.780], ["M9", 192.780, 19.980], ["M9", 192.780, 30.780],
-    ["M9", 181.980, 106.380], ["M9", 181.980, 117.180], ["M9", 192.780, 106.380], ["M9", 192.780, 117.180],
-    ["M9", 181.980, 181.980], ["M9", 181.980, 192.780], ["M9", 192.780, 181.980], ["M9", 192.780, 192.780],
-    ["M9", 181.980, 257.580], ["M9", 181.980, 268.380], ["M9", 192.780, 257.580], ["M9", 192.780, 268.380],
-    ["M9", 181.980, 343.980], ["M9", 181.980, 354.780], ["M9", 192.780, 343.980], ["M9", 192.780, 354.780],
-    ["M9", 214.380, 63.180], ["M9", 214.380, 73.980], ["M9", 225.180, 63.180], ["M9", 225.180, 73.980],
-    ["M9", 214.380, 138.780], ["M9", 214.380, 149.580], ["M9", 225.180, 138.780], ["M9", 225.180, 149.580],
-    ["M9", 214.380, 225.180], ["M9", 214.380, 235.980], ["M9", 225.180, 225.180], ["M9", 225.180, 235.980],
-    ["M9", 214.380, 300.780], ["M9", 214.380, 311.580], ["M9", 225.180, 300.780], ["M9", 225.180, 311.580],
-    ["M9", 257.580, 19.980], ["M9", 257.580, 30.780], ["M9", 268.380, 19.980], ["M9", 268.380, 30.780],
-    ["M9", 257.580, 106.380], ["M9", 257.580, 117.180], ["M9", 268.380, 106.380], ["M9", 268.380, 117.180],
-    ["M9", 257.580, 181.980], ["M9", 257.580, 192.780], ["M9", 268.380, 181.980], ["M9", 268.380, 192.780],
-    ["M9", 257.580, 257.580], ["M9", 257.580, 268.380], ["M9", 268.380, 257.580], ["M9", 268.380, 268.380],
-    ["M9", 257.580, 343.980], ["M9", 257.580, 354.780], ["M9", 268.380, 343.980], ["M9", 268.380, 354.780],
-    ["M9", 300.780, 63.180], ["M9", 300.780, 73.980], ["M9", 311.580, 63.180], ["M9", 311.580, 73.980],
-    ["M9", 300.780, 138.780], ["M9", 300.780, 149.580], ["M9", 311.580, 138.780], ["M9", 311.580, 149.580],
-    ["M9", 300.780, 225.180], ["M9", 300.780, 235.980], ["M9", 311.580, 225.180], ["M9", 311.580, 235.980],
-    ["M9", 300.780, 300.780], ["M9", 300.780, 311.580], ["M9", 311.580, 300.780], ["M9", 311.580, 311.580],
-    ["M9", 343.980, 19.980], ["M9", 343.980, 30.780], ["M9", 354.780, 19.980], ["M9", 354.780, 30.780],
-    ["M9", 343.980, 106.380], ["M9", 343.980, 117.180], ["M9", 354.780, 106.380], ["M9", 354.780, 117.180],
-    ["M9", 343.980, 181.980], ["M9", 343.980, 192.780], ["M9", 354.780, 181.980], ["M9", 354.780, 192.780],
-    ["M9", 343.980, 257.580], ["M9", 343.980, 268.380], ["M9", 354.780, 257.580], ["M9", 354.780, 268.380],
-    ["M9", 343.980, 343.980], ["M9", 343.980, 354.780], ["M9", 354.780, 343.980], ["M9", 354.780, 354.780],
-    ["M9", 376.380, 63.180], ["M9", 376.380, 73.980], ["M9", 387.180, 63.180], ["M9", 387.180, 73.980],
-    ["M9", 376.380, 138.780], ["M9", 376.380, 149.580], ["M9", 387.180, 138.780], ["M9", 387.180, 149.580],
-    ["M9", 376.380, 225.180], ["M9", 376.380, 235.980], ["M9", 387.180, 225.180], ["M9", 387.180, 235.980],
-    ["M9", 376.380, 300.780], ["M9", 376.380, 311.580], ["M9", 387.180, 300.780], ["M9", 387.180, 311.580],
-    ["M9", 419.580, 19.980], ["M9", 419.580, 30.780], ["M9", 430.380, 19.980], ["M9", 430.380, 30.780],
-    ["M9", 419.580, 106.380], ["M9", 419.580, 117.180], ["M9", 430.380, 106.380], ["M9", 430.380, 117.180],
-    ["M9", 419.580, 181.980], ["M9", 419.580, 192.780], ["M9", 430.380, 181.980], ["M9", 430.380, 192.780],
-    ["M9", 419.580, 257.580], ["M9", 419.580, 268.380], ["M9", 430.380, 257.580], ["M9", 430.380, 268.380],
-    ["M9", 419.580, 343.980], ["M9", 419.580, 354.780], ["M9", 430.380, 343.980], ["M9", 430.380, 354.780],
-    ["M9", 462.780, 63.180], ["M9", 462.780, 73.980], ["M9", 473.580, 63.180], ["M9", 473.580, 73.980],
-    ["M9", 462.780, 138.780], ["M9", 462.780, 149.580], ["M9", 473.580, 138.780], ["M9", 473.580, 149.580],
-    ["M9", 462.780, 225.180], ["M9", 462.780, 235.980], ["M9", 473.580, 225.180], ["M9", 473.580, 235.980],
-    ["M9", 462.780, 300.780], ["M9", 462.780, 311.580], ["M9", 473.580, 300.780], ["M9", 473.580, 311.580],
-    ["M9", 495.180, 19.980], ["M9", 495.180, 30.780], ["M9", 505.980, 19.980], ["M9", 505.980, 30.780],
-    ["M9", 495.180, 106.380], ["M9", 495.180, 117.180], ["M9", 505.980, 106.380], ["M9", 505.980, 117.180],
-    ["M9", 495.180, 181.980], ["M9", 495.180, 192.780], ["M9", 505.980, 181.980], ["M9", 505.980, 192.780],
-    ["M9", 495.180, 257.580], ["M9", 495.180, 268.380], ["M9", 505.980, 257.580], ["M9", 505.980, 268.380],
-    ["M9", 495.180, 343.980], ["M9", 495.180, 354.780], ["M9", 505.980, 343.980], ["M9", 505.980, 354.780],
-    ["M9", 538.380, 63.180], ["M9", 538.380, 73.980], ["M9", 549.180, 63.180], ["M9", 549.180, 73.980],
-    ["M9", 538.380, 138.780], ["M9", 538.380, 149.580], ["M9", 549.180, 138.780], ["M9", 549.180, 149.580],
-    ["M9", 538.380, 225.180], ["M9", 538.380, 235.980], ["M9", 549.180, 225.180], ["M9", 549.180, 235.980],
-    ["M9", 538.380, 300.780], ["M9", 538.380, 311.580], ["M9", 549.180, 300.780], ["M9", 549.180, 311.580],
-    ["M9", 581.580, 19.980], ["M9", 581.580, 30.780], ["M9", 592.380, 19.980], ["M9", 592.380, 30.780],
-    ["M9", 581.580, 106.380], ["M9", 581.580, 117.180], ["M9", 592.380, 106.380], ["M9", 592.380, 117.180],
-    ["M9", 581.580, 181.980], ["M9", 581.580, 192.780], ["M9", 592.380, 181.980], ["M9", 592.380, 192.780],
-    ["M9", 581.580, 257.580], ["M9", 581.580, 268.380], ["M9", 592.380, 257.580], ["M9", 592.380, 268.380],
-    ["M9", 581.580, 343.980], ["M9", 581.580, 354.780], ["M9", 592.380, 343.980], ["M9", 592.380, 354.780],
-    ["M9", 613.980, 63.180], ["M9", 613.980, 73.980], ["M9", 624.780, 63.180], ["M9", 624.780, 73.980],
-    ["M9", 613.980, 138.780], ["M9", 613.980, 149.580], ["M9", 624.780, 138.780], ["M9", 624.780, 149.580],
-    ["M9", 613.980, 225.180], ["M9", 613.980, 235.980], ["M9", 624.780, 225.180], ["M9", 624.780, 235.980],
-    ["M9", 613.980, 300.780], ["M9", 613.980, 311.580], ["M9", 624.780, 300.780], ["M9", 624.780, 311.580],
-    ["M9", 657.180, 19.980], ["M9", 657.180, 30.780], ["M9", 667.980, 19.980], ["M9", 667.980, 30.780],
-    ["M9", 657.180, 106.380], ["M9", 657.180, 117.180], ["M9", 667.980, 106.380], ["M9", 667.980, 117.180],
-    ["M9", 657.180, 181.980], ["M9", 657.180, 192.780], ["M9", 667.980, 181.980], ["M9", 667.980, 192.780],
-    ["M9", 657.180, 257.580], ["M9", 657.180, 268.380], ["M9", 667.980, 257.580], ["M9", 667.980, 268.380],
-    ["M9", 657.180, 343.980], ["M9", 657.180, 354.780], ["M9", 667.980, 343.980], ["M9", 667.980, 354.780],
-    ["M9", 700.380, 63.180], ["M9", 700.380, 73.980], ["M9", 711.180, 63.180], ["M9", 711.180, 73.980],
-    ["M9", 700.380, 138.780], ["M9", 700.380, 149.580], ["M9", 711.180, 138.780], ["M9", 711.180, 149.580],
-    ["M9", 700.380, 225.180], ["M9", 700.380, 235.980], ["M9", 711.180, 225.180], ["M9", 711.180, 235.980],
-    ["M9", 700.380, 300.780], ["M9", 700.380, 311.580], ["M9", 711.180, 300.780], ["M9", 711.180, 311.580],
-    ["M9", 743.580, 19.980], ["M9", 743.580, 30.780], ["M9", 754.380, 19.980], ["M9", 754.380, 30.780],
-    ["M9", 743.580, 106.380], ["M9", 743.580, 117.180], ["M9", 754.380, 106.380], ["M9", 754.380, 117.180],
-    ["M9", 743.580, 181.980], ["M9", 743.580, 192.780], ["M9", 754.380, 181.980], ["M9", 754.380, 192.780],
-    ["M9", 743.580, 257.580], ["M9", 743.580, 268.380], ["M9", 754.380, 257.580], ["M9", 754.380, 268.380],
-    ["M9", 743.580, 343.980], ["M9", 743.580, 354.780], ["M9", 754.380, 343.980], ["M9", 754.380, 354.780],
-    ["M9", 775.980, 63.180], ["M9", 775.980, 73.980], ["M9", 786.780, 63.180], ["M9", 786.780, 73.980],
-    ["M9", 775.980, 138.780], ["M9", 775.980, 149.580], ["M9", 786.780, 138.780], ["M9", 786.780, 149.580],
-    ["M9", 775.980, 225.180], ["M9", 775.980, 235.980], ["M9", 786.780, 225.180], ["M9", 786.780, 235.980],
-    ["M9", 775.980, 300.780], ["M9", 775.980, 311.580], ["M9", 786.780, 300.780], ["M9", 786.780, 311.580],
-    ["M9", 819.180, 19.980], ["M9", 819.180, 30.780], ["M9", 829.980, 19.980], ["M9", 829.980, 30.780],
-    ["M9", 819.180, 106.380], ["M9", 819.180, 117.180], ["M9", 829.980, 106.380], ["M9", 829.980, 117.180],
-    ["M9", 819.180, 181.980], ["M9", 819.180, 192.780], ["M9", 829.980, 181.980], ["M9", 829.980, 192.780],
-    ["M9", 819.180, 257.580], ["M9", 819.180, 268.380], ["M9", 829.980, 257.580], ["M9", 829.980, 268.380],
-    ["M9", 819.180, 343.980], ["M9", 819.180, 354.780], ["M9", 829.980, 343.980], ["M9", 829.980, 354.780],
-    ["M9", 862.380, 63.180], ["M9", 862.380, 73.980], ["M9", 873.180, 63.180], ["M9", 873.180, 73.980],
-    ["M9", 862.380, 138.780], ["M9", 862.380, 149.580], ["M9", 873.180, 138.780], ["M9", 873.180, 149.580],
-    ["M9", 862.380, 225.180], ["M9", 862.380, 235.980], ["M9", 873.180, 225.180], ["M9", 873.180, 235.980],
-    ["M9", 862.380, 300.780], ["M9", 862.380, 311.580], ["M9", 873.180, 300.780], ["M9", 873.180, 311.580],
-    ["M9", 894.780, 19.980], ["M9", 894.780, 30.780], ["M9", 905.580, 19.980], ["M9", 905.580, 30.780],
-    ["M9", 894.780, 106.380], ["M9", 894.780, 117.180], ["M9", 905.580, 106.380], ["M9", 905.580, 117.180],
-    ["M9", 894.780, 181.980], ["M9", 894.780, 192.780], ["M9", 905.580, 181.980], ["M9", 905.580, 192.780],
-    ["M9", 894.780, 257.580], ["M9", 894.780, 268.380], ["M9", 905.580, 257.580], ["M9", 905.580, 268.380],
-    ["M9", 894.780, 343.980], ["M9", 894.780, 354.780], ["M9", 905.580, 343.980], ["M9", 905.580, 354.780],
-    ["M9", 937.980, 63.180], ["M9", 937.980, 73.980], ["M9", 948.780, 63.180], ["M9", 948.780, 73.980],
-    ["M9", 937.980, 138.780], ["M9", 937.980, 149.580], ["M9", 948.780, 138.780], ["M9", 948.780, 149.580],
-    ["M9", 937.980, 225.180], ["M9", 937.980, 235.980], ["M9", 948.780, 225.180], ["M9", 948.780, 235.980],
-    ["M9", 937.980, 300.780], ["M9", 937.980, 311.580], ["M9", 948.780, 300.780], ["M9", 948.780, 311.580],
-    ["M9", 981.180, 19.980], ["M9", 981.180, 30.780], ["M9", 991.980, 19.980], ["M9", 991.980, 30.780],
-    ["M9", 981.180, 106.380], ["M9", 981.180, 117.180], ["M9", 991.980, 106.380], ["M9", 991.980, 117.180],
-    ["M9", 981.180, 181.980], ["M9", 981.180, 192.780], ["M9", 991.980, 181.980], ["M9", 991.980, 192.780],
-    ["M9", 981.180, 257.580], ["M9", 981.180, 268.380], ["M9", 991.980, 257.580], ["M9", 991.980, 268.380],
-    ["M9", 981.180, 343.980], ["M9", 981.180, 354.780], ["M9", 991.980, 343.980], ["M9", 991.980, 354.780],
-    ["M9", 1024.380, 63.180], ["M9", 1024.380, 73.980], ["M9", 1035.180, 63.180], ["M9", 1035.180, 73.980],
-    ["M9", 1024.380, 138.780], ["M9", 1024.380, 149.580], ["M9", 1035.180, 138.780], ["M9", 1035.180, 149.580],
-    ["M9", 1024.380, 225.180], ["M9", 1024.380, 235.980], ["M9", 1035.180, 225.180], ["M9", 1035.180, 235.980],
-    ["M9", 1024.380, 300.780], ["M9", 1024.380, 311.580], ["M9", 1035.180, 300.780], ["M9", 1035.180, 311.580],
-    ["M9", 1056.780, 19.980], ["M9", 1056.780, 30.780], ["M9", 1067.580, 19.980], ["M9", 1067.580, 30.780],
-    ["M9", 1056.780, 106.380], ["M9", 1056.780, 117.180], ["M9", 1067.580, 106.380], ["M9", 1067.580, 117.180],
-    ["M9", 1056.780, 181.980], ["M9", 1056.780, 192.780], ["M9", 1067.580, 181.980], ["M9", 1067.580, 192.780],
-    ["M9", 1056.780, 257.580], ["M9", 1056.780, 268.380], ["M9", 1067.580, 257.580], ["M9", 1067.580, 268.380],
-    ["M9", 1056.780, 343.980], ["M9", 1056.780, 354.780], ["M9", 1067.580, 343.980], ["M9", 1067.580, 354.780],
-    ["M9", 1099.980, 63.180], ["M9", 1099.980, 73.980], ["M9", 1110.780, 63.180], ["M9", 1110.780, 73.980],
-    ["M9", 1099.980, 138.780], ["M9", 1099.980, 149.580], ["M9", 1110.780, 138.780], ["M9", 1110.780, 149.580],
-    ["M9", 1099.980, 225.180], ["M9", 1099.980, 235.980], ["M9", 1110.780, 225.180], ["M9", 1110.780, 235.980],
-    ["M9", 1099.980, 300.780], ["M9", 1099.980, 311.580], ["M9", 1110.780, 300.780], ["M9", 1110.780, 311.580],
-    ["M9", 1143.180, 19.980], ["M9", 1143.180, 30.780], ["M9", 1153.980, 19.980], ["M9", 1153.980, 30.780],
-    ["M9", 1143.180, 106.380], ["M9", 1143.180, 117.180], ["M9", 1153.980, 106.380], ["M9", 1153.980, 117.180],
-    ["M9", 1143.180, 181.980], ["M9", 1143.180, 192.780], ["M9", 1153.980, 181.980], ["M9", 1153.980, 192.780],
-    ["M9", 1143.180, 257.580], ["M9", 1143.180, 268.380], ["M9", 1153.980, 257.580], ["M9", 1153.980, 268.380],
-    ["M9", 1143.180, 343.980], ["M9", 1143.180, 354.780], ["M9", 1153.980, 343.980], ["M9", 1153.980, 354.780],
+    ["M9", 30.580, 30.580], ["M9", 30.580, 41.380], ["M9", 41.380, 30.580], ["M9", 41.380, 41.380],
+    ["M9", 30.580, 127.780], ["M9", 30.580, 138.580], ["M9", 41.380, 127.780], ["M9", 41.380, 138.580],
+    ["M9", 30.580, 235.780], ["M9", 30.580, 246.580], ["M9", 41.380, 235.780], ["M9", 41.380, 246.580],
+    ["M9", 30.580, 332.980], ["M9", 30.580, 343.780], ["M9", 41.380, 332.980], ["M9", 41.380, 343.780],
+    ["M9", 73.780, 84.580], ["M9", 73.780, 95.380], ["M9", 84.580, 84.580], ["M9", 84.580, 95.380],
+    ["M9", 73.780, 181.780], ["M9", 73.780, 192.580], ["M9", 84.580, 181.780], ["M9", 84.580, 192.580],
+    ["M9", 73.780, 278.980], ["M9", 73.780, 289.780], ["M9", 84.580, 278.980], ["M9", 84.580, 289.780],
+    ["M9", 127.780, 30.580], ["M9", 127.780, 41.380], ["M9", 138.580, 30.580], ["M9", 138.580, 41.380],
+    ["M9", 127.780, 127.780], ["M9", 127.780, 138.580], ["M9", 138.580, 127.780], ["M9", 138.580, 138.580],
+    ["M9", 127.780, 235.780], ["M9", 127.780, 246.580], ["M9", 138.580, 235.780], ["M9", 138.580, 246.580],
+    ["M9", 127.780, 332.980], ["M9", 127.780, 343.780], ["M9", 138.580, 332.980], ["M9", 138.580, 343.780],
+    ["M9", 181.780, 84.580], ["M9", 181.780, 95.380], ["M9", 192.580, 84.580], ["M9", 192.580, 95.380],
+    ["M9", 181.780, 181.780], ["M9", 181.780, 192.580], ["M9", 192.580, 181.780], ["M9", 192.580, 192.580],
+    ["M9", 181.780, 278.980], ["M9", 181.780, 289.780], ["M9", 192.580, 278.980], ["M9", 192.580, 289.780],
+    ["M9", 224.980, 30.580], ["M9", 224.980, 41.380], ["M9", 235.780, 30.580], ["M9", 235.780, 41.380],
+    ["M9", 224.980, 127.780], ["M9", 224.980, 138.580], ["M9", 235.780, 127.780], ["M9", 235.780, 138.580],
+    ["M9", 224.980, 235.780], ["M9", 224.980, 246.580], ["M9", 235.780, 235.780], ["M9", 235.780, 246.580],
+    ["M9", 224.980, 332.980], ["M9", 224.980, 343.780], ["M9", 235.780, 332.980], ["M9", 235.780, 343.780],
+    ["M9", 278.980, 84.580], ["M9", 278.980, 95.380], ["M9", 289.780, 84.580], ["M9", 289.780, 95.380],
+    ["M9", 278.980, 181.780], ["M9", 278.980, 192.580], ["M9", 289.780, 181.780], ["M9", 289.780, 192.580],
+    ["M9", 278.980, 278.980], ["M9", 278.980, 289.780], ["M9", 289.780, 278.980], ["M9", 289.780, 289.780],
+    ["M9", 332.980, 30.580], ["M9", 332.980, 41.380], ["M9", 343.780, 30.580], ["M9", 343.780, 41.380],
+    ["M9", 332.980, 127.780], ["M9", 332.980, 138.580], ["M9", 343.780, 127.780], ["M9", 343.780, 138.580],
+    ["M9", 332.980, 235.780], ["M9", 332.980, 246.580], ["M9", 343.780, 235.780], ["M9", 343.780, 246.580],
+    ["M9", 332.980, 332.980], ["M9", 332.980, 343.780], ["M9", 343.780, 332.980], ["M9", 343.780, 343.780],
+    ["M9", 376.180, 84.580], ["M9", 376.180, 95.380], ["M9", 386.980, 84.580], ["M9", 386.980, 95.380],
+    ["M9", 376.180, 181.780], ["M9", 376.180, 192.580], ["M9", 386.980, 181.780], ["M9", 386.980, 192.580],
+    ["M9", 376.180, 278.980], ["M9", 376.180, 289.780], ["M9", 386.980, 278.980], ["M9", 386.980, 289.780],
+    ["M9", 430.180, 30.580], ["M9", 430.180, 41.380], ["M9", 440.980, 30.580], ["M9", 440.980, 41.380],
+    ["M9", 430.180, 127.780], ["M9", 430.180, 138.580], ["M9", 440.980, 127.780], ["M9", 440.980, 138.580],
+    ["M9", 430.180, 235.780], ["M9", 430.180, 246.580], ["M9", 440.980, 235.780], ["M9", 440.980, 246.580],
+    ["M9", 430.180, 332.980], ["M9", 430.180, 343.780], ["M9", 440.980, 332.980], ["M9", 440.980, 343.780],
+    ["M9", 484.180, 84.580], ["M9", 484.180, 95.380], ["M9", 494.980, 84.580], ["M9", 494.980, 95.380],
+    ["M9", 484.180, 181.780], ["M9", 484.180, 192.580], ["M9", 494.980, 181.780], ["M9", 494.980, 192.580],
+    ["M9", 484.180, 278.980], ["M9", 484.180, 289.780], ["M9", 494.980, 278.980], ["M9", 494.980, 289.780],
+    ["M9", 527.380, 30.580], ["M9", 527.380, 41.380], ["M9", 538.180, 30.580], ["M9", 538.180, 41.380],
+    ["M9", 527.380, 127.780], ["M9", 527.380, 138.580], ["M9", 538.180, 127.780], ["M9", 538.180, 138.580],
+    ["M9", 527.380, 235.780], ["M9", 527.380, 246.580], ["M9", 538.180, 235.780], ["M9", 538.180, 246.580],
+    ["M9", 527.380, 332.980], ["M9", 527.380, 343.780], ["M9", 538.180, 332.980], ["M9", 538.180, 343.780],
+    ["M9", 581.380, 84.580], ["M9", 581.380, 95.380], ["M9", 592.180, 84.580], ["M9", 592.180, 95.380],
+    ["M9", 581.380, 181.780], ["M9", 581.380, 192.580], ["M9", 592.180, 181.780], ["M9", 592.180, 192.580],
+    ["M9", 581.380, 278.980], ["M9", 581.380, 289.780], ["M9", 592.180, 278.980], ["M9", 592.180, 289.780],
+    ["M9", 624.580, 30.580], ["M9", 624.580, 41.380], ["M9", 635.380, 30.580], ["M9", 635.380, 41.380],
+    ["M9", 624.580, 127.780], ["M9", 624.580, 138.580], ["M9", 635.380, 127.780], ["M9", 635.380, 138.580],
+    ["M9", 624.580, 235.780], ["M9", 624.580, 246.580], ["M9", 635.380, 235.780], ["M9", 635.380, 246.580],
+    ["M9", 624.580, 332.980], ["M9", 624.580, 343.780], ["M9", 635.380, 332.980], ["M9", 635.380, 343.780],
+    ["M9", 678.580, 84.580], ["M9", 678.580, 95.380], ["M9", 689.380, 84.580], ["M9", 689.380, 95.380],
+    ["M9", 678.580, 181.780], ["M9", 678.580, 192.580], ["M9", 689.380, 181.780], ["M9", 689.380, 192.580],
+    ["M9", 678.580, 278.980], ["M9", 678.580, 289.780], ["M9", 689.380, 278.980], ["M9", 689.380, 289.780],
+    ["M9", 732.580, 30.580], ["M9", 732.580, 41.380], ["M9", 743.380, 30.580], ["M9", 743.380, 41.380],
+    ["M9", 732.580, 127.780], ["M9", 732.580, 138.580], ["M9", 743.380, 127.780], ["M9", 743.380, 138.580],
+    ["M9", 732.580, 235.780], ["M9", 732.580, 246.580], ["M9", 743.380, 235.780], ["M9", 743.380, 246.580],
+    ["M9", 732.580, 332.980], ["M9", 732.580, 343.780], ["M9", 743.380, 332.980], ["M9", 743.380, 343.780],
+    ["M9", 775.780, 84.580], ["M9", 775.780, 95.380], ["M9", 786.580, 84.580], ["M9", 786.580, 95.380],
+    ["M9", 775.780, 181.780], ["M9", 775.780, 192.580], ["M9", 786.580, 181.780], ["M9", 786.580, 192.580],
+    ["M9", 775.780, 278.980], ["M9", 775.780, 289.780], ["M9", 786.580, 278.980], ["M9", 786.580, 289.780],
+    ["M9", 829.780, 30.580], ["M9", 829.780, 41.380], ["M9", 840.580, 30.580], ["M9", 840.580, 41.380],
+    ["M9", 829.780, 127.780], ["M9", 829.780, 138.580], ["M9", 840.580, 127.780], ["M9", 840.580, 138.580],
+    ["M9", 829.780, 235.780], ["M9", 829.780, 246.580], ["M9", 840.580, 235.780], ["M9", 840.580, 246.580],
+    ["M9", 829.780, 332.980], ["M9", 829.780, 343.780], ["M9", 840.580, 332.980], ["M9", 840.580, 343.780],
+    ["M9", 883.780, 84.580], ["M9", 883.780, 95.380], ["M9", 894.580, 84.580], ["M9", 894.580, 95.380],
+    ["M9", 883.780, 181.780], ["M9", 883.780, 192.580], ["M9", 894.580, 181.780], ["M9", 894.580, 192.580],
+    ["M9", 883.780, 278.980], ["M9", 883.780, 289.780], ["M9", 894.580, 278.980], ["M9", 894.580, 289.780],
+    ["M9", 926.980, 30.580], ["M9", 926.980, 41.380], ["M9", 937.780, 30.580], ["M9", 937.780, 41.380],
+    ["M9", 926.980, 127.780], ["M9", 926.980, 138.580], ["M9", 937.780, 127.780], ["M9", 937.780, 138.580],
+    ["M9", 926.980, 235.780], ["M9", 926.980, 246.580], ["M9", 937.780, 235.780], ["M9", 937.780, 246.580],
+    ["M9", 926.980, 332.980], ["M9", 926.980, 343.780], ["M9", 937.780, 332.980], ["M9", 937.780, 343.780],
+    ["M9", 980.980, 84.580], ["M9", 980.980, 95.380], ["M9", 991.780, 84.580], ["M9", 991.780, 95.380],
+    ["M9", 980.980, 181.780], ["M9", 980.980, 192.580], ["M9", 991.780, 181.780], ["M9", 991.780, 192.580],
+    ["M9", 980.980, 278.980], ["M9", 980.980, 289.780], ["M9", 991.780, 278.980], ["M9", 991.780, 289.780],
+    ["M9", 1024.180, 30.580], ["M9", 1024.180, 41.380], ["M9", 1034.980, 30.580], ["M9", 1034.980, 41.380],
+    ["M9", 1024.180, 127.780], ["M9", 1024.180, 138.580], ["M9", 1034.980, 127.780], ["M9", 1034.980, 138.580],
+    ["M9", 1024.180, 235.780], ["M9", 1024.180, 246.580], ["M9", 1034.980, 235.780], ["M9", 1034.980, 246.580],
+    ["M9", 1024.180, 332.980], ["M9", 1024.180, 343.780], ["M9", 1034.980, 332.980], ["M9", 1034.980, 343.780],
+    ["M9", 1078.180, 84.580], ["M9", 1078.180, 95.380], ["M9", 1088.980, 84.580], ["M9", 1088.980, 95.380],
+    ["M9", 1078.180, 181.780], ["M9", 1078.180, 192.580], ["M9", 1088.980, 181.780], ["M9", 1088.980, 192.580],
+    ["M9", 1078.180, 278.980], ["M9", 1078.180, 289.780], ["M9", 1088.980, 278.980], ["M9", 1088.980, 289.780],
+    ["M9", 1132.180, 30.580], ["M9", 1132.180, 41.380], ["M9", 1142.980, 30.580], ["M9", 1142.980, 41.380],
+    ["M9", 1132.180, 127.780], ["M9", 1132.180, 138.580], ["M9", 1142.980, 127.780], ["M9", 1142.980, 138.580],
+    ["M9", 1132.180, 235.780], ["M9", 1132.180, 246.580], ["M9", 1142.980, 235.780], ["M9", 1142.980, 246.580],
+    ["M9", 1132.180, 332.980], ["M9", 1132.180, 343.780], ["M9", 1142.980, 332.980], ["M9", 1142.980, 343.780],
 ]
 sources.VSS = [
-    ["M9", 14.580, 57.780], ["M9", 14.580, 68.580], ["M9", 25.380, 57.780], ["M9", 25.380, 68.580],
-    ["M9", 14.580, 144.180], ["M9", 14.580, 154.980], ["M9", 25.380, 144.180], ["M9", 25.380, 154.980],
-    ["M9", 14.580, 219.780], ["M9", 14.580, 230.580], ["M9", 25.380, 219.780], ["M9", 25.380, 230.580],
-    ["M9", 14.580, 306.180], ["M9", 14.580, 316.980], ["M9", 25.380, 306.180], ["M9", 25.380, 316.980],
-    ["M9", 57.780, 25.380], ["M9", 57.780, 36.180], ["M9", 68.580, 25.380], ["M9", 68.580, 36.180],
-    ["M9", 57.780, 100.980], ["M9", 57.780, 111.780], ["M9", 68.580, 100.980], ["M9", 68.580, 111.780],
-    ["M9", 57.780, 187.380], ["M9", 57.780, 198.180], ["M9", 68.580, 187.380], ["M9", 68.580, 198.180],
-    ["M9", 57.780, 262.980], ["M9", 57.780, 273.780], ["M9", 68.580, 262.980], ["M9", 68.580, 273.780],
-    ["M9", 57.780, 338.580], ["M9", 57.780, 349.380], ["M9", 68.580, 338.580], ["M9", 68.580, 349.380],
-    ["M9", 100.980, 57.780], ["M9", 100.980, 68.580], ["M9", 111.780, 57.780], ["M9", 111.780, 68.580],
-    ["M9", 100.980, 144.180], ["M9", 100.980, 154.980], ["M9", 111.780, 144.180], ["M9", 111.780, 154.980],
-    ["M9", 100.980, 219.780], ["M9", 100.980, 230.580], ["M9", 111.780, 219.780], ["M9", 111.780, 230.580],
-    ["M9", 100.980, 306.180], ["M9", 100.980, 316.980], ["M9", 111.780, 306.180], ["M9", 111.780, 316.980],
-    ["M9", 144.180, 25.380], ["M9", 144.180, 36.180], ["M9", 154.980, 25.380], ["M9", 154.980, 36.180],
-    ["M9", 144.180, 100.980], ["M9", 144.180, 111.780], ["M9", 154.980, 100.980], ["M9", 154.980, 111.780],
-    ["M9", 144.180, 187.380], ["M9", 144.180, 198.180], ["M9", 154.980, 187.380], ["M9", 154.980, 198.180],
-    ["M9", 144.180, 262.980], ["M9", 144.180, 273.780], ["M9", 154.980, 262.980], ["M9", 154.980, 273.780],
-    ["M9", 144.180, 338.580], ["M9", 144.180, 349.380], ["M9", 154.980, 338.580], ["M9", 154.980, 349.380],
-    ["M9", 176.580, 57.780], ["M9", 176.580, 68.580], ["M9", 187.380, 57.780], ["M9", 187.380, 68.580],
-    ["M9", 176.580, 144.180], ["M9", 176.580, 154.980], ["M9", 187.380, 144.180], ["M9", 187.380, 154.980],
-    ["M9", 176.580, 219.780], ["M9", 176.580, 230.580], ["M9", 187.380, 219.780], ["M9", 187.380, 230.580],
-    ["M9", 176.580, 306.180], ["M9", 176.580, 316.980], ["M9", 187.380, 306.180], ["M9", 187.380, 316.980],
-    ["M9", 219.780, 25.380], ["M9", 219.780, 36.180], ["M9", 230.580, 25.380], ["M9", 230.580, 36.180],
-    ["M9", 219.780, 100.980], ["M9", 219.780, 111.780], ["M9", 230.580, 100.980], ["M9", 230.580, 111.780],
-    ["M9", 219.780, 187.380], ["M9", 219.780, 198.180], ["M9", 230.580, 187.380], ["M9", 230.580, 198.180],
-    ["M9", 219.780, 262.980], ["M9", 219.780, 273.780], ["M9", 230.580, 262.980], ["M9", 230.580, 273.780],
-    ["M9", 219.780, 338.580], ["M9", 219.780, 349.380], ["M9", 230.580, 338.580], ["M9", 230.580, 349.380],
-    ["M9", 262.980, 57.780], ["M9", 262.980, 68.580], ["M9", 273.780, 57.780], ["M9", 273.780, 68.580],
-    ["M9", 262.980, 144.180], ["M9", 262.980, 154.980], ["M9", 273.780, 144.180], ["M9", 273.780, 154.980],
-    ["M9", 262.980, 219.780], ["M9", 262.980, 230.580], ["M9", 273.780, 219.780], ["M9", 273.780, 230.580],
-    ["M9", 262.980, 306.180], ["M9", 262.980, 316.980], ["M9", 273.780, 306.180], ["M9", 273.780, 316.980],
-    ["M9", 295.380, 25.380], ["M9", 295.380, 36.180], ["M9", 306.180, 25.380], ["M9", 306.180, 36.180],
-    ["M9", 295.380, 100.980], ["M9", 295.380, 111.780], ["M9", 306.180, 100.980], ["M9", 306.180, 111.780],
-    ["M9", 295.380, 187.380], ["M9", 295.380, 198.180], ["M9", 306.180, 187.380], ["M9", 306.180, 198.180],
-    ["M9", 295.380, 262.980], ["M9", 295.380, 273.780], ["M9", 306.180, 262.980], ["M9", 306.180, 273.780],
-    ["M9", 295.380, 338.580], ["M9", 295.380, 349.380], ["M9", 306.180, 338.580], ["M9", 306.180, 349.380],
-    ["M9", 338.580, 57.780], ["M9", 338.580, 68.580], ["M9", 349.380, 57.780], ["M9", 349.380, 68.580],
-    ["M9", 338.580, 144.180], ["M9", 338.580, 154.980], ["M9", 349.380, 144.180], ["M9", 349.380, 154.980],
-    ["M9", 338.580, 219.780], ["M9", 338.580, 230.580], ["M9", 349.380, 219.780], ["M9", 349.380, 230.580],
-    ["M9", 338.580, 306.180], ["M9", 338.580, 316.980], ["M9", 349.380, 306.180], ["M9", 349.380, 316.980],
-    ["M9", 381.780, 25.380], ["M9", 381.780, 36.180], ["M9", 392.580, 25.380], ["M9", 392.580, 36.180],
-    ["M9", 381.780, 100.980], ["M9", 381.780, 111.780], ["M9", 392.580, 100.980], ["M9", 392.580, 111.780],
-    ["M9", 381.780, 187.380], ["M9", 381.780, 198.180], ["M9", 392.580, 187.380], ["M9", 392.580, 198.180],
-    ["M9", 381.780, 262.980], ["M9", 381.780, 273.780], ["M9", 392.580, 262.980], ["M9", 392.580, 273.780],
-    ["M9", 381.780, 338.580], ["M9", 381.780, 349.380], ["M9", 392.580, 338.580], ["M9", 392.580, 349.380],
-    ["M9", 414.180, 57.780], ["M9", 414.180, 68.580], ["M9", 424.980, 57.780], ["M9", 424.980, 68.580],
-    ["M9", 414.180, 144.180], ["M9", 414.180, 154.980], ["M9", 424.980, 144.180], ["M9", 424.980, 154.980],
-    ["M9", 414.180, 219.780], ["M9", 414.180, 230.580], ["M9", 424.980, 219.780], ["M9", 424.980, 230.580],
-    ["M9", 414.180, 306.180], ["M9", 414.180, 316.980], ["M9", 424.980, 306.180], ["M9", 424.980, 316.980],
-    ["M9", 457.380, 25.380], ["M9", 457.380, 36.180], ["M9", 468.180, 25.380], ["M9", 468.180, 36.180],
-    ["M9", 457.380, 100.980], ["M9", 457.380, 111.780], ["M9", 468.180, 100.980], ["M9", 468.180, 111.780],
-    ["M9", 457.380, 187.380], ["M9", 457.380, 198.180], ["M9", 468.180, 187.380], ["M9", 468.180, 198.180],
-    ["M9", 457.380, 262.980], ["M9", 457.380, 273.780], ["M9", 468.180, 262.980], ["M9", 468.180, 273.780],
-    ["M9", 457.380, 338.580], ["M9", 457.380, 349.380], ["M9", 468.180, 338.580], ["M9", 468.180, 349.380],
-    ["M9", 500.580, 57.780], ["M9", 500.580, 68.580], ["M9", 511.380, 57.780], ["M9", 511.380, 68.580],
-    ["M9", 500.580, 144.180], ["M9", 500.580, 154.980], ["M9", 511.380, 144.180], ["M9", 511.380, 154.980],
-    ["M9", 500.580, 219.780], ["M9", 500.580, 230.580], ["M9", 511.380, 219.780], ["M9", 511.380, 230.580],
-    ["M9", 500.580, 306.180], ["M9", 500.580, 316.980], ["M9", 511.380, 306.180], ["M9", 511.380, 316.980],
-    ["M9", 543.780, 25.380], ["M9", 543.780, 36.180], ["M9", 554.580, 25.380], ["M9", 554.580, 36.180],
-    ["M9", 543.780, 100.980], ["M9", 543.780, 111.780], ["M9", 554.580, 100.980], ["M9", 554.580, 111.780],
-    ["M9", 543.780, 187.380], ["M9", 543.780, 198.180], ["M9", 554.580, 187.380], ["M9", 554.580, 198.180],
-    ["M9", 543.780, 262.980], ["M9", 543.780, 273.780], ["M9", 554.580, 262.980], ["M9", 554.580, 273.780],
-    ["M9", 543.780, 338.580], ["M9", 543.780, 349.380], ["M9", 554.580, 338.580], ["M9", 554.580, 349.380],
-    ["M9", 576.180, 57.780], ["M9", 576.180, 68.580], ["M9", 586.980, 57.780], ["M9", 586.980, 68.580],
-    ["M9", 576.180, 144.180], ["M9", 576.180, 154.980], ["M9", 586.980, 144.180], ["M9", 586.980, 154.980],
-    ["M9", 576.180, 219.780], ["M9", 576.180, 230.580], ["M9", 586.980, 219.780], ["M9", 586.980, 230.580],
-    ["M9", 576.180, 306.180], ["M9", 576.180, 316.980], ["M9", 586.980, 306.180], ["M9", 586.980, 316.980],
-    ["M9", 619.380, 25.380], ["M9", 619.380, 36.180], ["M9", 630.180, 25.380], ["M9", 630.180, 36.180],
-    ["M9", 619.380, 100.980], ["M9", 619.380, 111.780], ["M9", 630.180, 100.980], ["M9", 630.180, 111.780],
-    ["M9", 619.380, 187.380], ["M9", 619.380, 198.180], ["M9", 630.180, 187.380], ["M9", 630.180, 198.180],
-    ["M9", 619.380, 262.980], ["M9", 619.380, 273.780], ["M9", 630.180, 262.980], ["M9", 630.180, 273.780],
-    ["M9", 619.380, 338.580], ["M9", 619.380, 349.380], ["M9", 630.180, 338.580], ["M9", 630.180, 349.380],
-    ["M9", 662.580, 57.780], ["M9", 662.580, 68.580], ["M9", 673.380, 57.780], ["M9", 673.380, 68.580],
-    ["M9", 662.580, 144.180], ["M9", 662.580, 154.980], ["M9", 673.380, 144.180], ["M9", 673.380, 154.980],
-    ["M9", 662.580, 219.780], ["M9", 662.580, 230.580], ["M9", 673.380, 219.780], ["M9", 673.380, 230.580],
-    ["M9", 662.580, 306.180], ["M9", 662.580, 316.980], ["M9", 673.380, 306.180], ["M9", 673.380, 316.980],
-    ["M9", 694.980, 25.380], ["M9", 694.980, 36.180], ["M9", 705.780, 25.380], ["M9", 705.780, 36.180],
-    ["M9", 694.980, 100.980], ["M9", 694.980, 111.780], ["M9", 705.780, 100.980], ["M9", 705.780, 111.780],
-    ["M9", 694.980, 187.380], ["M9", 694.980, 198.180], ["M9", 705.780, 187.380], ["M9", 705.780, 198.180],
-    ["M9", 694.980, 262.980], ["M9", 694.980, 273.780], ["M9", 705.780, 262.980], ["M9", 705.780, 273.780],
-    ["M9", 694.980, 338.580], ["M9", 694.980, 349.380], ["M9", 705.780, 338.580], ["M9", 705.780, 349.380],
-    ["M9", 738.180, 57.780], ["M9", 738.180, 68.580], ["M9", 748.980, 57.780], ["M9", 748.980, 68.580],
-    ["M9", 738.180, 144.180], ["M9", 738.180, 154.980], ["M9", 748.980, 144.180], ["M9", 748.980, 154.980],
-    ["M9", 738.180, 219.780], ["M9", 738.180, 230.580], ["M9", 748.980, 219.780], ["M9", 748.980, 230.580],
-    ["M9", 738.180, 306.180], ["M9", 738.180, 316.980], ["M9", 748.980, 306.180], ["M9", 748.980, 316.980],
-    ["M9", 781.380, 25.380], ["M9", 781.380, 36.180], ["M9", 792.180, 25.380], ["M9", 792.180, 36.180],
-    ["M9", 781.380, 100.980], ["M9", 781.380, 111.780], ["M9", 792.180, 100.980], ["M9", 792.180, 111.780],
-    ["M9", 781.380, 187.380], ["M9", 781.380, 198.180], ["M9", 792.180, 187.380], ["M9", 792.180, 198.180],
-    ["M9", 781.380, 262.980], ["M9", 781.380, 273.780], ["M9", 792.180, 262.980], ["M9", 792.180, 273.780],
-    ["M9", 781.380, 338.580], ["M9", 781.380, 349.380], ["M9", 792.180, 338.580], ["M9", 792.180, 349.380],
-    ["M9", 813.780, 57.780], ["M9", 813.780, 68.580], ["M9", 824.580, 57.780], ["M9", 824.580, 68.580],
-    ["M9", 813.780, 144.180], ["M9", 813.780, 154.980], ["M9", 824.580, 144.180], ["M9", 824.580, 154.980],
-    ["M9", 813.780, 219.780], ["M9", 813.780, 230.580], ["M9", 824.580, 219.780], ["M9", 824.580, 230.580],
-    ["M9", 813.780, 306.180], ["M9", 813.780, 316.980], ["M9", 824.580, 306.180], ["M9", 824.580, 316.980],
-    ["M9", 856.980, 25.380], ["M9", 856.980, 36.180], ["M9", 867.780, 25.380], ["M9", 867.780, 36.180],
-    ["M9", 856.980, 100.980], ["M9", 856.980, 111.780], ["M9", 867.780, 100.980], ["M9", 867.780, 111.780],
-    ["M9", 856.980, 187.380], ["M9", 856.980, 198.180], ["M9", 867.780, 187.380], ["M9", 867.780, 198.180],
-    ["M9", 856.980, 262.980], ["M9", 856.980, 273.780], ["M9", 867.780, 262.980], ["M9", 867.780, 273.780],
-    ["M9", 856.980, 338.580], ["M9", 856.980, 349.380], ["M9", 867.780, 338.580], ["M9", 867.780, 349.380],
-    ["M9", 900.180, 57.780], ["M9", 900.180, 68.580], ["M9", 910.980, 57.780], ["M9", 910.980, 68.580],
-    ["M9", 900.180, 144.180], ["M9", 900.180, 154.980], ["M9", 910.980, 144.180], ["M9", 910.980, 154.980],
-    ["M9", 900.180, 219.780], ["M9", 900.180, 230.580], ["M9", 910.980, 219.780], ["M9", 910.980, 230.580],
-    ["M9", 900.180, 306.180], ["M9", 900.180, 316.980], ["M9", 910.980, 306.180], ["M9", 910.980, 316.980],
-    ["M9", 943.380, 25.380], ["M9", 943.380, 36.180], ["M9", 954.180, 25.380], ["M9", 954.180, 36.180],
-    ["M9", 943.380, 100.980], ["M9", 943.380, 111.780], ["M9", 954.180, 100.980], ["M9", 954.180, 111.780],
-    ["M9", 943.380, 187.380], ["M9", 943.380, 198.180], ["M9", 954.180, 187.380], ["M9", 954.180, 198.180],
-    ["M9", 943.380, 262.980], ["M9", 943.380, 273.780], ["M9", 954.180, 262.980], ["M9", 954.180, 273.780],
-    ["M9", 943.380, 338.580], ["M9", 943.380, 349.380], ["M9", 954.180, 338.580], ["M9", 954.180, 349.380],
-    ["M9", 975.780, 57.780], ["M9", 975.780, 68.580], ["M9", 986.580, 57.780], ["M9", 986.580, 68.580],
-    ["M9", 975.780, 144.180], ["M9", 975.780, 154.980], ["M9", 986.580, 144.180], ["M9", 986.580, 154.980],
-    ["M9", 975.780, 219.780], ["M9", 975.780, 230.580], ["M9", 986.580, 219.780], ["M9", 986.580, 230.580],
-    ["M9", 975.780, 306.180], ["M9", 975.780, 316.980], ["M9", 986.580, 306.180], ["M9", 986.580, 316.980],
-    ["M9", 1018.980, 25.380], ["M9", 1018.980, 36.180], ["M9", 1029.780, 25.380], ["M9", 1029.780, 36.180],
-    ["M9", 1018.980, 100.980], ["M9", 1018.980, 111.780], ["M9", 1029.780, 100.980], ["M9", 1029.780, 111.780],
-    ["M9", 1018.980, 187.380], ["M9", 1018.980, 198.180], ["M9", 1029.780, 187.380], ["M9", 1029.780, 198.180],
-    ["M9", 1018.980, 262.980], ["M9", 1018.980, 273.780], ["M9", 1029.780, 262.980], ["M9", 1029.780, 273.780],
-    ["M9", 1018.980, 338.580], ["M9", 1018.980, 349.380], ["M9", 1029.780, 338.580], ["M9", 1029.780, 349.380],
-    ["M9", 1062.180, 57.780], ["M9", 1062.180, 68.580], ["M9", 1072.980, 57.780], ["M9", 1072.980, 68.580],
-    ["M9", 1062.180, 144.180], ["M9", 1062.180, 154.980], ["M9", 1072.980, 144.180], ["M9", 1072.980, 154.980],
-    ["M9", 1062.180, 219.780], ["M9", 1062.180, 230.580], ["M9", 1072.980, 219.780], ["M9", 1072.980, 230.580],
-    ["M9", 1062.180, 306.180], ["M9", 1062.180, 316.980], ["M9", 1072.980, 306.180], ["M9", 1072.980, 316.980],
-    ["M9", 1094.580, 25.380], ["M9", 1094.580, 36.180], ["M9", 1105.380, 25.380], ["M9", 1105.380, 36.180],
-    ["M9", 1094.580, 100.980], ["M9", 1094.580, 111.780], ["M9", 1105.380, 100.980], ["M9", 1105.380, 111.780],
-    ["M9", 1094.580, 187.380], ["M9", 1094.580, 198.180], ["M9", 1105.380, 187.380], ["M9", 1105.380, 198.180],
-    ["M9", 1094.580, 262.980], ["M9", 1094.580, 273.780], ["M9", 1105.380, 262.980], ["M9", 1105.380, 273.780],
-    ["M9", 1094.580, 338.580], ["M9", 1094.580, 349.380], ["M9", 1105.380, 338.580], ["M9", 1105.380, 349.380],
-    ["M9", 1137.780, 57.780], ["M9", 1137.780, 68.580], ["M9", 1148.580, 57.780], ["M9", 1148.580, 68.580],
-    ["M9", 1137.780, 144.180], ["M9", 1137.780, 154.980], ["M9", 1148.580, 144.180], ["M9", 1148.580, 154.980],
-    ["M9", 1137.780, 219.780], ["M9", 1137.780, 230.580], ["M9", 1148.580, 219.780], ["M9", 1148.580, 230.580],
-    ["M9", 1137.780, 306.180], ["M9", 1137.780, 316.980], ["M9", 1148.580, 306.180], ["M9", 1148.580, 316.980],
+    ["M9", 25.180, 79.180], ["M9", 25.180, 89.980], ["M9", 35.980, 79.180], ["M9", 35.980, 89.980],
+    ["M9", 25.180, 187.180], ["M9", 25.180, 197.980], ["M9", 35.980, 187.180], ["M9", 35.980, 197.980],
+    ["M9", 25.180, 284.380], ["M9", 25.180, 295.180], ["M9", 35.980, 284.380], ["M9", 35.980, 295.180],
+    ["M9", 79.180, 35.980], ["M9", 79.180, 46.780], ["M9", 89.980, 35.980], ["M9", 89.980, 46.780],
+    ["M9", 79.180, 133.180], ["M9", 79.180, 143.980], ["M9", 89.980, 133.180], ["M9", 89.980, 143.980],
+    ["M9", 79.180, 230.380], ["M9", 79.180, 241.180], ["M9", 89.980, 230.380], ["M9", 89.980, 241.180],
+    ["M9", 79.180, 327.580], ["M9", 79.180, 338.380], ["M9", 89.980, 327.580], ["M9", 89.980, 338.380],
+    ["M9", 133.180, 79.180], ["M9", 133.180, 89.980], ["M9", 143.980, 79.180], ["M9", 143.980, 89.980],
+    ["M9", 133.180, 187.180], ["M9", 133.180, 197.980], ["M9", 143.980, 187.180], ["M9", 143.980, 197.980],
+    ["M9", 133.180, 284.380], ["M9", 133.180, 295.180], ["M9", 143.980, 284.380], ["M9", 143.980, 295.180],
+    ["M9", 176.380, 35.980], ["M9", 176.380, 46.780], ["M9", 187.180, 35.980], ["M9", 187.180, 46.780],
+    ["M9", 176.380, 133.180], ["M9", 176.380, 143.980], ["M9", 187.180, 133.180], ["M9", 187.180, 143.980],
+    ["M9", 176.380, 230.380], ["M9", 176.380, 241.180], ["M9", 187.180, 230.380], ["M9", 187.180, 241.180],
+    ["M9", 176.380, 327.580], ["M9", 176.380, 338.380], ["M9", 187.180, 327.580], ["M9", 187.180, 338.380],
+    ["M9", 230.380, 79.180], ["M9", 230.380, 89.980], ["M9", 241.180, 79.180], ["M9", 241.180, 89.980],
+    ["M9", 230.380, 187.180], ["M9", 230.380, 197.980], ["M9", 241.180, 187.180], ["M9", 241.180, 197.980],
+    ["M9", 230.380, 284.380], ["M9", 230.380, 295.180], ["M9", 241.180, 284.380], ["M9", 241.180, 295.180],
+    ["M9", 284.380, 35.980], ["M9", 284.380, 46.780], ["M9", 295.180, 35.980], ["M9", 295.180, 46.780],
+    ["M9", 284.380, 133.180], ["M9", 284.380, 143.980], ["M9", 295.180, 133.180], ["M9", 295.180, 143.980],
+    ["M9", 284.380, 230.380], ["M9", 284.380, 241.180], ["M9", 295.180, 230.380], ["M9", 295.180, 241.180],
+    ["M9", 284.380, 327.580], ["M9", 284.380, 338.380], ["M9", 295.180, 327.580], ["M9", 295.180, 338.380],
+    ["M9", 327.580, 79.180], ["M9", 327.580, 89.980], ["M9", 338.380, 79.180], ["M9", 338.380, 89.980],
+    ["M9", 327.580, 187.180], ["M9", 327.580, 197.980], ["M9", 338.380, 187.180], ["M9", 338.380, 197.980],
+    ["M9", 327.580, 284.380], ["M9", 327.580, 295.180], ["M9", 338.380, 284.380], ["M9", 338.380, 295.180],
+    ["M9", 381.580, 35.980], ["M9", 381.580, 46.780], ["M9", 392.380, 35.980], ["M9", 392.380, 46.780],
+    ["M9", 381.580, 133.180], ["M9", 381.580, 143.980], ["M9", 392.380, 133.180], ["M9", 392.380, 143.980],
+    ["M9", 381.580, 230.380], ["M9", 381.580, 241.180], ["M9", 392.380, 230.380], ["M9", 392.380, 241.180],
+    ["M9", 381.580, 327.580], ["M9", 381.580, 338.380], ["M9", 392.380, 327.580], ["M9", 392.380, 338.380],
+    ["M9", 424.780, 79.180], ["M9", 424.780, 89.980], ["M9", 435.580, 79.180], ["M9", 435.580, 89.980],
+    ["M9", 424.780, 187.180], ["M9", 424.780, 197.980], ["M9", 435.580, 187.180], ["M9", 435.580, 197.980],
+    ["M9", 424.780, 284.380], ["M9", 424.780, 295.180], ["M9", 435.580, 284.380], ["M9", 435.580, 295.180],
+    ["M9", 478.780, 35.980], ["M9", 478.780, 46.780], ["M9", 489.580, 35.980], ["M9", 489.580, 46.780],
+    ["M9", 478.780, 133.180], ["M9", 478.780, 143.980], ["M9", 489.580, 133.180], ["M9", 489.580, 143.980],
+    ["M9", 478.780, 230.380], ["M9", 478.780, 241.180], ["M9", 489.580, 230.380], ["M9", 489.580, 241.180],
+    ["M9", 478.780, 327.580], ["M9", 478.780, 338.380], ["M9", 489.580, 327.580], ["M9", 489.580, 338.380],
+    ["M9", 532.780, 79.180], ["M9", 532.780, 89.980], ["M9", 543.580, 79.180], ["M9", 543.580, 89.980],
+    ["M9", 532.780, 187.180], ["M9", 532.780, 197.980], ["M9", 543.580, 187.180], ["M9", 543.580, 197.980],
+    ["M9", 532.780, 284.380], ["M9", 532.780, 295.180], ["M9", 543.580, 284.380], ["M9", 543.580, 295.180],
+    ["M9", 575.980, 35.980], ["M9", 575.980, 46.780], ["M9", 586.780, 35.980], ["M9", 586.780, 46.780],
+    ["M9", 575.980, 133.180], ["M9", 575.980, 143.980], ["M9", 586.780, 133.180], ["M9", 586.780, 143.980],
+    ["M9", 575.980, 230.380], ["M9", 575.980, 241.180], ["M9", 586.780, 230.380], ["M9", 586.780, 241.180],
+    ["M9", 575.980, 327.580], ["M9", 575.980, 338.380], ["M9", 586.780, 327.580], ["M9", 586.780, 338.380],
+    ["M9", 629.980, 79.180], ["M9", 629.980, 89.980], ["M9", 640.780, 79.180], ["M9", 640.780, 89.980],
+    ["M9", 629.980, 187.180], ["M9", 629.980, 197.980], ["M9", 640.780, 187.180], ["M9", 640.780, 197.980],
+    ["M9", 629.980, 284.380], ["M9", 629.980, 295.180], ["M9", 640.780, 284.380], ["M9", 640.780, 295.180],
+    ["M9", 683.980, 35.980], ["M9", 683.980, 46.780], ["M9", 694.780, 35.980], ["M9", 694.780, 46.780],
+    ["M9", 683.980, 133.180], ["M9", 683.980, 143.980], ["M9", 694.780, 133.180], ["M9", 694.780, 143.980],
+    ["M9", 683.980, 230.380], ["M9", 683.980, 241.180], ["M9", 694.780, 230.380], ["M9", 694.780, 241.180],
+    ["M9", 683.980, 327.580], ["M9", 683.980, 338.380], ["M9", 694.780, 327.580], ["M9", 694.780, 338.380],
+    ["M9", 727.180, 79.180], ["M9", 727.180, 89.980], ["M9", 737.980, 79.180], ["M9", 737.980, 89.980],
+    ["M9", 727.180, 187.180], ["M9", 727.180, 197.980], ["M9", 737.980, 187.180], ["M9", 737.980, 197.980],
+    ["M9", 727.180, 284.380], ["M9", 727.180, 295.180], ["M9", 737.980, 284.380], ["M9", 737.980, 295.180],
+    ["M9", 781.180, 35.980], ["M9", 781.180, 46.780], ["M9", 791.980, 35.980], ["M9", 791.980, 46.780],
+    ["M9", 781.180, 133.180], ["M9", 781.180, 143.980], ["M9", 791.980, 133.180], ["M9", 791.980, 143.980],
+    ["M9", 781.180, 230.380], ["M9", 781.180, 241.180], ["M9", 791.980, 230.380], ["M9", 791.980, 241.180],
+    ["M9", 781.180, 327.580], ["M9", 781.180, 338.380], ["M9", 791.980, 327.580], ["M9", 791.980, 338.380],
+    ["M9", 824.380, 79.180], ["M9", 824.380, 89.980], ["M9", 835.180, 79.180], ["M9", 835.180, 89.980],
+    ["M9", 824.380, 187.180], ["M9", 824.380, 197.980], ["M9", 835.180, 187.180], ["M9", 835.180, 197.980],
+    ["M9", 824.380, 284.380], ["M9", 824.380, 295.180], ["M9", 835.180, 284.380], ["M9", 835.180, 295.180],
+    ["M9", 878.380, 35.980], ["M9", 878.380, 46.780], ["M9", 889.180, 35.980], ["M9", 889.180, 46.780],
+    ["M9", 878.380, 133.180], ["M9", 878.380, 143.980], ["M9", 889.180, 133.180], ["M9", 889.180, 143.980],
+    ["M9", 878.380, 230.380], ["M9", 878.380, 241.180], ["M9", 889.180, 230.380], ["M9", 889.180, 241.180],
+    ["M9", 878.380, 327.580], ["M9", 878.380, 338.380], ["M9", 889.180, 327.580], ["M9", 889.180, 338.380],
+    ["M9", 932.380, 79.180], ["M9", 932.380, 89.980], ["M9", 943.180, 79.180], ["M9", 943.180, 89.980],
+    ["M9", 932.380, 187.180], ["M9", 932.380, 197.980], ["M9", 943.180, 187.180], ["M9", 943.180, 197.980],
+    ["M9", 932.380, 284.380], ["M9", 932.380, 295.180], ["M9", 943.180, 284.380], ["M9", 943.180, 295.180],
+    ["M9", 975.580, 35.980], ["M9", 975.580, 46.780], ["M9", 986.380, 35.980], ["M9", 986.380, 46.780],
+    ["M9", 975.580, 133.180], ["M9", 975.580, 143.980], ["M9", 986.380, 133.180], ["M9", 986.380, 143.980],
+    ["M9", 975.580, 230.380], ["M9", 975.580, 241.180], ["M9", 986.380, 230.380], ["M9", 986.380, 241.180],
+    ["M9", 975.580, 327.580], ["M9", 975.580, 338.380], ["M9", 986.380, 327.580], ["M9", 986.380, 338.380],
+    ["M9", 1029.580, 79.180], ["M9", 1029.580, 89.980], ["M9", 1040.380, 79.180], ["M9", 1040.380, 89.980],
+    ["M9", 1029.580, 187.180], ["M9", 1029.580, 197.980], ["M9", 1040.380, 187.180], ["M9", 1040.380, 197.980],
+    ["M9", 1029.580, 284.380], ["M9", 1029.580, 295.180], ["M9", 1040.380, 284.380], ["M9", 1040.380, 295.180],
+    ["M9", 1083.580, 35.980], ["M9", 1083.580, 46.780], ["M9", 1094.380, 35.980], ["M9", 1094.380, 46.780],
+    ["M9", 1083.580, 133.180], ["M9", 1083.580, 143.980], ["M9", 1094.380, 133.180], ["M9", 1094.380, 143.980],
+    ["M9", 1083.580, 230.380], ["M9", 1083.580, 241.180], ["M9", 1094.380, 230.380], ["M9", 1094.380, 241.180],
+    ["M9", 1083.580, 327.580], ["M9", 1083.580, 338.380], ["M9", 1094.380, 327.580], ["M9", 1094.380, 338.380],
+    ["M9", 1126.780, 79.180], ["M9", 1126.780, 89.980], ["M9", 1137.580, 79.180], ["M9", 1137.580, 89.980],
+    ["M9", 1126.780, 187.180], ["M9", 1126.780, 197.980], ["M9", 1137.580, 187.180], ["M9", 1137.580, 197.980],
+    ["M9", 1126.780, 284.380], ["M9", 1126.780, 295.180], ["M9", 1137.580, 284.380], ["M9", 1137.580, 295.180],
 ]
+

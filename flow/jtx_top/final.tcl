@@ -4,10 +4,10 @@ set dbu [$block getDbUnitsPerMicron]
 file mkdir $run_dir/reports $run_dir/ir
 
 # Bumps
-# The bumps sit on a 40 um square grid centred on the die, VDD and VSS alternating.
-# A 21.6 um pad always covers two M9 straps of its own net, and the net is fed where
-# those straps cross the M8 straps of the same net under the pad.
-set bump_pitch 40.0
+# The bumps sit on the specification's 50 um square grid centred on the die, VDD and
+# VSS alternating. A 21.6 um pad always covers two M9 straps of its own net, and the
+# net is fed where those straps cross the M8 straps of the same net under the pad.
+set bump_pitch 50.0
 set bump_pad 21.6
 set supply 0.7
 set die [$block getDieArea]

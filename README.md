@@ -185,8 +185,10 @@ named below has its row in `runs/runs.csv`.
   1.92%. The grid now has M7 straps every 5.4 um (was 10.8) over the lanes'
   M6 pins and 2.0 um M8 and M9 straps (was 1.6; 2.0 is the kit's widest), on
   top-b14, whose drop has not been measured. The flow's final stage of the top
-  and `power.sources` put the bumps on a 40 um grid, where the specification
-  states 50 um; the two have not been brought to one pitch.
+  and `power.sources` placed the bumps on a 40 um grid until commit after
+  `d52a4e5`, where the specification states 50 um; both now use 50 um (81 VDD
+  and 80 VSS bumps against 131 and 130), so the 3.29% above was read with more
+  bumps than the specification gives.
 - `make signoff` has not been run from a clean checkout. At the 8 threads it
   pins it would take about 14 hours (two detailed routes of 2 to 4 hours each,
   two whole sign-off runs), more than one working session, so it is to run
