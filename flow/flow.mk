@@ -10,7 +10,7 @@ FLOW_STAGES := synth floorplan pdn global_place place cts global_route route eco
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk
 
 .PHONY: $(addprefix lane-,$(FLOW_STAGES) views image check check-reject esc-counts probe-tree) \
-        $(addprefix top-,$(FLOW_STAGES) image check) flow-counts ci-flow FORCE
+        $(addprefix top-,$(FLOW_STAGES) views image check) flow-counts ci-flow FORCE
 
 ifndef FLOW_BLOCK
 
@@ -23,7 +23,7 @@ $(addprefix lane-,$(FLOW_STAGES) views image check check-reject esc-counts probe
 top-synth:
 	@$(FLOW_MAKE) FLOW_BLOCK=jtx_top synth
 
-$(addprefix top-,$(filter-out synth,$(FLOW_STAGES)) image check): lane-views
+$(addprefix top-,$(filter-out synth,$(FLOW_STAGES)) views image check): lane-views
 	@$(FLOW_MAKE) FLOW_BLOCK=jtx_top $(patsubst top-%,%,$@)
 
 # Cell counts by unit for both levels and the lane's escape widths

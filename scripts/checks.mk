@@ -60,17 +60,20 @@ doc/images/%_place.png: $(BUILD)/%/place.odb scripts/layout_dump.tcl scripts/lay
 
 # Every level from a clean checkout to GDS, then sign-off and the project's own checks.
 # It takes hours, so it runs outside CI. Each step runs even when one before it fails,
-# and the target fails where any of them failed. The flow runs at 8 threads, the count
-# at which the recorded runs were made, since placement and repair depend on it.
-SIGNOFF_CORES := 8
+# and the target fails where any of them failed. The flow runs at 12 threads, the count
+# at which the recorded routes were made (lane-5 and its ECO stage, top-b15), since
+# placement, repair and routing depend on it. The sign-off command runs 8 jobs, which
+# keeps the top's DRC within memory.
+SIGNOFF_CORES := 12
+SIGNOFF_JOBS := 8
 
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_CORES) lane-final lane-views || status=1; \
-	$(SIGNOFF) run signoff/jtx_lane.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_CORES) top-final || status=1; \
-	$(SIGNOFF) run signoff/jtx_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/jtx_lane.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_CORES) top-final top-views || status=1; \
+	$(SIGNOFF) run signoff/jtx_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory -k measure scan-shift fourstate || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a step failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
