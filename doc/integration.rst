@@ -26,16 +26,19 @@ outputs, and a stage reruns only when the content of its inputs changes.
        ``jtx_lane.v``, ``jtx_lane_{slow,typical,fast}.spef`` and ``jtx_lane.sdc``
    * - ``make top-final``
      - ``build/jtx_top/final.odb``, ``final.v`` and ``final.gds`` (the lanes' GDS merged in)
+   * - ``make top-views``
+     - ``build/jtx_top/views/``: ``jtx_top.lef``, ``jtx_top_{slow,typical,fast}.lib``,
+       ``jtx_top.v``, ``jtx_top_{slow,typical,fast}.spef`` and ``jtx_top.sdc``
    * - ``make signoff``
      - both levels to GDS, ``signoff`` at each level, then flat timing, the port
        report and the project's own checks
 
-The flow does not yet write a LEF abstract or Liberty views of ``jtx_top``
-itself; the README lists this among the open items. Each Liberty view of the
-lane is written in an OpenROAD session of its own, from the SDC
-without ``set_driving_cell`` and with the clock's source latency set to 0, so
-that no corner's view carries another corner's delays and no arc counts the
-port driver.
+Both levels' views come from the same script. Each Liberty view is written
+in an OpenROAD session of its own, from the SDC without ``set_driving_cell``
+and with the clock's source latency set to 0, so that no corner's view
+carries another corner's delays and no arc counts the port driver. The top's
+Liberty views time the lanes by their own views, as the top's flow does, and
+its LEF abstract gives each supply as its M9 straps.
 
 Floorplan and pins
 ------------------

@@ -185,8 +185,8 @@ named below has its row in `runs/runs.csv`.
   1.92%. The grid now has M7 straps every 5.4 um (was 10.8) over the lanes'
   M6 pins and 2.0 um M8 and M9 straps (was 1.6; 2.0 is the kit's widest), on
   top-b14, whose drop has not been measured. The flow's final stage of the top
-  and `power.sources` placed the bumps on a 40 um grid until commit after
-  `d52a4e5`, where the specification states 50 um; both now use 50 um (81 VDD
+  and `power.sources` placed the bumps on a 40 um grid until commit
+  `7e465da`, where the specification states 50 um; both now use 50 um (81 VDD
   and 80 VSS bumps against 131 and 130), so the 3.29% above was read with more
   bumps than the specification gives.
 - `make signoff` has not been run from a clean checkout. At the 8 threads it
@@ -262,7 +262,9 @@ named below has its row in `runs/runs.csv`.
 - `ESC_BYTES` is 16. The plan asked for the value nearest 24,000 lane cells
   (8), but at 8 and at 12 the lane workload gives 27.66 bytes a cycle,
   below the goal of 30, so the goal decides.
-- The flow does not yet write LEF or Liberty views of `jtx_top` itself.
+- The top's hand-off views (`make top-views`: netlist, SDC, SPEF, LEF abstract
+  and a Liberty view a corner) were written from top-b14's global route only,
+  to try the target; `make signoff` writes them from the final top.
 - The lanes stand on a 0.432 um grid, which pin access to their `clk` pins
   needs (`DRT-0073` otherwise, none on top-b13). Ten rows along each lane row's
   edge belong to no region, so that repeaters dropped over a lane can be
