@@ -40,3 +40,4 @@ lane-9,jtx_lane,d5d3ff6 (lane-5's); lane-5 routed database through the ECO stage
 lane-10,jtx_lane,d5d3ff6 (lane-5's); lane-9's ECO database through the patch stage of 8dd1ed3 (3 buffers; 6 nets rerouted with the other wires kept),patch (detailed route not finished: DRT-1231 stops on untouched pins; one try killed out of memory; last try stopped by hand),,,,not routed,860 after iteration 1 and 707 after iteration 2 of the third try,,,,lane_back_end.rst
 top-b14,jtx_top,fc2dffb; clock stage of 89f9830 (gate copies of 40; leaves of their own; chains above gates); grid of dd8148d; scan segments by lane column; lane-9's views,global route (no hold repair there),-126.8,-67656.2,-120.1,0,not yet routed,13036,76.4,2.6,top_back_end.rst
 lane-11,jtx_lane,d5d3ff6 (lane-5's); lane-5 routed database through the ECO stage with ECO_SLEW_MARGIN 30 (6deb1a2) and the final hook's clock-path hold swaps,final (extracted; cells and area with fill),15.0,0.0,0.1,0 (global route),0 after 6 iterations,27885,95.7,2.1,lane_back_end.rst
+top-b15,jtx_top,fc2dffb; B14 flow (5a56823) with lane-11 views at 12 threads,global route (no hold repair there),-154.1,-59836.0,-127.3,0,not yet routed,12853,76.3,2.5,top_back_end.rst

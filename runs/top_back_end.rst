@@ -751,3 +751,56 @@ Clock insertion on the estimate is still about 820 ps at SS (the trunk takes
 
 Its detailed route was started at 8 threads after global route (10:59 UTC),
 beside the lane's runs; it had not ended when this record was written.
+B14's detailed route (8 threads, beside the lane's sign-off run) had 29,776
+violations after its first iteration (1 hour 26 minutes) and was still in its
+second when its session ended, so B14 has no routed database.
+
+B15: the top rebuilt with lane-11
+---------------------------------
+
+B15 is B14's flow (the clock stage, grid and scan segments above) run again in
+the project's build folder against lane-11's views, the lane that signs off,
+at 12 threads from floorplan to GDS (commit ``5a56823``; the flow up to
+routing is that of ``d52a4e5``). Lane-11's slow view gives 271.3 to 360.3 ps
+inside the lane. Floorplan to placement took 19 minutes, the clock stage 21,
+global route 19.
+
+::
+
+    scan: spine segments of 1144, 1144, 1092, 1092, 1093, 1094, 4342, 4343 flops
+    cts: 328 clock gate copies
+    cts: 219 tree drivers gave their registers a leaf buffer of their own
+    cts: after legalisation, spine registers 704.6 to 812.2 ps (1% 723.6, median 744.4, 99% 784.8); 1 chain buffers removed, 9 added
+    cts: 15344 registers from 713.6 to 821.3 ps, mean 754.5 ps, lane clk pins 456.0 ps
+    [INFO RSZ-0032] Inserted 17074 hold buffers.
+    metrics: stage cts wns_ps -92.5 tns_ps -7310.1 hold_ps -85.0 cells 73758 slvt_pct 1.5 cell_area_um2 12829 utilization_pct 76.3
+    metrics: stage global_route wns_ps -154.1 tns_ps -59836.0 hold_ps -127.3 cells 73875 slvt_pct 2.5 cell_area_um2 12853 utilization_pct 76.3
+
+==============================  ====================  ====================
+Figure (placement estimate      B14 (lane-9)          B15 (lane-11)
+before global route)
+==============================  ====================  ====================
+Spine registers after the       758.1 to 888.3 ps     704.6 to 812.2 ps
+clock stage, SS
+Clock stage: setup WNS / TNS    -106.6 ps / -9.61 ns  -92.5 ps / -7.31 ns
+Clock stage: hold WNS           -112.0 ps             -85.0 ps
+Hold buffers                    7,959                 17,074
+Global route: setup WNS / TNS   -126.8 ps / -67.7 ns  -154.1 ps / -59.8 ns
+Global route: hold WNS          -120.1 ps             -127.3 ps
+Global route overflow           0                     0
+==============================  ====================  ====================
+
+The worst setup path at global route is again the broadcast's
+``launch_valid[2]_reg`` at the west edge to a gate copy of ``u_station3``'s
+config FIFO (``g_entry[5]``), and station 3 holds 1,091 of the failing
+endpoints. The clock report of the routed-wire estimate reads the lanes'
+``clk`` pins from 401.7 ps and the latest spine register at 872.4 ps.
+
+The scan shift simulation of B15's placed top (``make scan-shift-top
+SCAN_STAGE=place``), the first on the chains by lane column, passed:
+
+::
+
+    scan_shift: jtx_top, 8 chains of 11245, 11245, 11193, 11193, 11194, 11195, 14443, 14444 flops
+    scan_shift: 96152 flops, 0 out of place, 0 missing, 0 on no chain
+    SCAN SHIFT PASS
