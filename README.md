@@ -189,10 +189,11 @@ named below has its row in `runs/runs.csv`.
   `7e465da`, where the specification states 50 um; both now use 50 um (81 VDD
   and 80 VSS bumps against 131 and 130), so the 3.29% above was read with more
   bumps than the specification gives.
-- `make signoff` has not been run from a clean checkout. At the 8 threads it
-  pins it would take about 14 hours (two detailed routes of 2 to 4 hours each,
-  two whole sign-off runs), more than one working session, so it is to run
-  once the next pass has fixed the flow's clock trees.
+- `make signoff` has not been run from a clean checkout. At the 12 threads it
+  pins (the count of lane-5's route, lane-11's ECO stage and top-b15) it would
+  take about 14 hours (two detailed routes of 2 to 4 hours each, two whole
+  sign-off runs), more than one working session, so it is to run once the next
+  pass has fixed the flow's clock trees.
 - The top's global route hook leaves hold repair to the clock stage and repairs
   setup on the worst endpoint only, because both repairs ran 24 to 33 minutes
   on global-route parasitics without ending a pass (top-b11, top-b13).
@@ -234,16 +235,18 @@ named below has its row in `runs/runs.csv`.
   cells above it (to RVT and LVT) in lane-11. Inside the flat top the lanes'
   hold read 4 to 6 ps worse than the lane alone on earlier lanes. The ECO
   stage's route from scratch moves clock arrivals by 20 ps and more from run
-  to run, so a rebuild (or a rebuild at another thread count, such as
-  `make signoff`'s 8) need not reproduce lane-11's result; a hold buffer on
+  to run, so a rebuild need not reproduce lane-11's result; a hold buffer on
   such scan paths before routing would give margin.
 - Repair on the routed top was probed on top-b13 (`runs/top_back_end.rst`):
   chains ahead of the three early leaves took the worst hold from -183.4 to
   -114.6 ps, but 21,702 hold buffers then left -99.2 ps (fast-corner skew),
   and setup repair made no progress on the clock gates' enables. The top's ECO
   stage therefore only extracts (`ECO_ROUNDS` = 0).
-- The top's detailed route takes 2 hours 31 minutes at 14 threads (18 GB
-  peak). Its thread count is not the 8 that `make signoff` pins.
+- The top's detailed route took 2 hours 31 minutes at 14 threads on top-b13
+  (18 GB peak). Since top-b14's grid (M7 straps every 5.4 um) and clock stage,
+  its first iteration takes about half as much processor time again (9.5
+  hours against 6.5), and top-b14's route at 8 threads did not end within its
+  session.
 - Top scan chain k now takes its spine segment from the spine flops of lane
   column k / 2 (between the midlines to the neighbouring columns), so that it
   ends beside lane k's scan pins; with equal shares chain 2's segment lay in
