@@ -804,3 +804,53 @@ SCAN_STAGE=place``), the first on the chains by lane column, passed:
     scan_shift: jtx_top, 8 chains of 11245, 11245, 11193, 11193, 11194, 11195, 14443, 14444 flops
     scan_shift: 96152 flops, 0 out of place, 0 missing, 0 on no chain
     SCAN SHIFT PASS
+
+B15: detailed route
+~~~~~~~~~~~~~~~~~~~
+
+The detailed route ran at 12 threads from 15:29 UTC and ended with no
+violations after nine iterations in 3 hours 54 minutes (B13: seven iterations,
+2 hours 31 minutes at 14 threads). Its iterations took 36.7 hours of processor
+time against B13's 24.9; the first alone took 9.5 against 6.6.
+
+::
+
+    [INFO DRT-0199]   Number of violations = 29493.
+    [INFO DRT-0199]   Number of violations = 5189.
+    [INFO DRT-0199]   Number of violations = 4092.
+    [INFO DRT-0199]   Number of violations = 205.
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 36:40:02, elapsed time = 03:53:48, memory = 14180.03 (MB), peak = 17514.39 (MB)
+    route: 0 violations left by the router
+    [INFO ANT-0002] Found 0 net violations.
+
+The ECO stage (no rounds at the top) extracted the routed top and reported at
+the slow and fast corners together:
+
+::
+
+    eco after 0 rounds: setup -79.9 ps, hold -115.5 ps, 253 slew and 0 capacitance misses
+    metrics: stage eco wns_ps -79.9 tns_ps -5662.3 hold_ps -115.5 cells 3369589 slvt_pct 2.1 cell_area_um2 108625 utilization_pct 98.3
+
+==============================  ====================  ====================
+Figure (routed, extracted,      B13 (lane-5)          B15 (lane-11)
+flow's report)
+==============================  ====================  ====================
+Setup WNS / TNS                 -167.1 ps / -3.43 ns  -79.9 ps / -5.66 ns
+Hold WNS                        -183.4 ps             -115.5 ps
+Slew pins over 320 ps           205 (sign-off, SS)    253 (slow and fast)
+==============================  ====================  ====================
+
+The worst setup path is still the broadcast's ``launch_valid[2]_reg`` to a
+gate copy of ``u_station3``'s config FIFO (136 of station 3's endpoints miss,
+-79.9 ps). Next come ``u_egress0`` and ``u_egress2``, from ``skid_valid_reg``
+to ``egress_tdata`` (-75.2 and -59.5 ps). The worst slew pins (up to 412 ps)
+are ``u_egress0``'s FIFO clock gates' ``SE`` on ``scan_en`` and loads in
+``u_egress0`` and ``u_egress2``. The top's flow repairs slew on estimates only,
+before routing. The lane mends its own ``scan_en`` in its ECO hook, and the top
+has no such edit. The clock report reads the lanes' ``clk`` pins from 371.4 ps
+and the latest spine register at 827.8 ps.
