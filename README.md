@@ -60,31 +60,27 @@ path (`runs/lane_back_end.rst`). The hold margin at FF is 0.1 ps. A
 rebuild from a clean checkout routes again, at the thread count it is given,
 and need not reproduce lane-11 (see Open items).
 
-The top (top-b13) still holds lane-5 and was not rebuilt
-with a later lane. The top places and routes globally without overflow
-(run top-b13, `runs/top_back_end.rst`); its first detailed route (14 threads)
-ended with no violations after seven iterations in 2 hours 31 minutes, and the
-top is streamed to GDS. On extracted parasitics it reads WNS -167.1 ps and
-hold -183.4 ps. Two whole `signoff` runs were started on the routed top
-(`runs/top_signoff.rst`). Neither reached a verdict: the first stopped with its
-session, the second was stopped by the out-of-memory killer during DRC after
-every other check but routing, levels and goals had reported. Those four ran
-again alone; the results are in the table below.
-
-The top's next pass, run top-b14 (`runs/top_back_end.rst`, B14), took a new
-clock stage (spine gates split into copies of at most 40 registers, registers
+The top is now run top-b15 (`runs/top_back_end.rst`, B15): the flow of
+top-b14 (spine gates split into copies of at most 40 registers, registers
 beside other tree loads on leaf buffers of their own, the balancing chains
-ahead of the gates rather than below them), a denser M7 and wider M8 and M9
-grid, and scan segments by lane column from floorplan to global route, in a
-build folder of its own with lane-9's views: clock stage WNS -106.6 ps and hold
--112.0 ps after 7,959 hold buffers (top-b13: -209.2 ps and -141.3 ps after
-18,863), global route WNS -126.8 ps and hold -120.1 ps with no overflow
-(top-b13: -301.2 ps and -158.4 ps). Its detailed route was started at 8
-threads and had not ended at the commit of these figures, so top-b13 stays the
-top's routed database.
+ahead of the gates; M7 straps every 5.4 um and 2.0 um M8 and M9 straps; scan
+segments by lane column) rebuilt from its floorplan against lane-11's views at
+12 threads. It places and routes globally without overflow, and its detailed
+route ended with no violations after nine iterations in 3 hours 54 minutes.
+On the flow's extraction it reads setup WNS -79.9 ps (TNS -5.66 ns) and hold
+-115.5 ps, with 253 slew pins over 320 ps; top-b13, which held lane-5, read
+-167.1 ps and -183.4 ps. The scan shift simulation of its placed top passes on
+the chains by lane column. Top-b14 itself (lane-9's views) reached global
+route only: its detailed route did not end within its session.
+
+The whole `signoff` runs at the top were made on top-b13 (`runs/top_signoff.rst`).
+Neither reached a verdict: the first stopped with its session, the second was
+stopped by the out-of-memory killer during DRC after every other check but
+routing, levels and goals had reported. Those four ran again alone; the
+results are in the table below. Top-b15 has had no whole run yet.
 Flat timing, the lane port budgets in all eight contexts, flat clock
 insertion and skew, and the level figures have been measured on both levels'
-extracted parasitics (`make measure`, same record).
+extracted parasitics (`make measure`, same record), on top-b13.
 
 RTL freeze is declared on the RTL of commit `fc2dffb` (nothing under `rtl/`
 has changed since; see RTL freeze below).
@@ -95,8 +91,10 @@ Function figures come from CI trials of `make test` on clean clones of commits
 the lane's ECO stage), `4bafc93` (16 minutes), `8dd1ed3` (19 minutes,
 beside the lane's patch stage, which it pushed out of memory) and `fb95053`
 (17 minutes, beside the flat measurements), `faf6557` (20 minutes, beside
-the top's detailed route of top-b14) and `48d50b3` (21 minutes, the same);
-later commits change documents only. Placement figures are at the slow corner with ideal clocks,
+the top's detailed route of top-b14), `48d50b3` (21 minutes, the same),
+`4f6f63e` (18 minutes, beside top-b15's global placement) and `2563165` (19
+minutes, beside top-b15's detailed route); later commits change documents and
+records only. Placement figures are at the slow corner with ideal clocks,
 scan flops, clock gates, 5% derates and 30 ps of setup uncertainty; tree and
 route figures load the slow and fast corners with propagated clocks. Each run
 named below has its row in `runs/runs.csv`.
