@@ -27,7 +27,7 @@ grey; wires and fillers are not drawn.
 
 ![Placed top](doc/images/jtx_top_place.png)
 
-The placed top (run top-b13, 1169 x 375 um): the eight lanes as grey blocks in
+The placed top (run top-b15, 1169 x 375 um): the eight lanes as grey blocks in
 two rows of four, and the 70 um spine between them, with ingress at the west
 end (blue), the descriptor broadcast (orange), the four stations (green) in
 their columns and egress at the east end (red). Repeaters and port buffers
@@ -36,7 +36,9 @@ the port buffers.
 
 ![Routed top](doc/images/jtx_top_route.png)
 
-The routed top (run top-b13), drawn the same way from its routed database.
+The routed top (run top-b15), drawn the same way from its routed database by
+the top's image rule at commit `3369738`; the clock stage's gated branches and
+hold buffers add the grey dots in the spine.
 
 ## Status
 
