@@ -112,10 +112,10 @@ named below has its row in `runs/runs.csv`.
 | Lane routed, extracted (flow's final stage) | setup and hold met at SS and FF | WNS -40.9 ps, TNS -233 ps, hold -3.0 ps; 0 router violations | lane-5 | missed |
 | Lane after the ECO stage and the final stage's threshold swaps, extracted | setup and hold met at SS and FF | lane-7 and lane-8: WNS +8.6 ps, hold +5.7 ps, 4 slew pins over 320 ps (clock gates' `SE` on `scan_en`); lane-9 (with the lane's ECO edits and hold swaps): WNS +17.1 ps, hold +4.6 ps, `SE` pins mended, 44 slew pins over behind two repair buffers; lane-11 (slew repaired down to 30% below the limit, clock-path hold swaps): WNS +15.0 ps, hold +0.1 ps, no slew pin over; 0 router violations in each | lane-7, lane-8, lane-9, lane-11 | met on lane-11 |
 | Lane routing, DRC and LVS after the fixed ECO stage | pass | pass, run alone on lane-8 and in the whole runs on lane-9 and lane-11 (DRC on 84 of 420 windows) | lane-8, lane-9, lane-11, `runs/lane_signoff.rst` | met |
-| Top clock tree and global route | setup and hold met, no overflow | top-b13: clock stage WNS -209.2 ps, hold -141.3 ps after 18,863 hold buffers; global route no overflow, WNS -301.2 ps, hold -158.4 ps. top-b14 (new clock stage, lane-9's views): clock stage WNS -106.6 ps, hold -112.0 ps after 7,959 hold buffers; global route no overflow, WNS -126.8 ps, hold -120.1 ps | top-b13, top-b14 | overflow met, timing missed |
+| Top clock tree and global route | setup and hold met, no overflow | top-b13: clock stage WNS -209.2 ps, hold -141.3 ps after 18,863 hold buffers; global route no overflow, WNS -301.2 ps, hold -158.4 ps. top-b14 (new clock stage, lane-9's views): clock stage WNS -106.6 ps, hold -112.0 ps after 7,959 hold buffers; global route no overflow, WNS -126.8 ps, hold -120.1 ps. top-b15 (the same flow, lane-11's views): clock stage WNS -92.5 ps, hold -85.0 ps after 17,074 hold buffers; global route no overflow, WNS -154.1 ps, hold -127.3 ps | top-b13, top-b14, top-b15 | overflow met, timing missed |
 | Clock insertion, top port to every sink | at most 595 ps at SS | 846.9 ps at a lane 4 register; the mean register about 790 ps (spine 585 to 834 ps, lanes 749 to 847 ps) | `make measure-clock` on top-b13 with lane-11, flat, extracted (with lane-9: 845.8 ps; with lane-5: 847.0 ps) | missed |
 | Clock skew over both levels | at most 100 ps | 261.8 ps at SS (spine register at 585.1 ps to lane 4 register at 846.9 ps) | `make measure-clock` on top-b13 with lane-11, flat, extracted | missed |
-| Static IR drop at the top | at most 2% | 3.29% VDD, 3.26% VSS (routed top, sign-off); the placed estimate had read 1.92% | top-b13 sign-off, `runs/top_signoff.rst` | missed |
+| Static IR drop at the top | at most 2% | top-b13 (40 um bumps, M7 every 10.8 um, 1.6 um mesh): 3.29% VDD, 3.26% VSS (routed top, sign-off), where the flow's own estimate read 7.0% and 7.2%. top-b15 (the specification's 50 um bumps, M7 every 5.4 um, 2.0 um mesh): the flow's own estimate reads 5.27% VDD and 5.50% VSS | top-b13 sign-off, `runs/top_signoff.rst`; top-b15 final stage | missed |
 | Lane utilization, outline | 48%, near 2:1 | 49.0% on the final lane, 1.96:1 | `make measure` on lane-5 | met |
 | SLVT share | at most 32% of cells at each level | lane 4.1%, top 2.2% (final databases) | `make measure` on lane-5, top-b13 | met |
 | Channels between lanes | at most 12 um | 10.15 um (final top) | `make measure` on top-b13 | met |
@@ -126,7 +126,7 @@ named below has its row in `runs/runs.csv`.
 | Scan shift through every chain, final netlists | every chain shifts | top 8 chains of 12,019 flops through the spine and the lanes (96,152 flops, none out of place); lane 4 chains, 10,101 flops | `make scan-shift-top` on top-b13 with lane-5, `make scan-shift-lane` on lane-5, lane-7, lane-9 and lane-11 | met |
 | Lane sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | lane-5: FAIL (slack, clocks, electrical). lane-7: FAIL (routing, DRC, LVS on lost patches; clocks; electrical). lane-9: FAIL, 26 checks pass (slack: setup +10.9 ps, hold +4.6 ps at every corner and mode; routing, DRC, LVS, equivalence, RTL comparison, gate-level simulation 20 of 20, grid, IR, power among them); clocks fails only on its stale pending row (removed); electrical: 18 pins over 0.32 ns at SS, 17 at TT, 44 at FF, behind two repair buffers. lane-11: SIGNOFF PASS, 28 checks pass (setup +8.0 ps at SS, hold +0.1 ps at FF, +1.8 ps at SS) | lane-5, lane-7, lane-9, lane-11, `runs/lane_signoff.rst` | met (lane-11) |
 | Lane power (workload, TT) | no limit | 57.3 mW a lane | lane-9 and lane-11 sign-off | recorded |
-| Top routed, extracted (flow's final stage) | setup and hold met at SS and FF | WNS -167.1 ps, TNS -3.43 ns, hold -183.4 ps; 0 router violations; GDS streamed | top-b13 | missed |
+| Top routed, extracted (flow's final stage) | setup and hold met at SS and FF | top-b15: WNS -79.9 ps, TNS -5.66 ns, hold -115.5 ps, 253 slew pins over 320 ps; 0 router violations; GDS streamed (top-b13: WNS -167.1 ps, TNS -3.43 ns, hold -183.4 ps) | top-b15, top-b13 | missed |
 | Top sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | second run (commit `734d84b`, stopped by the out-of-memory killer during DRC) and `--only` runs of the rest: 23 checks pass (equivalence and RTL comparison, gate-level simulation 20 of 20, bench, coverage, mutants, crossings, grid, LVS, routing, power and goals among them); slack (setup -167.1 ps, hold -183.4 ps), clocks (port skew 163.1 ps, clock slew 159.5 ps), electrical (205 slew pins at SS), IR drop (3.29%) and levels (the lane's run fails) fail; DRC passes alone (890 of 4,446 windows drawn) | top-b13, `runs/top_signoff.rst` | open, every reported miss in `signoff/pending` |
 | Flat timing and per-port report on extracted parasitics | setup and hold met; budgets met | top-b13 with lane-11 (flow extraction of each level), func SS: WNS -167.1 ps (spine), -124.8 ps from ports into the spine, met inside each lane (+22.1 ps), hold -183.4 ps (spine), -7.6 ps from ports into the spine, +1.8 ps inside each lane; every flat setup path across a lane edge met at SS in all eight contexts. func FF: setup met, hold -130.0 ps (spine), -8.2 ps from the spine into lane 5, -9.9 ps to one port, +0.1 ps inside each lane. shift SS and FF: setup met, the same hold misses. Port budgets: 14 of 1,118 bounds over at SS (worst `text_valid` output of lane 6, -92.3 ps), 292 at FF (input minimums, worst `rec_valid` of lane 5, -43.7 ps) | `make measure-flat measure-ports MEASURE_FROM=flow` on top-b13 with lane-11, `runs/top_signoff.rst` | missed |
 
