@@ -854,3 +854,22 @@ are ``u_egress0``'s FIFO clock gates' ``SE`` on ``scan_en`` and loads in
 before routing. The lane mends its own ``scan_en`` in its ECO hook, and the top
 has no such edit. The clock report reads the lanes' ``clk`` pins from 371.4 ps
 and the latest spine register at 827.8 ps.
+
+The final stage placed the bumps on the specification's 50 um grid (81 VDD and
+80 VSS bumps; the earlier runs used 40 um, with 131 and 130) and ran the
+flow's own static IR estimate, which counts each lane at 125 mW at the middle
+of its supply pins:
+
+::
+
+    bumps: VDD on 81 bumps, 324 feed points
+    bumps: VSS on 80 bumps, 320 feed points
+    Net              : VDD
+    Worstcase IR drop: 3.69e-02 V
+    Percentage drop  : 5.27 %
+    Net              : VSS
+    Worstcase IR drop: 3.85e-02 V
+    Percentage drop  : 5.50 %
+
+The same estimate read 7.0% and 7.2% on top-b13's grid with the 40 um bumps,
+where sign-off read 3.29% and 3.26%.
