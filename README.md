@@ -113,8 +113,8 @@ named below has its row in `runs/runs.csv`.
 | Lane after the ECO stage and the final stage's threshold swaps, extracted | setup and hold met at SS and FF | lane-7 and lane-8: WNS +8.6 ps, hold +5.7 ps, 4 slew pins over 320 ps (clock gates' `SE` on `scan_en`); lane-9 (with the lane's ECO edits and hold swaps): WNS +17.1 ps, hold +4.6 ps, `SE` pins mended, 44 slew pins over behind two repair buffers; lane-11 (slew repaired down to 30% below the limit, clock-path hold swaps): WNS +15.0 ps, hold +0.1 ps, no slew pin over; 0 router violations in each | lane-7, lane-8, lane-9, lane-11 | met on lane-11 |
 | Lane routing, DRC and LVS after the fixed ECO stage | pass | pass, run alone on lane-8 and in the whole runs on lane-9 and lane-11 (DRC on 84 of 420 windows) | lane-8, lane-9, lane-11, `runs/lane_signoff.rst` | met |
 | Top clock tree and global route | setup and hold met, no overflow | top-b13: clock stage WNS -209.2 ps, hold -141.3 ps after 18,863 hold buffers; global route no overflow, WNS -301.2 ps, hold -158.4 ps. top-b14 (new clock stage, lane-9's views): clock stage WNS -106.6 ps, hold -112.0 ps after 7,959 hold buffers; global route no overflow, WNS -126.8 ps, hold -120.1 ps. top-b15 (the same flow, lane-11's views): clock stage WNS -92.5 ps, hold -85.0 ps after 17,074 hold buffers; global route no overflow, WNS -154.1 ps, hold -127.3 ps | top-b13, top-b14, top-b15 | overflow met, timing missed |
-| Clock insertion, top port to every sink | at most 595 ps at SS | 846.9 ps at a lane 4 register; the mean register about 790 ps (spine 585 to 834 ps, lanes 749 to 847 ps) | `make measure-clock` on top-b13 with lane-11, flat, extracted (with lane-9: 845.8 ps; with lane-5: 847.0 ps) | missed |
-| Clock skew over both levels | at most 100 ps | 261.8 ps at SS (spine register at 585.1 ps to lane 4 register at 846.9 ps) | `make measure-clock` on top-b13 with lane-11, flat, extracted | missed |
+| Clock insertion, top port to every sink | at most 595 ps at SS | top-b15 with lane-11: 827.8 ps at a `u_station3` FIFO register (spine 669 to 828 ps, lanes 678 to 786 ps); top-b13 with lane-11: 846.9 ps | `make measure-clock` on top-b15 and top-b13 with lane-11, flat, extracted | missed |
+| Clock skew over both levels | at most 100 ps | top-b15 with lane-11: 159.3 ps at SS (`u_reset` column register at 668.5 ps to the `u_station3` FIFO register at 827.8 ps); top-b13 with lane-11: 261.8 ps | `make measure-clock` on top-b15 and top-b13 with lane-11, flat, extracted | missed |
 | Static IR drop at the top | at most 2% | top-b13 (40 um bumps, M7 every 10.8 um, 1.6 um mesh): 3.29% VDD, 3.26% VSS (routed top, sign-off), where the flow's own estimate read 7.0% and 7.2%. top-b15 (the specification's 50 um bumps, M7 every 5.4 um, 2.0 um mesh): the flow's own estimate reads 5.27% VDD and 5.50% VSS | top-b13 sign-off, `runs/top_signoff.rst`; top-b15 final stage | missed |
 | Lane utilization, outline | 48%, near 2:1 | 49.0% on the final lane, 1.96:1 | `make measure` on lane-5 | met |
 | SLVT share | at most 32% of cells at each level | lane 4.1%, top 2.2% (final databases) | `make measure` on lane-5, top-b13 | met |
