@@ -508,3 +508,43 @@ over at SS (worst ``u_lane6/text_valid`` output max, -92.3 ps; ``u_lane1``
 now met, +0.3 ps); clock insertion 846.9 ps at a lane 4 register and skew
 261.8 ps (spine 585.1 to 833.9 ps, lanes 748.8 to 846.9 ps). The level
 measurements were not run again with lane-11.
+
+Top-b15 with lane-11
+--------------------
+
+Top-b15 (``runs/top_back_end.rst``, B15) holds lane-11, the lane that signs
+off. Its final netlists and the flow's extraction of each level were measured
+with ``MEASURE_FROM=flow`` from 20:28 UTC, beside the sign-off runs below.
+
+``make scan-shift-top SCAN_SHIFT_THREADS=2`` on the final netlists of top-b15
+and lane-11 (30 minutes), the first on the spine segments by lane column:
+
+::
+
+    scan_shift: jtx_top, 8 chains of 11245, 11245, 11193, 11193, 11194, 11195, 14443, 14444 flops
+    scan_shift: 96152 flops, 0 out of place, 0 missing, 0 on no chain
+    SCAN SHIFT PASS
+
+``make measure-clock MEASURE_FROM=flow MEASURE_THREADS=2`` (9 minutes):
+
+::
+
+    level      sinks  late min  late max      mean early min
+    spine      15344     668.5     827.8     736.9     578.0
+    u_lane0    10107     708.6     786.1     741.8     613.9
+    u_lane6    10107     678.3     755.9     711.5     587.0
+    FAIL insertion 827.8 ps at u_station3.u_record_fifo.entry[43]_reg/CLK, over 595 ps
+    FAIL skew 159.3 ps (u_reset.g_column[3].column_stage2_reg/CLK at 668.5 ps to u_station3.u_record_fifo.entry[43]_reg/CLK at 827.8 ps), over 100 ps
+
+=====================  ==================  ==================
+Flat clock, SS         top-b13, lane-11    top-b15, lane-11
+=====================  ==================  ==================
+Insertion              846.9 ps            827.8 ps
+Skew                   261.8 ps            159.3 ps
+Spine registers        585.1 to 833.9 ps   668.5 to 827.8 ps
+Lane registers         748.8 to 846.9 ps   678.3 to 786.1 ps
+=====================  ==================  ==================
+
+The spread is now the spine's alone: the lanes lie inside it. Its latest
+registers are station 3's record FIFO at the east end, its earliest the
+reset columns' second stages.

@@ -71,7 +71,7 @@ segments by lane column) rebuilt from its floorplan against lane-11's views at
 route ended with no violations after nine iterations in 3 hours 54 minutes.
 On the flow's extraction it reads setup WNS -79.9 ps (TNS -5.66 ns) and hold
 -115.5 ps, with 253 slew pins over 320 ps; top-b13, which held lane-5, read
--167.1 ps and -183.4 ps. The scan shift simulation of its placed top passes on
+-167.1 ps and -183.4 ps. The scan shift simulation of its final netlists passes on
 the chains by lane column. Top-b14 itself (lane-9's views) reached global
 route only: its detailed route did not end within its session.
 
@@ -123,7 +123,7 @@ named below has its row in `runs/runs.csv`.
 | Top cells | planned 28,000; synthesis may hold 1.5 times | 41,764 synthesized, 236 below the bar | `signoff --only size` | met, little margin |
 | Coverage | 90% of lines and branches | lane 100% / 99.2%, top 100% / 99.3% | `signoff --only coverage`, in CI at both levels | met |
 | Mutants | 85% of 30, 70% of 20 in control | lane and top 30/30 and 18/20 | `signoff --only mutants` | met |
-| Scan shift through every chain, final netlists | every chain shifts | top 8 chains of 12,019 flops through the spine and the lanes (96,152 flops, none out of place); lane 4 chains, 10,101 flops | `make scan-shift-top` on top-b13 with lane-5, `make scan-shift-lane` on lane-5, lane-7, lane-9 and lane-11 | met |
+| Scan shift through every chain, final netlists | every chain shifts | top-b15: 8 chains of 11,193 to 14,444 flops through the spine segments by lane column and the lanes (96,152 flops, none out of place); top-b13: 8 chains of 12,019 flops; lane 4 chains, 10,101 flops | `make scan-shift-top` on top-b15 with lane-11 and on top-b13 with lane-5, `make scan-shift-lane` on lane-5, lane-7, lane-9 and lane-11 | met |
 | Lane sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | lane-5: FAIL (slack, clocks, electrical). lane-7: FAIL (routing, DRC, LVS on lost patches; clocks; electrical). lane-9: FAIL, 26 checks pass (slack: setup +10.9 ps, hold +4.6 ps at every corner and mode; routing, DRC, LVS, equivalence, RTL comparison, gate-level simulation 20 of 20, grid, IR, power among them); clocks fails only on its stale pending row (removed); electrical: 18 pins over 0.32 ns at SS, 17 at TT, 44 at FF, behind two repair buffers. lane-11: SIGNOFF PASS, 28 checks pass (setup +8.0 ps at SS, hold +0.1 ps at FF, +1.8 ps at SS) | lane-5, lane-7, lane-9, lane-11, `runs/lane_signoff.rst` | met (lane-11) |
 | Lane power (workload, TT) | no limit | 57.3 mW a lane | lane-9 and lane-11 sign-off | recorded |
 | Top routed, extracted (flow's final stage) | setup and hold met at SS and FF | top-b15: WNS -79.9 ps, TNS -5.66 ns, hold -115.5 ps, 253 slew pins over 320 ps; 0 router violations; GDS streamed (top-b13: WNS -167.1 ps, TNS -3.43 ns, hold -183.4 ps) | top-b15, top-b13 | missed |
@@ -252,8 +252,8 @@ named below has its row in `runs/runs.csv`.
   ends beside lane k's scan pins; with equal shares chain 2's segment lay in
   station 3 and `u_lane2/scan_in[0]` missed its func budget. The segments are
   unequal (about 1,100 flops in the three western columns, 4,340 in the
-  eastern one on top-b14), so the longest top chain is about 14,450 flops. Only
-  top-b14 is stitched so; its scan shift simulation has not been run.
+  eastern one), so the longest top chain has 14,444 flops. The scan shift
+  simulation of top-b15's final netlists passes on these chains.
 - The lane tree's delay buffers share names with their nets, and OpenSTA
   would drop those nets' parasitics from the SPEF. The ECO stage renames
   them (1,439 nets on lane-5) before its first extraction, and the final stage
