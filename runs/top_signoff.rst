@@ -548,3 +548,49 @@ Lane registers         748.8 to 846.9 ps   678.3 to 786.1 ps
 The spread is now the spine's alone: the lanes lie inside it. Its latest
 registers are station 3's record FIFO at the east end, its earliest the
 reset columns' second stages.
+
+``make measure-flat MEASURE_FROM=flow MEASURE_THREADS=2`` (40 minutes):
+
+::
+
+    Flat timing of jtx_top and eight jtx_lane (ps)
+    mode   corner setup WNS  setup TNS  failing      hold  failing  clocks    parasitics
+    func   SS       -79.9    -5345.0      238    -115.5     2938  propagated extracted
+    func   FF       103.8        0.0        0    -114.7     6951  propagated extracted
+    shift  SS      4844.7        0.0        0    -115.5     2938  propagated extracted
+    shift  FF      5176.0        0.0        0    -114.7     6951  propagated extracted
+
+By levels, func SS: setup -79.9 ps spine to spine (219 endpoints), -30.0 ps
+port to spine (19), +22.1 ps inside each lane, every lane edge met; hold
+-115.5 ps spine to spine (2,633), -39.3 ps port to spine (235), -24.2 ps from
+lane 5 into the spine (70), +1.8 ps inside each lane. func FF: hold -114.7 ps
+spine to spine (6,527), -32.3 ps port to spine (375), -11.9 ps from lane 5
+into the spine (49), +0.1 ps inside each lane. The spine into lane 5, -8.2 ps
+at FF on top-b13, is now +96.5 ps.
+
+Sign-off checks on top-b15
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/jtx_top.toml --only levels,slack,clocks,electrical -j 8``
+(own output folder, from 20:28 UTC) and ``--only ir -j 3`` (another folder)
+ran on top-b15. No whole run of top-b15 was made. The lines that the tool
+had printed when this record was written:
+
+::
+
+    OPEN  electrical   7 of 13 items passed, 2346 s
+            fail slew/func/SS: 252 pins over; worst u_egress0._1089_/A 0.4118 ns (at most 0.32), u_egress2._1318_/A2 0.4022 ns (at most 0.32)
+            fail slew/func/TT: 32 pins over; worst u_egress0.u_fifo.g_entry[3].u_gate.u_icg/SE 0.3942 ns (at most 0.32), u_egress0.u_fifo.g_entry[2].u_gate.u_icg/SE 0.3942 ns (at most 0.32)
+            fail slew/func/FF: 29 pins over; worst u_egress0.u_fifo.g_entry[3].u_gate.u_icg/SE 0.4092 ns (at most 0.32), u_egress0.u_fifo.g_entry[2].u_gate.u_icg/SE 0.4092 ns (at most 0.32)
+    OPEN  slack        23 of 30 items passed, 2348 s
+            fail setup/func/SS: -0.079874 ns (at least 0), u_broadcast.launch_valid[2]_reg/QN to u_station3.g_broadcast.u_config_fifo.g_entry[3].u_gate.u_icg/ENA; 247 of 32344 endpoints miss, by 5.466 ns in all
+            fail hold/func/SS: -0.11553 ns (at least 0), u_station0.lane_rec_data[23]_reg/QN to u_station0.u_record_fifo.entry[156]_reg/SI; 2890 of 32352 endpoints miss, by 49.44 ns in all
+            fail hold/func/TT: -0.099389 ns (at least 0), u_station0.lane_rec_data[23]_reg/QN to u_station0.u_record_fifo.entry[156]_reg/SI; 4651 of 32352 endpoints miss, by 70.14 ns in all
+            fail hold/func/FF: -0.11472 ns (at least 0), u_egress2.u_fifo.entry[830]_reg/QN to u_egress2.u_fifo.entry[38]_reg/SI; 7059 of 32352 endpoints miss, by 99.42 ns in all
+
+(The shift lines repeat the func ones. ``OPEN`` marks a failing item with a
+row in ``signoff/pending``.) Sign-off's slack equals the flow's extracted
+figures (setup -79.9 ps, hold -115.5 ps at SS). The worst hold path at SS is a
+scan path, ``lane_rec_data[23]_reg/QN`` into the record FIFO's ``SI``
+through one hold buffer, launched 581 ps after the port behind station 0's
+output gate and its leaf.
