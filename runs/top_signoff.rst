@@ -594,3 +594,27 @@ figures (setup -79.9 ps, hold -115.5 ps at SS). The worst hold path at SS is a
 scan path, ``lane_rec_data[23]_reg/QN`` into the record FIFO's ``SI``
 through one hold buffer, launched 581 ps after the port behind station 0's
 output gate and its leaf.
+
+``signoff run signoff/jtx_top.toml --only ir -j 3`` (own output folder, 20:28
+to 21:22 UTC), on the feed points of the specification's 50 um bumps:
+
+::
+
+    OPEN  ir           0 of 2 items passed, 3234 s
+            fail drop/VDD: 2.3956 % (at most 2), 16.8 mV at u_lane1 (149.796, 294.753)
+            fail drop/VSS: 2.491 % (at most 2), 17.4 mV at u_lane3 (439.236, 295.137)
+            note: static, with ideal supplies: VDD at the 324 points of power.sources; VSS at the 320 points of power.sources
+
+=========  ========================  ========================
+Net        top-b13 (40 um bumps,     top-b15 (50 um bumps,
+           M7 every 10.8 um,         M7 every 5.4 um,
+           1.6 um mesh)              2.0 um mesh)
+=========  ========================  ========================
+VDD        3.29% (23.0 mV)           2.40% (16.8 mV)
+VSS        3.26% (22.8 mV)           2.49% (17.4 mV)
+=========  ========================  ========================
+
+The denser M7 and wider mesh took about a quarter off the drop with fewer
+bumps. The worst points are at the same lane supply terminals, so the current
+still has to come down over the lanes; more M7 there (or M7 straps wider than
+0.544 um) is the next step. The figure is still 0.4 to 0.5 points over.

@@ -115,7 +115,7 @@ named below has its row in `runs/runs.csv`.
 | Top clock tree and global route | setup and hold met, no overflow | top-b13: clock stage WNS -209.2 ps, hold -141.3 ps after 18,863 hold buffers; global route no overflow, WNS -301.2 ps, hold -158.4 ps. top-b14 (new clock stage, lane-9's views): clock stage WNS -106.6 ps, hold -112.0 ps after 7,959 hold buffers; global route no overflow, WNS -126.8 ps, hold -120.1 ps. top-b15 (the same flow, lane-11's views): clock stage WNS -92.5 ps, hold -85.0 ps after 17,074 hold buffers; global route no overflow, WNS -154.1 ps, hold -127.3 ps | top-b13, top-b14, top-b15 | overflow met, timing missed |
 | Clock insertion, top port to every sink | at most 595 ps at SS | top-b15 with lane-11: 827.8 ps at a `u_station3` FIFO register (spine 669 to 828 ps, lanes 678 to 786 ps); top-b13 with lane-11: 846.9 ps | `make measure-clock` on top-b15 and top-b13 with lane-11, flat, extracted | missed |
 | Clock skew over both levels | at most 100 ps | top-b15 with lane-11: 159.3 ps at SS (`u_reset` column register at 668.5 ps to the `u_station3` FIFO register at 827.8 ps); top-b13 with lane-11: 261.8 ps | `make measure-clock` on top-b15 and top-b13 with lane-11, flat, extracted | missed |
-| Static IR drop at the top | at most 2% | top-b13 (40 um bumps, M7 every 10.8 um, 1.6 um mesh): 3.29% VDD, 3.26% VSS (routed top, sign-off), where the flow's own estimate read 7.0% and 7.2%. top-b15 (the specification's 50 um bumps, M7 every 5.4 um, 2.0 um mesh): the flow's own estimate reads 5.27% VDD and 5.50% VSS | top-b13 sign-off, `runs/top_signoff.rst`; top-b15 final stage | missed |
+| Static IR drop at the top | at most 2% | top-b15 (the specification's 50 um bumps, M7 every 5.4 um, 2.0 um mesh): 2.40% VDD, 2.49% VSS (sign-off), where the flow's own estimate reads 5.27% and 5.50%. top-b13 (40 um bumps, M7 every 10.8 um, 1.6 um mesh): 3.29% VDD, 3.26% VSS (sign-off), flow estimate 7.0% and 7.2% | `signoff --only ir` on top-b15, top-b13 sign-off, `runs/top_signoff.rst` | missed |
 | Lane utilization, outline | 48%, near 2:1 | 49.0% on the final lane, 1.96:1 | `make measure` on lane-5 | met |
 | SLVT share | at most 32% of cells at each level | lane 4.1%, top 2.2% (final databases) | `make measure` on lane-5, top-b13 | met |
 | Channels between lanes | at most 12 um | 10.15 um (final top) | `make measure` on top-b13 | met |
@@ -127,7 +127,7 @@ named below has its row in `runs/runs.csv`.
 | Lane sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | lane-5: FAIL (slack, clocks, electrical). lane-7: FAIL (routing, DRC, LVS on lost patches; clocks; electrical). lane-9: FAIL, 26 checks pass (slack: setup +10.9 ps, hold +4.6 ps at every corner and mode; routing, DRC, LVS, equivalence, RTL comparison, gate-level simulation 20 of 20, grid, IR, power among them); clocks fails only on its stale pending row (removed); electrical: 18 pins over 0.32 ns at SS, 17 at TT, 44 at FF, behind two repair buffers. lane-11: SIGNOFF PASS, 28 checks pass (setup +8.0 ps at SS, hold +0.1 ps at FF, +1.8 ps at SS) | lane-5, lane-7, lane-9, lane-11, `runs/lane_signoff.rst` | met (lane-11) |
 | Lane power (workload, TT) | no limit | 57.3 mW a lane | lane-9 and lane-11 sign-off | recorded |
 | Top routed, extracted (flow's final stage) | setup and hold met at SS and FF | top-b15: WNS -79.9 ps, TNS -5.66 ns, hold -115.5 ps, 253 slew pins over 320 ps; 0 router violations; GDS streamed (top-b13: WNS -167.1 ps, TNS -3.43 ns, hold -183.4 ps) | top-b15, top-b13 | missed |
-| Top sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | second run (commit `734d84b`, stopped by the out-of-memory killer during DRC) and `--only` runs of the rest: 23 checks pass (equivalence and RTL comparison, gate-level simulation 20 of 20, bench, coverage, mutants, crossings, grid, LVS, routing, power and goals among them); slack (setup -167.1 ps, hold -183.4 ps), clocks (port skew 163.1 ps, clock slew 159.5 ps), electrical (205 slew pins at SS), IR drop (3.29%) and levels (the lane's run fails) fail; DRC passes alone (890 of 4,446 windows drawn) | top-b13, `runs/top_signoff.rst` | open, every reported miss in `signoff/pending` |
+| Top sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | second run (commit `734d84b`, stopped by the out-of-memory killer during DRC) and `--only` runs of the rest: 23 checks pass (equivalence and RTL comparison, gate-level simulation 20 of 20, bench, coverage, mutants, crossings, grid, LVS, routing, power and goals among them); slack (setup -167.1 ps, hold -183.4 ps), clocks (port skew 163.1 ps, clock slew 159.5 ps), electrical (205 slew pins at SS), IR drop (3.29%) and levels (the lane's run fails) fail; DRC passes alone (890 of 4,446 windows drawn). top-b15: no whole run; `--only` runs: slack (setup -79.9 ps, hold -115.5 ps at SS, -114.7 ps at FF) and electrical (252 slew pins at SS) fail | top-b13, top-b15, `runs/top_signoff.rst` | open, every reported miss in `signoff/pending` |
 | Flat timing and per-port report on extracted parasitics | setup and hold met; budgets met | top-b15 with lane-11 (flow extraction of each level), func SS: WNS -79.9 ps (spine), -30.0 ps from ports into the spine, met inside each lane (+22.1 ps) and across every lane edge; hold -115.5 ps (spine), -39.3 ps from ports into the spine, -24.2 ps from lane 5 into the spine, +1.8 ps inside each lane. func FF: setup met, hold -114.7 ps (spine), -32.3 ps from ports, -11.9 ps from lane 5, +0.1 ps inside each lane. shift SS and FF: setup met, the same hold misses. Port budgets: see `runs/top_signoff.rst` (top-b13 with lane-11: 14 of 1,118 bounds over at SS, worst -92.3 ps; 292 at FF, worst -43.7 ps) | `make measure-flat MEASURE_FROM=flow` on top-b15 with lane-11; `make measure-ports` on top-b13 with lane-11, `runs/top_signoff.rst` | missed |
 
 `signoff/pending` lists the misses that the project's own scripts measure.
@@ -179,16 +179,13 @@ named below has its row in `runs/runs.csv`.
   would cost more than 400 cells (a 137-bit stage and two more FIFO entries for
   the longer credit loop), where the top's synthesis stands 236 cells below
   its bar.
-- The top's static IR drop on its routed layout is 3.29% on VDD (worst over
-  lane 1 in the north row) and 3.26% on VSS against the 2% limit, with the
-  bump points that `power.sources` gives; the placed top's estimate had read
-  1.92%. The grid now has M7 straps every 5.4 um (was 10.8) over the lanes'
-  M6 pins and 2.0 um M8 and M9 straps (was 1.6; 2.0 is the kit's widest), on
-  top-b14, whose drop has not been measured. The flow's final stage of the top
-  and `power.sources` placed the bumps on a 40 um grid until commit
-  `7e465da`, where the specification states 50 um; both now use 50 um (81 VDD
-  and 80 VSS bumps against 131 and 130), so the 3.29% above was read with more
-  bumps than the specification gives.
+- The top's static IR drop on top-b15 is 2.40% on VDD and 2.49% on VSS
+  against the 2% limit (`signoff --only ir`), with the specification's 50 um
+  bumps (81 VDD and 80 VSS; until commit `7e465da` the flow and
+  `power.sources` used 40 um), M7 straps every 5.4 um over the lanes' M6 pins
+  and 2.0 um M8 and M9 straps (the kit's widest). Top-b13's grid read 3.29%
+  and 3.26% on 40 um bumps. The worst points are still the lanes' supply
+  terminals (16.8 mV at lane 1, 17.4 mV at lane 3).
 - `make signoff` has not been run from a clean checkout. At the 12 threads it
   pins (the count of lane-5's route, lane-11's ECO stage and top-b15) it would
   take about 14 hours (two detailed routes of 2 to 4 hours each, two whole
