@@ -618,3 +618,22 @@ The denser M7 and wider mesh took about a quarter off the drop with fewer
 bumps. The worst points are at the same lane supply terminals, so the current
 still has to come down over the lanes; more M7 there (or M7 straps wider than
 0.544 um) is the next step. The figure is still 0.4 to 0.5 points over.
+
+``make measure-ports MEASURE_FROM=flow MEASURE_THREADS=2`` (19 minutes):
+
+::
+
+    port budget SS: 1118 port bounds in 8 lanes, 340 over budget
+    port budget FF: 1118 port bounds in 8 lanes, 79 over budget
+
+At SS the misses are mostly output minimums into the spine: ``text_tdata``
+(-54.8 ps, lane 5), ``rec_ready`` (-34.3 ps, lane 3), ``text_tuser`` and
+``text_tlast`` (about -26 ps, lane 5). Two maximums miss: ``rst_n`` into lane 2
+(-57.4 ps) and ``text_valid`` out of lane 6 (-15.4 ps). At FF 79 output
+minimums of ``text_tdata`` miss, by up to -19.3 ps (lane 5). Top-b13 had 14
+bounds over at SS and 292 at FF, mostly input minimums at FF. Top-b15's spine
+clocks its capture registers later against the lanes. The lanes' mean clock
+arrival is 664 to 692 ps and the spine's mean is 736.9 ps, so the top's side
+of each lane output leaves less hold room. The budgets have not been moved from
+the even split. The specification's one rebudget from flat timing is still to
+come, and it needs a lane rebuild.
