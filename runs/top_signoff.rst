@@ -637,3 +637,22 @@ arrival is 664 to 692 ps and the spine's mean is 736.9 ps, so the top's side
 of each lane output leaves less hold room. The budgets have not been moved from
 the even split. The specification's one rebudget from flat timing is still to
 come, and it needs a lane rebuild.
+
+The rest of the ``--only levels,slack,clocks,electrical`` run (ended at
+21:44 UTC):
+
+::
+
+    OPEN  clocks       5 of 10 items passed, 4524 s
+            fail port_skew/func/SS/clk: 0.053606 ns (at most 0.04705), u_ingress3.launch_record[58]_reg/CLK at 0.6307, mean 0.6843; 172 of 1926 port registers over
+            fail slew/func/TT: 151.46 ps (at most 60), u_station0.lane_text_ready[1]_reg/CLK; 32 of 15344 pins over
+            fail port_skew/func/TT/clk: 0.04792 ns (at most 0.04705), u_ingress3.launch_record[58]_reg/CLK at 0.492, mean 0.5399; 12 of 1926 port registers over
+            fail port_skew/func/FF/clk: 0.05537 ns (at most 0.04705), u_egress3.egress_tdata[247]_reg/CLK at 0.5137, mean 0.4584; 78 of 1926 port registers over
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail pending/jtx_lane: nothing fails under the pending row jtx_top:levels:jtx_lane: remove the row
+    SIGNOFF FAIL jtx_top (not signed off): 0 passed; failed: levels; open: slack, clocks, electrical; not run: ...
+
+``levels`` failed only on its stale pending row. The top now holds lane-11,
+whose own whole run passed on the same GDS and RTL, so the row is removed.
+Port skew fell from 163.1 to 53.6 ps at SS (limit 47.05 ps), and clock slew at
+TT from 159.5 to 151.5 ps.
