@@ -109,7 +109,7 @@ define run
 	@$(2) > $(RUN_DIR)/logs/$(1).log 2>&1 || { tail -40 $(RUN_DIR)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: $(FLOW_STAGES) views image check check-reject esc-counts probe-tree probe-cts
+.PHONY: $(FLOW_STAGES) views image check check-reject esc-counts probe-tree probe-cts probe-eco
 
 synth: $(RUN_DIR)/synth.v
 floorplan: $(RUN_DIR)/floorplan.odb
@@ -158,6 +158,15 @@ probe-cts:
 	    $(OPENROAD) $(BLOCK_DIR)/clock_arrivals.tcl > $(RUN_DIR)/logs/probe_cts_$$corner.log 2>&1 || exit 1; \
 	done
 	python3 scripts/clock_spread.py $(RUN_DIR)/probe_cts_slow.tsv $(RUN_DIR)/probe_cts_fast.tsv
+
+# ECO probe on the routed block (scripts/top_eco_probe.tcl): the ECO stage's first round up
+# to its detailed route, on eco.odb and eco.spef in the run folder. It saves nothing.
+probe-eco:
+	@test -f $(RUN_DIR)/eco.odb -a -f $(RUN_DIR)/eco.spef || { echo "probe-eco: no $(RUN_DIR)/eco.odb or eco.spef"; exit 1; }
+	@mkdir -p $(RUN_DIR)/logs $(RUN_DIR)/reports
+	env CORNERS="$(CLOSING_CORNERS)" $(OPENROAD) scripts/top_eco_probe.tcl > $(RUN_DIR)/logs/probe_eco.log 2>&1 \
+	  || { tail -20 $(RUN_DIR)/logs/probe_eco.log; exit 1; }
+	@grep '^probe\|^eco hook' $(RUN_DIR)/logs/probe_eco.log
 
 # Synthesis
 $(RUN_DIR)/synth.stamp: FORCE

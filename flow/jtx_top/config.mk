@@ -61,7 +61,8 @@ DETAILED_ROUTE_ITERATIONS := 20
 
 # ECO
 # The top's stage only extracts and reports. A round costs about a whole detailed route
-# (flow/lib/eco.tcl), and none has been run on the top yet: its misses (the clock gates'
-# enables, the early leaves, hold at the scan-in pins, which its global-route stage leaves
-# to the clock stage) are open in the clock tree.
+# (flow/lib/eco.tcl). The ECO probe on top-b15 (make -f flow/flow.mk FLOW_BLOCK=jtx_top
+# probe-eco, runs/top_back_end.rst) found that a round would mend most slew pins (the
+# hook, flow/jtx_top/eco.tcl, frees scan_en for repair) but leave hold near -99 ps and
+# setup at the clock gates' early clock, which are for the clock tree.
 ECO_ROUNDS := 0
