@@ -109,7 +109,7 @@ define run
 	@$(2) > $(RUN_DIR)/logs/$(1).log 2>&1 || { tail -40 $(RUN_DIR)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: $(FLOW_STAGES) views image check check-reject esc-counts probe-tree probe-cts probe-eco
+.PHONY: $(FLOW_STAGES) views image check check-reject esc-counts probe-tree probe-cts probe-eco probe-cts-gates probe-gate-lead
 
 synth: $(RUN_DIR)/synth.v
 floorplan: $(RUN_DIR)/floorplan.odb
@@ -158,6 +158,24 @@ probe-cts:
 	    $(OPENROAD) $(BLOCK_DIR)/clock_arrivals.tcl > $(RUN_DIR)/logs/probe_cts_$$corner.log 2>&1 || exit 1; \
 	done
 	python3 scripts/clock_spread.py $(RUN_DIR)/probe_cts_slow.tsv $(RUN_DIR)/probe_cts_fast.tsv
+
+# Gate-drive probe (scripts/gate_drive_hook.py): probe-cts with a variant of the top's hook
+# in which each spine gate, of GATE_MASTER and split at GATE_SINKS registers, drives its
+# registers itself; then each gate's lead over its registers (scripts/gate_lead.tcl).
+# probe-gate-lead reads the same figures from the last probe-cts of a run folder.
+GATE_MASTER ?= ICGx5_ASAP7_75t_SL
+GATE_SINKS ?= 24
+probe-cts-gates:
+	@mkdir -p $(RUN_DIR)
+	python3 scripts/gate_drive_hook.py $(BLOCK_DIR)/cts.tcl $(RUN_DIR)/cts_gate_drive.tcl $(GATE_MASTER) $(GATE_SINKS)
+	@$(FLOW_MAKE) FLOW_BLOCK=$(FLOW_BLOCK) PROBE_HOOK=$(RUN_DIR)/cts_gate_drive.tcl probe-cts
+	@$(FLOW_MAKE) FLOW_BLOCK=$(FLOW_BLOCK) probe-gate-lead
+
+probe-gate-lead:
+	@test -f $(RUN_DIR)/probe_cts.odb || { echo "probe-gate-lead: no $(RUN_DIR)/probe_cts.odb"; exit 1; }
+	env CORNERS=slow CLOCK_ODB=$(RUN_DIR)/probe_cts.odb LEAD_TSV=$(RUN_DIR)/gate_lead.tsv \
+	  $(OPENROAD) scripts/gate_lead.tcl > $(RUN_DIR)/logs/gate_lead.log 2>&1 || { tail -20 $(RUN_DIR)/logs/gate_lead.log; exit 1; }
+	@grep '^gate lead' $(RUN_DIR)/logs/gate_lead.log
 
 # ECO probe on the routed block (scripts/top_eco_probe.tcl): the ECO stage's first round up
 # to its detailed route, on eco.odb and eco.spef in the run folder. It saves nothing.
