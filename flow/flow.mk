@@ -137,9 +137,10 @@ PROBE_ARGS ?=
 PROBE_GATE_SINKS ?= 0
 endif
 PROBE_ICG ?= ICGx2_ASAP7_75t_SL
+PROBE_GATE_DRIVE ?= 0
 probe-tree:
 	@test -f $(RUN_DIR)/place.odb || { echo "probe-tree: no $(RUN_DIR)/place.odb"; exit 1; }
-	env CORNERS=slow PROBE_ARGS="$(PROBE_ARGS)" PROBE_GATE_SINKS=$(PROBE_GATE_SINKS) PROBE_ICG=$(PROBE_ICG) \
+	env CORNERS=slow PROBE_ARGS="$(PROBE_ARGS)" PROBE_GATE_SINKS=$(PROBE_GATE_SINKS) PROBE_ICG=$(PROBE_ICG) PROBE_GATE_DRIVE=$(PROBE_GATE_DRIVE) \
 	  $(OPENROAD) scripts/$(patsubst jtx_%,%,$(FLOW_BLOCK))_tree_probe.tcl
 
 # Top clock stage probe (scripts/top_cts_probe.tcl): the stage's hook (PROBE_HOOK) on the

@@ -729,6 +729,51 @@ um, gates split at 80" ran through the make target; the others ran an earlier
 copy of the same script by hand with the arguments shown, and gave the same
 figures on those two rows.
 
+Gates that drive their registers (lane probe)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same probe gained ``PROBE_GATE_DRIVE=1``: after the builder, its buffers
+and dummy loads below every gate come out and the gate's registers join its
+output, so that the gate is the last cell ahead of its registers (the
+variant of the top's tree in ``runs/top_back_end.rst``, "Clock gates that
+drive their registers"). It also reads the clock slew at every register
+clock pin, counted against 65 ps, the typical corner's 60 ps limit scaled to
+the slow corner as the ECO stage takes it. On lane-5's placement, through
+``make -f flow/flow.mk NUM_CORES=3 lane-probe-tree`` with the variables
+shown (sink clustering 30 registers, 60 um in each; 00:10 to 00:35 UTC):
+
+===============================================  ====  ====  =====  ======  =====  =======  =====  ====
+Variant                                          Gate  Gate  Gates  Median  Max    Trunk    Slew   Pins
+                                                 cell  regs         reg     reg    (gates)  max    > 65
+===============================================  ====  ====  =====  ======  =====  =======  =====  ====
+Stage's arguments (macro clusters of 4, 168 um)  x2    250   186    298.1   363.0  187.3    77.9   1
+Macro clusters of 10, 40 um                      x2    250   186    270.9   311.7  176.7    77.9   1
+Gates drive, macro clusters of 4, 168 um         x5    24    503    275.0   313.7  233.5    n/r    n/r
+Gates drive, macro clusters of 10, 40 um         x5    24    503    263.1   312.3  220.1    n/r    n/r
+Gates drive, macro clusters of 10, 40 um         x5    40    362    250.9   299.7  194.7    n/r    n/r
+Gates drive, macro clusters of 20, 50 um         x5    12    871    251.4   284.1  218.2    77.9   4
+Gates drive, macro clusters of 20, 50 um         x5    16    695    250.6   275.9  213.6    77.9   8
+Gates drive, macro clusters of 20, 50 um         x5    24    503    239.9   281.8  191.5    163.1  193
+Gates drive, macro clusters of 20, 50 um         x5    32    417    237.6   272.0  188.5    162.9  345
+Gates drive, macro clusters of 30, 60 um         x5    16    695    246.1   278.0  204.9    77.9   8
+Gates drive, macro clusters of 30, 60 um         x5    24    503    242.3   287.3  196.4    n/r    n/r
+Gates drive, macro clusters of 40, 80 um         x5    16    695    242.2   265.7  201.3    77.9   8
+Gates drive, macro clusters of 40, 80 um         x5    24    503    239.7   291.0  196.1    n/r    n/r
+===============================================  ====  ====  =====  ======  =====  =======  =====  ====
+
+(ps from the ``clk`` pin at the slow corner on the placement estimate, before
+any balancing; gate cells are SLVT ``ICGx2`` or ``ICGx5``; "n/r": the run
+came before the probe read slews.) With gates of 16 registers that drive them
+directly and macro clusters of 40 within 80 um, the natural latest register
+comes at 265.7 ps, against 363.0 ps for the stage's tree and 297.1 ps for the
+best variant above; the clock slew stays within 65 ps but at 8 pins (the
+worst, ``u_lane_egress.fresh_pair_reg``, is the pin that the lane's ECO hook
+already mends, as in the stage's tree). Gates of 24 or 32 registers reach
+272 to 282 ps but leave 193 to 345 pins over 65 ps, up to 163 ps, where a
+gate's registers spread. The 240 ps planned is still 26 ps away on this
+estimate; lane-8's extracted tree read 5% below its estimate. No variant was
+taken to a route, and the lane's stage is unchanged.
+
 Summary
 -------
 

@@ -43,3 +43,4 @@ lane-11,jtx_lane,d5d3ff6 (lane-5's); lane-5 routed database through the ECO stag
 top-b15,jtx_top,fc2dffb; B14 flow (5a56823) with lane-11 views at 12 threads,global route (no hold repair there),-154.1,-59836.0,-127.3,0,not yet routed,12853,76.3,2.5,top_back_end.rst
 top-b15r,jtx_top,fc2dffb; top-b15 detailed route at 12 threads,final (extracted; cells and area with fill),-79.9,-5662.3,-115.5,0 (global route),0 after 9 iterations,108625,98.3,2.1,top_back_end.rst
 top-b15s,jtx_top,fc2dffb; top-b15 routed database through the final stage with threshold swaps (flow/jtx_top/final.tcl) at 4 threads,final (extracted; cells and area with fill),-79.9,-2286.3,-112.3,0 (global route),0 after 9 iterations (top-b15),108625,98.3,2.1,top_back_end.rst
+top-b15s-signoff,jtx_top,fc2dffb; top-b15s (de1cbbd final stage) through signoff --only slack and electrical,sign-off slack and electrical (extracted by sign-off),-79.9,-2277,-112.3,0 (global route),0 after 9 iterations (top-b15),108625,98.3,2.1,top_signoff.rst

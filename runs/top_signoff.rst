@@ -656,3 +656,44 @@ The rest of the ``--only levels,slack,clocks,electrical`` run (ended at
 whose own whole run passed on the same GDS and RTL, so the row is removed.
 Port skew fell from 163.1 to 53.6 ps at SS (limit 47.05 ps), and clock slew at
 TT from 159.5 to 151.5 ps.
+
+Top-b15s: slack and electrical after the final stage's swaps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top-b15s is top-b15's routed database through the final stage of commit
+``de1cbbd``, which swaps threshold flavors without moving a wire
+(``runs/top_back_end.rst``, B15s). ``signoff run signoff/jtx_top.toml --only
+slack,electrical -j 3`` ran from a second checkout of ``de1cbbd`` whose build
+folder holds top-b15s and lane-11 (own output folder, 23:15 to 00:08 UTC,
+beside the whole run of top-b15 below). The tool's lines, shortened (each
+fail line also quotes its pending row):
+
+::
+
+    OPEN  electrical   7 of 13 items passed, 3188 s
+            fail slew/func/SS: 182 pins over; worst u_egress0._1089_/A 0.4118 ns (at most 0.32), u_egress0._1155_/A 0.4009 ns (at most 0.32)
+            fail slew/func/TT: 31 pins over; worst u_egress0.u_fifo.g_entry[3].u_gate.u_icg/SE 0.3919 ns (at most 0.32), ...
+            fail slew/func/FF: 29 pins over; worst u_egress0.u_fifo.g_entry[3].u_gate.u_icg/SE 0.4077 ns (at most 0.32), ...
+    OPEN  slack        23 of 30 items passed, 3192 s
+            fail setup/func/SS: -0.079865 ns (at least 0), u_broadcast.launch_valid[2]_reg/QN to u_station3.g_broadcast.u_config_fifo.g_entry[3].u_gate.u_icg/ENA; 103 of 32344 endpoints miss, by 2.277 ns in all
+            fail hold/func/SS: -0.10807 ns (at least 0), u_station0.lane_rec_data[23]_reg/QN to u_station0.u_record_fifo.entry[156]_reg/SI; 1690 of 32352 endpoints miss, by 28.7 ns in all
+            fail hold/func/TT: -0.095407 ns (at least 0), ...; 3448 of 32352 endpoints miss, by 49.24 ns in all
+            fail hold/func/FF: -0.1123 ns (at least 0), u_egress2.u_fifo.entry[830]_reg/QN to u_egress2.u_fifo.entry[38]_reg/SI; 5778 of 32352 endpoints miss, by 79.66 ns in all
+    figures: period_ns=0.941 setup_slack_ns=-0.079865 hold_slack_ns=-0.1123
+    SIGNOFF PARTIAL jtx_top (not signed off): 0 passed; open: slack, electrical; not run: ...
+
+The shift mode gives the same figures as func. Against top-b15 (sign-off,
+same checks):
+
+=================================  ======================  ======================
+Figure (sign-off)                  Top-b15                 Top-b15s
+=================================  ======================  ======================
+Setup WNS, endpoints, TNS (SS)     -79.9 ps, 247, 5.47 ns  -79.9 ps, 103, 2.28 ns
+Hold WNS, endpoints (SS)           -115.5 ps, 2,890        -108.1 ps, 1,690
+Hold WNS, endpoints (TT)           -99.4 ps, 4,651         -95.4 ps, 3,448
+Hold WNS, endpoints, TNS (FF)      -114.7 ps, 7,059, 99.4  -112.3 ps, 5,778, 79.7
+Slew pins over 0.32 ns (SS/TT/FF)  252 / 32 / 29           182 / 31 / 29
+=================================  ======================  ======================
+
+Every figure moves the right way and none reaches its limit. The other checks
+were not run on top-b15s; the whole run below is top-b15's.

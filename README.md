@@ -77,7 +77,10 @@ before it writes the database (run top-b15s: setup TNS -5.66 to -2.29 ns,
 hold -115.5 to -112.3 ps, slew pins 253 to 187, on the flow's extraction;
 not run through sign-off). An ECO probe on top-b15 found that a round of
 repair on the routed top would leave hold near -99 ps, so the top's timing
-misses are for its clock tree (`runs/top_back_end.rst`, ECO probe on top-b15). Top-b14 itself (lane-9's views) reached global
+misses are for its clock tree (`runs/top_back_end.rst`, ECO probe on top-b15).
+Sign-off's slack and electrical checks on top-b15s confirm the gains (setup
+endpoints 247 to 103, hold at SS -115.5 to -108.1 ps, slew pins at SS 252 to
+182; `runs/top_signoff.rst`, Top-b15s). Top-b14 itself (lane-9's views) reached global
 route only: its detailed route did not end within its session.
 
 The whole `signoff` runs at the top were made on top-b13 (`runs/top_signoff.rst`).
@@ -132,7 +135,7 @@ named below has its row in `runs/runs.csv`.
 | Lane sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | lane-5: FAIL (slack, clocks, electrical). lane-7: FAIL (routing, DRC, LVS on lost patches; clocks; electrical). lane-9: FAIL, 26 checks pass (slack: setup +10.9 ps, hold +4.6 ps at every corner and mode; routing, DRC, LVS, equivalence, RTL comparison, gate-level simulation 20 of 20, grid, IR, power among them); clocks fails only on its stale pending row (removed); electrical: 18 pins over 0.32 ns at SS, 17 at TT, 44 at FF, behind two repair buffers. lane-11: SIGNOFF PASS, 28 checks pass (setup +8.0 ps at SS, hold +0.1 ps at FF, +1.8 ps at SS) | lane-5, lane-7, lane-9, lane-11, `runs/lane_signoff.rst` | met (lane-11) |
 | Lane power (workload, TT) | no limit | 57.3 mW a lane | lane-9 and lane-11 sign-off | recorded |
 | Top routed, extracted (flow's final stage) | setup and hold met at SS and FF | top-b15: WNS -79.9 ps, TNS -5.66 ns, hold -115.5 ps, 253 slew pins over 320 ps; 0 router violations; GDS streamed (top-b13: WNS -167.1 ps, TNS -3.43 ns, hold -183.4 ps) | top-b15, top-b13 | missed |
-| Top after the final stage's threshold swaps (no wire moves), extracted | setup and hold met at SS and FF | top-b15s (top-b15's routed database): WNS -79.9 ps, TNS -2.29 ns, hold -112.3 ps (TNS -77.7 ns), 187 slew pins over 320 ps; the worst setup path is SLVT already and misses by its clock gate's early clock | top-b15s, `runs/top_back_end.rst` | missed |
+| Top after the final stage's threshold swaps (no wire moves), extracted | setup and hold met at SS and FF | top-b15s (top-b15's routed database), flow: WNS -79.9 ps, TNS -2.29 ns, hold -112.3 ps (TNS -77.7 ns), 187 slew pins over 320 ps; sign-off (`--only slack,electrical`): setup -79.9 ps (103 endpoints, against 247 on top-b15), hold -108.1 ps at SS, -95.4 ps at TT, -112.3 ps at FF (1,690 / 3,448 / 5,778 endpoints, against 2,890 / 4,651 / 7,059), 182 / 31 / 29 slew pins at SS / TT / FF (against 252 / 32 / 29); the worst setup path is SLVT already and misses by its clock gate's early clock | top-b15s, `runs/top_back_end.rst` (B15s), `runs/top_signoff.rst` (Top-b15s) | missed |
 | Top sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | second run (commit `734d84b`, stopped by the out-of-memory killer during DRC) and `--only` runs of the rest: 23 checks pass (equivalence and RTL comparison, gate-level simulation 20 of 20, bench, coverage, mutants, crossings, grid, LVS, routing, power and goals among them); slack (setup -167.1 ps, hold -183.4 ps), clocks (port skew 163.1 ps, clock slew 159.5 ps), electrical (205 slew pins at SS), IR drop (3.29%) and levels (the lane's run fails) fail; DRC passes alone (890 of 4,446 windows drawn). top-b15: no whole run; `--only` runs: levels now passes on the lane (lane-11's PASS on the GDS the top holds; its pending row is removed); slack (setup -79.9 ps, hold -115.5 ps at SS, -114.7 ps at FF), clocks (port skew 53.6 ps at SS, clock slew 151.5 ps at TT), electrical (252 slew pins at SS) and IR drop (2.40%) fail | top-b13, top-b15, `runs/top_signoff.rst` | open, every reported miss in `signoff/pending` |
 | Flat timing and per-port report on extracted parasitics | setup and hold met; budgets met | top-b15 with lane-11 (flow extraction of each level), func SS: WNS -79.9 ps (spine), -30.0 ps from ports into the spine, met inside each lane (+22.1 ps) and across every lane edge; hold -115.5 ps (spine), -39.3 ps from ports into the spine, -24.2 ps from lane 5 into the spine, +1.8 ps inside each lane. func FF: setup met, hold -114.7 ps (spine), -32.3 ps from ports, -11.9 ps from lane 5, +0.1 ps inside each lane. shift SS and FF: setup met, the same hold misses. Port budgets: 340 of 1,118 bounds over at SS (output minimums, worst `text_tdata` of lane 5, -54.8 ps; `rst_n` input max of lane 2, -57.4 ps), 79 at FF (worst -19.3 ps); top-b13 with lane-11 had 14 over at SS and 292 at FF | `make measure-flat measure-ports MEASURE_FROM=flow` on top-b15 with lane-11, `runs/top_signoff.rst` | missed |
 
@@ -185,6 +188,17 @@ named below has its row in `runs/runs.csv`.
   would cost more than 400 cells (a 137-bit stage and two more FIFO entries for
   the longer credit loop), where the top's synthesis stands 236 cells below
   its bar.
+- Clock gates that drive their registers, probed on both placements (not
+  routed): on the top (`make -f flow/flow.mk FLOW_BLOCK=jtx_top
+  probe-cts-gates`) the gates' lead over their registers falls from 83 to 39
+  ps at the median and the spine's spread at SS from 108 to 68 ps, at the cost
+  of 19 gates over 65 ps of clock slew with 24 registers each. On the lane
+  (`make -f flow/flow.mk lane-probe-tree PROBE_GATE_DRIVE=1`), gates of 16
+  registers and macro clusters of 40 within 80 um bring the natural latest
+  register from 363 to 266 ps (240 planned), with 8 clock pins over 65 ps
+  (`runs/lane_back_end.rst`, Gates that drive their registers;
+  `runs/top_back_end.rst`, Clock gates that drive their registers). Neither
+  flow uses it yet; both levels' trees are for the next pass.
 - The top's static IR drop on top-b15 is 2.40% on VDD and 2.49% on VSS
   against the 2% limit (`signoff --only ir`), with the specification's 50 um
   bumps (81 VDD and 80 VSS; until commit `7e465da` the flow and
