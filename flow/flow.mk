@@ -109,7 +109,7 @@ define run
 	@$(2) > $(RUN_DIR)/logs/$(1).log 2>&1 || { tail -40 $(RUN_DIR)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: $(FLOW_STAGES) views image check check-reject esc-counts probe-tree probe-cts probe-eco probe-cts-gates probe-gate-lead
+.PHONY: $(FLOW_STAGES) views image check check-reject esc-counts probe-tree probe-cts probe-eco probe-cts-gates probe-gate-lead probe-trunk
 
 synth: $(RUN_DIR)/synth.v
 floorplan: $(RUN_DIR)/floorplan.odb
@@ -177,6 +177,17 @@ probe-gate-lead:
 	env CORNERS=slow CLOCK_ODB=$(RUN_DIR)/probe_cts.odb LEAD_TSV=$(RUN_DIR)/gate_lead.tsv \
 	  $(OPENROAD) scripts/gate_lead.tcl > $(RUN_DIR)/logs/gate_lead.log 2>&1 || { tail -20 $(RUN_DIR)/logs/gate_lead.log; exit 1; }
 	@grep '^gate lead' $(RUN_DIR)/logs/gate_lead.log
+
+# Trunk probe on the placed top (scripts/top_trunk_probe.tcl): the lanes' clk pin arrival
+# for each trunk of PROBE_TRUNKS (repeater, root, largest spacing in um, wire layer). It
+# saves nothing.
+PROBE_TRUNKS ?= {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L 150 M5}
+probe-trunk:
+	@test -f $(RUN_DIR)/place.odb || { echo "probe-trunk: no $(RUN_DIR)/place.odb"; exit 1; }
+	@mkdir -p $(RUN_DIR)/logs
+	env CORNERS=slow PROBE_TRUNKS="$(PROBE_TRUNKS)" $(OPENROAD) scripts/top_trunk_probe.tcl \
+	  > $(RUN_DIR)/logs/probe_trunk.log 2>&1 || { tail -20 $(RUN_DIR)/logs/probe_trunk.log; exit 1; }
+	@grep '^probe' $(RUN_DIR)/logs/probe_trunk.log
 
 # ECO probe on the routed block (scripts/top_eco_probe.tcl): the ECO stage's first round up
 # to its detailed route, on eco.odb and eco.spef in the run folder. It saves nothing.

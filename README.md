@@ -199,6 +199,12 @@ named below has its row in `runs/runs.csv`.
   (`runs/lane_back_end.rst`, Gates that drive their registers;
   `runs/top_back_end.rst`, Clock gates that drive their registers). Neither
   flow uses it yet; both levels' trees are for the next pass.
+- The top's trunk to the lanes' `clk` pins, probed alone on top-b15's
+  placement (`make -f flow/flow.mk FLOW_BLOCK=jtx_top probe-trunk`, not
+  routed): the stage's LVT trunk reads 402 to 405 ps on its M5 wire model;
+  SLVT repeaters every 150 to 200 um on the M7 wire model read 277 to 285 ps,
+  the plan's 280, if the trunk's nets are held to M7 when routed (top-b15's
+  routed trunk: 371.4 ps; `runs/top_back_end.rst`, Trunk to the lanes).
 - The top's static IR drop on top-b15 is 2.40% on VDD and 2.49% on VSS
   against the 2% limit (`signoff --only ir`), with the specification's 50 um
   bumps (81 VDD and 80 VSS; until commit `7e465da` the flow and
