@@ -109,7 +109,7 @@ define run
 	@$(2) > $(RUN_DIR)/logs/$(1).log 2>&1 || { tail -40 $(RUN_DIR)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: $(FLOW_STAGES) views image check check-reject esc-counts probe-tree probe-cts probe-eco probe-cts-gates probe-gate-lead probe-trunk
+.PHONY: $(FLOW_STAGES) views image check check-reject esc-counts probe-tree probe-cts probe-eco probe-cts-gates probe-gate-lead probe-trunk probe-ir
 
 synth: $(RUN_DIR)/synth.v
 floorplan: $(RUN_DIR)/floorplan.odb
@@ -188,6 +188,18 @@ probe-trunk:
 	env CORNERS=slow PROBE_TRUNKS="$(PROBE_TRUNKS)" $(OPENROAD) scripts/top_trunk_probe.tcl \
 	  > $(RUN_DIR)/logs/probe_trunk.log 2>&1 || { tail -20 $(RUN_DIR)/logs/probe_trunk.log; exit 1; }
 	@grep '^probe' $(RUN_DIR)/logs/probe_trunk.log
+
+# IR probe on the placed top (scripts/top_ir_probe.tcl): the flow's static IR estimate with
+# other M8 and M9 strap pitches and M7 strap widths. It saves nothing.
+PROBE_MESH_PITCH ?= 10.8
+PROBE_M7_WIDTH ?= 0.544
+PROBE_NETS ?= VDD
+probe-ir:
+	@test -f $(RUN_DIR)/place.odb || { echo "probe-ir: no $(RUN_DIR)/place.odb"; exit 1; }
+	@mkdir -p $(RUN_DIR)/logs $(RUN_DIR)/ir $(RUN_DIR)/reports
+	env CORNERS=slow PROBE_MESH_PITCH=$(PROBE_MESH_PITCH) PROBE_M7_WIDTH=$(PROBE_M7_WIDTH) PROBE_NETS="$(PROBE_NETS)" \
+	  $(OPENROAD) scripts/top_ir_probe.tcl > $(RUN_DIR)/logs/probe_ir.log 2>&1 || { tail -20 $(RUN_DIR)/logs/probe_ir.log; exit 1; }
+	@grep '^probe\|^bumps\|Net  \|Worstcase\|Percentage' $(RUN_DIR)/logs/probe_ir.log
 
 # ECO probe on the routed block (scripts/top_eco_probe.tcl): the ECO stage's first round up
 # to its detailed route, on eco.odb and eco.spef in the run folder. It saves nothing.

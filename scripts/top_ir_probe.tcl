@@ -1,0 +1,48 @@
+# Top IR probe: the flow's static IR estimate on the placed top with another power grid
+#
+# Loads the placed top, takes its power grid off (pdngen -ripup), builds the grid of
+# flow/jtx_top/pdn.tcl again with the M8 and M9 strap pitch of PROBE_MESH_PITCH (um; the
+# grid's is 10.8) and the M7 strap width of PROBE_M7_WIDTH (um; the grid's is 0.544,
+# with as much spacing), then runs the final stage hook's bump and IR section
+# (flow/jtx_top/final.tcl, from "# Bump feed points") for the nets of PROBE_NETS. The
+# figures are the flow's estimate, which read 5.27% on VDD where sign-off read 2.40% for
+# top-b15's grid, so only the change between grids counts. Nothing is saved (make target
+# probe-ir; give it a build folder of its own, since it writes ir/ and reports/).
+source $::env(FLOW_DIR)/lib/setup.tcl
+load_stage place
+set block [ord::get_db_block]
+pdngen -ripup
+
+set file [open $::env(FLOW_DIR)/jtx_top/pdn.tcl]
+set grid [read $file]
+close $file
+set pitch $::env(PROBE_MESH_PITCH)
+set width $::env(PROBE_M7_WIDTH)
+foreach {pattern replacement} [list \
+        {-layer M7 -width 0.544 -spacing 0.544 -pitch 5.4} "-layer M7 -width $width -spacing $width -pitch 5.4" \
+        {-layer M8 -width 2.0 -spacing 3.4 -pitch 10.8} "-layer M8 -width 2.0 -spacing [expr {$pitch / 2 - 2.0}] -pitch $pitch" \
+        {-layer M9 -width 2.0 -spacing 3.4 -pitch 10.8} "-layer M9 -width 2.0 -spacing [expr {$pitch / 2 - 2.0}] -pitch $pitch"] {
+    if {[string first $pattern $grid] < 0} {
+        error "probe: '$pattern' is not in flow/jtx_top/pdn.tcl"
+    }
+    set grid [string map [list $pattern $replacement] $grid]
+}
+eval $grid
+pdngen
+global_connect
+puts "probe: M8 and M9 straps every $pitch um, M7 straps $width um wide"
+
+set file [open $::env(FLOW_DIR)/jtx_top/final.tcl]
+set hook [read $file]
+close $file
+set cut [string first "\n# Bump feed points and the static IR drop at the top\n" $hook]
+if {$cut < 0} {
+    error "probe: no bump and IR section in flow/jtx_top/final.tcl"
+}
+set section [string range $hook $cut end]
+set loop "foreach net {VDD VSS} {\n    analyze_power_grid"
+if {[string first $loop $section] < 0} {
+    error "probe: no analysis loop in the final hook's IR section"
+}
+set section [string map [list $loop "foreach net {$::env(PROBE_NETS)} {\n    analyze_power_grid"] $section]
+eval $section
