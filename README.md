@@ -192,7 +192,8 @@ named below has its row in `runs/runs.csv`.
   routed): on the top (`make -f flow/flow.mk FLOW_BLOCK=jtx_top
   probe-cts-gates`) the gates' lead over their registers falls from 83 to 39
   ps at the median and the spine's spread at SS from 108 to 68 ps, at the cost
-  of 19 gates over 65 ps of clock slew with 24 registers each. On the lane
+  of 19 gates over 65 ps of clock slew with 24 registers each (gates of 16
+  keep every gate under 60 ps but need 8,618 balancing chain buffers). On the lane
   (`make -f flow/flow.mk lane-probe-tree PROBE_GATE_DRIVE=1`), gates of 16
   registers and macro clusters of 40 within 80 um bring the natural latest
   register from 363 to 266 ps (240 planned), with 8 clock pins over 65 ps
