@@ -102,9 +102,9 @@ the lane's ECO stage), `4bafc93` (16 minutes), `8dd1ed3` (19 minutes,
 beside the lane's patch stage, which it pushed out of memory) and `fb95053`
 (17 minutes, beside the flat measurements), `faf6557` (20 minutes, beside
 the top's detailed route of top-b14), `48d50b3` (21 minutes, the same),
-`4f6f63e` (18 minutes, beside top-b15's global placement) and `2563165` (19
-minutes, beside top-b15's detailed route); later commits change documents and
-records only. Placement figures are at the slow corner with ideal clocks,
+`4f6f63e` (18 minutes, beside top-b15's global placement), `2563165` (19
+minutes, beside top-b15's detailed route) and `0904140` (26 minutes, beside the
+whole sign-off run of top-b15). Placement figures are at the slow corner with ideal clocks,
 scan flops, clock gates, 5% derates and 30 ps of setup uncertainty; tree and
 route figures load the slow and fast corners with propagated clocks. Each run
 named below has its row in `runs/runs.csv`.
