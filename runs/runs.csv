@@ -44,3 +44,4 @@ top-b15,jtx_top,fc2dffb; B14 flow (5a56823) with lane-11 views at 12 threads,glo
 top-b15r,jtx_top,fc2dffb; top-b15 detailed route at 12 threads,final (extracted; cells and area with fill),-79.9,-5662.3,-115.5,0 (global route),0 after 9 iterations,108625,98.3,2.1,top_back_end.rst
 top-b15s,jtx_top,fc2dffb; top-b15 routed database through the final stage with threshold swaps (flow/jtx_top/final.tcl) at 4 threads,final (extracted; cells and area with fill),-79.9,-2286.3,-112.3,0 (global route),0 after 9 iterations (top-b15),108625,98.3,2.1,top_back_end.rst
 top-b15s-signoff,jtx_top,fc2dffb; top-b15s (de1cbbd final stage) through signoff --only slack and electrical,sign-off slack and electrical (extracted by sign-off),-79.9,-2277,-112.3,0 (global route),0 after 9 iterations (top-b15),108625,98.3,2.1,top_signoff.rst
+top-b15-whole,jtx_top,fc2dffb; top-b15 (5a56823 flow) with lane-11; signoff run whole at commit 4fc6741,sign-off (whole run; SIGNOFF FAIL on record alone),-79.9,-5466,-115.5,0 (global route),DRC pass (890 of 4446 windows); routing pass,12853,76.3,2.1,top_signoff.rst

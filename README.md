@@ -74,8 +74,7 @@ On the flow's extraction it reads setup WNS -79.9 ps (TNS -5.66 ns) and hold
 -167.1 ps and -183.4 ps. The scan shift simulation of its final netlists passes on
 the chains by lane column. The top's final stage now swaps threshold flavors
 before it writes the database (run top-b15s: setup TNS -5.66 to -2.29 ns,
-hold -115.5 to -112.3 ps, slew pins 253 to 187, on the flow's extraction;
-not run through sign-off). An ECO probe on top-b15 found that a round of
+hold -115.5 to -112.3 ps, slew pins 253 to 187, on the flow's extraction). An ECO probe on top-b15 found that a round of
 repair on the routed top would leave hold near -99 ps, so the top's timing
 misses are for its clock tree (`runs/top_back_end.rst`, ECO probe on top-b15).
 Sign-off's slack and electrical checks on top-b15s confirm the gains (setup
@@ -83,14 +82,16 @@ endpoints 247 to 103, hold at SS -115.5 to -108.1 ps, slew pins at SS 252 to
 182; `runs/top_signoff.rst`, Top-b15s). Top-b14 itself (lane-9's views) reached global
 route only: its detailed route did not end within its session.
 
-The whole `signoff` runs at the top were made on top-b13 (`runs/top_signoff.rst`).
-Neither reached a verdict: the first stopped with its session, the second was
-stopped by the out-of-memory killer during DRC after every other check but
-routing, levels and goals had reported. Those four ran again alone; the
-results are in the table below. Top-b15 has had no whole run yet.
+The whole `signoff` run at the top on top-b15 (commit `4fc6741`,
+`runs/top_signoff.rst`, Whole run on top-b15) reached a verdict, the first at
+the top: SIGNOFF FAIL on `record` alone, since the top had no recorded row
+of figures; 25 checks pass, DRC and routing among them, and slack, clocks,
+electrical and IR are open on their pending rows. Top-b13's two whole runs
+did not end (the second was stopped by the out-of-memory killer during DRC).
 Flat timing, the lane port budgets in all eight contexts, flat clock
 insertion and skew, and the level figures have been measured on both levels'
-extracted parasitics (`make measure`, same record), on top-b13.
+extracted parasitics (`make measure`, same record), last on top-b15 with
+lane-11 (the flow's extraction of each level).
 
 RTL freeze is declared on the RTL of commit `fc2dffb` (nothing under `rtl/`
 has changed since; see RTL freeze below).
@@ -136,7 +137,7 @@ named below has its row in `runs/runs.csv`.
 | Lane power (workload, TT) | no limit | 57.3 mW a lane | lane-9 and lane-11 sign-off | recorded |
 | Top routed, extracted (flow's final stage) | setup and hold met at SS and FF | top-b15: WNS -79.9 ps, TNS -5.66 ns, hold -115.5 ps, 253 slew pins over 320 ps; 0 router violations; GDS streamed (top-b13: WNS -167.1 ps, TNS -3.43 ns, hold -183.4 ps) | top-b15, top-b13 | missed |
 | Top after the final stage's threshold swaps (no wire moves), extracted | setup and hold met at SS and FF | top-b15s (top-b15's routed database), flow: WNS -79.9 ps, TNS -2.29 ns, hold -112.3 ps (TNS -77.7 ns), 187 slew pins over 320 ps; sign-off (`--only slack,electrical`): setup -79.9 ps (103 endpoints, against 247 on top-b15), hold -108.1 ps at SS, -95.4 ps at TT, -112.3 ps at FF (1,690 / 3,448 / 5,778 endpoints, against 2,890 / 4,651 / 7,059), 182 / 31 / 29 slew pins at SS / TT / FF (against 252 / 32 / 29); the worst setup path is SLVT already and misses by its clock gate's early clock | top-b15s, `runs/top_back_end.rst` (B15s), `runs/top_signoff.rst` (Top-b15s) | missed |
-| Top sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | second run (commit `734d84b`, stopped by the out-of-memory killer during DRC) and `--only` runs of the rest: 23 checks pass (equivalence and RTL comparison, gate-level simulation 20 of 20, bench, coverage, mutants, crossings, grid, LVS, routing, power and goals among them); slack (setup -167.1 ps, hold -183.4 ps), clocks (port skew 163.1 ps, clock slew 159.5 ps), electrical (205 slew pins at SS), IR drop (3.29%) and levels (the lane's run fails) fail; DRC passes alone (890 of 4,446 windows drawn). top-b15: no whole run; `--only` runs: levels now passes on the lane (lane-11's PASS on the GDS the top holds; its pending row is removed); slack (setup -79.9 ps, hold -115.5 ps at SS, -114.7 ps at FF), clocks (port skew 53.6 ps at SS, clock slew 151.5 ps at TT), electrical (252 slew pins at SS) and IR drop (2.40%) fail | top-b13, top-b15, `runs/top_signoff.rst` | open, every reported miss in `signoff/pending` |
+| Top sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | top-b15 (whole run, commit `4fc6741`, 22:09 to 03:07 UTC): SIGNOFF FAIL, on `record` alone (no recorded row for the top in `runs/signoff.csv`; a run with `--record` writes it); 25 checks pass (equivalence and RTL comparison, gate-level simulation 20 of 20, bench, coverage, mutants, crossings, grid, power, LVS traced to pins, macros, parasitics, corners, exceptions, constraints, SDC, routing, DRC on 890 of 4,446 windows, levels on lane-11's run, goals among them); open on their pending rows: slack (setup -79.9 ps, hold -115.5 ps at SS, -99.4 ps at TT, -114.7 ps at FF), clocks (port skew 53.6 ps at SS, clock slew 151.5 ps at TT), electrical (252 slew pins at SS) and IR drop (2.40% VDD, 2.49% VSS). Top-b13's second whole run was stopped by the out-of-memory killer during DRC | top-b15, top-b13, `runs/top_signoff.rst` (Whole run on top-b15) | open, every reported miss in `signoff/pending` but `record` |
 | Flat timing and per-port report on extracted parasitics | setup and hold met; budgets met | top-b15 with lane-11 (flow extraction of each level), func SS: WNS -79.9 ps (spine), -30.0 ps from ports into the spine, met inside each lane (+22.1 ps) and across every lane edge; hold -115.5 ps (spine), -39.3 ps from ports into the spine, -24.2 ps from lane 5 into the spine, +1.8 ps inside each lane. func FF: setup met, hold -114.7 ps (spine), -32.3 ps from ports, -11.9 ps from lane 5, +0.1 ps inside each lane. shift SS and FF: setup met, the same hold misses. Port budgets: 340 of 1,118 bounds over at SS (output minimums, worst `text_tdata` of lane 5, -54.8 ps; `rst_n` input max of lane 2, -57.4 ps), 79 at FF (worst -19.3 ps); top-b13 with lane-11 had 14 over at SS and 292 at FF | `make measure-flat measure-ports MEASURE_FROM=flow` on top-b15 with lane-11, `runs/top_signoff.rst` | missed |
 
 `signoff/pending` lists the misses that the project's own scripts measure.
