@@ -219,6 +219,10 @@ named below has its row in `runs/runs.csv`.
   and 2.0 um M8 and M9 straps (the kit's widest). Top-b13's grid read 3.29%
   and 3.26% on 40 um bumps. The worst points are still the lanes' supply
   terminals (16.8 mV at lane 1, 17.4 mV at lane 3).
+- `runs/signoff.csv` has no row for the top, so a whole top run fails
+  `record` until one is made with `--record` and the file committed (a run
+  with `--only ... --record` was stopped before routing and exceptions had
+  reported; `runs/top_signoff.rst`, Whole run on top-b15).
 - `make signoff` has not been run from a clean checkout. At the 12 threads it
   pins (the count of lane-5's route, lane-11's ECO stage and top-b15) it would
   take about 14 hours (two detailed routes of 2 to 4 hours each, two whole
