@@ -7,6 +7,9 @@
 # hold repair, legalisation of the new and resized cells only. It then reports the cells
 # that the round would add, the legalisation's moves, and timing with the changed nets
 # on the global route's estimate. It saves nothing (make target probe-eco).
+# PROBE_HOLD_ARGS adds options to the hold repair, PROBE_HOLD_CALLS calls it again while
+# it gains, and PROBE_CLOCK_REBALANCE=1 trims the spine's clock chains on the routed
+# arrivals first (scripts/clock_rebalance.tcl).
 source $::env(FLOW_DIR)/lib/setup.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 source $::env(FLOW_DIR)/lib/clocks.tcl
@@ -39,6 +42,13 @@ set hook $::env(BLOCK_DIR)/eco.tcl
 if {[file exists $hook]} {
     source $hook
 }
+if {$::env(PROBE_CLOCK_REBALANCE)} {
+    source scripts/clock_rebalance.tcl
+    set clock [clock seconds]
+    rebalance_clock
+    puts "probe: clock rebalance [expr {[clock seconds] - $clock}] s"
+    probe_timing "after clock rebalance (edited clock nets unextracted)"
+}
 set status [dict create]
 foreach inst [$block getInsts] {
     dict set status [$inst getName] [$inst getPlacementStatus]
@@ -52,9 +62,22 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -ski
 puts "probe: setup repair [expr {[clock seconds] - $clock}] s"
 probe_timing "after setup repair"
 set clock [clock seconds]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_buffer_removal {*}$::env(PROBE_HOLD_ARGS)
 puts "probe: hold repair [expr {[clock seconds] - $clock}] s"
 probe_timing "after hold repair"
+
+# Hold repair ends its call after the first buffer that it takes back (a setup or slew
+# loss), so further calls are tried while they still gain.
+for {set call 2} {$call <= $::env(PROBE_HOLD_CALLS)} {incr call} {
+    set before [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+    set clock [clock seconds]
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_buffer_removal {*}$::env(PROBE_HOLD_ARGS)
+    puts "probe: hold repair call $call [expr {[clock seconds] - $clock}] s"
+    probe_timing "after hold repair call $call"
+    if {[sta::time_sta_ui [sta::total_negative_slack_cmd min]] <= $before + 1.0} {
+        break
+    }
+}
 
 set new 0
 set resized 0
@@ -84,5 +107,6 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $run_dir/reports/probe_eco_congestion.rpt
 probe_timing "after legalisation, changed nets on the global route"
 report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay min -fields {slew cap fanout} -digits 1
 report_checks -path_delay max -group_path_count 5 -format end
 report_check_types -max_slew -violators -format end

@@ -60,9 +60,9 @@ DETAILED_ROUTE_WNS_FLOOR := -1000
 DETAILED_ROUTE_ITERATIONS := 20
 
 # ECO
-# The top's stage only extracts and reports. A round costs about a whole detailed route
-# (flow/lib/eco.tcl). The ECO probe on top-b15 (make -f flow/flow.mk FLOW_BLOCK=jtx_top
-# probe-eco, runs/top_back_end.rst) found that a round would mend most slew pins (the
-# hook, flow/jtx_top/eco.tcl, frees scan_en for repair) but leave hold near -99 ps and
-# setup at the clock gates' early clock, which are for the clock tree.
-ECO_ROUNDS := 0
+# One round: the hook (flow/jtx_top/eco.tcl) repairs the scan enable's tree and calls
+# hold repair until it stops gaining, then every net is routed again, which takes about
+# as long as the detailed route. On top-b15's extraction a second call of hold repair
+# took hold from -98.6 ps to the margin (make probe-eco, runs/top_back_end.rst, Hold
+# repair to completion).
+ECO_ROUNDS := 1

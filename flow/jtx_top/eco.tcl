@@ -1,13 +1,16 @@
-# jtx_top ECO hook: electrical repair of the scan enable's tree
+# jtx_top ECO hook: scan enable repair and hold repair to completion
 #
 # Sourced by flow/lib/eco.tcl at global level in the first round, with the routed top's
 # extraction read, the fillers out and the incremental global route started, ahead of
-# repair. The SDC holds scan_en at 0 in both modes, and repair leaves a constant net
-# alone, so the tree that the placement stage built for it (flow/lib/place.tcl, which
-# frees the port the same way) is never repaired again. On top-b15's extraction the
-# tree's loads saw up to 0.409 ns of slew at the clock gates of u_egress0's FIFO
-# (sign-off, electrical), against the 0.32 ns limit. Here the port is freed, the design
-# is repaired, and the constant is set again before the stage's own repair, which times
+# repair.
+
+# Scan enable tree
+# The SDC holds scan_en at 0 in both modes, and repair leaves a constant net alone, so
+# the tree that the placement stage built for it (flow/lib/place.tcl, which frees the
+# port the same way) is never repaired again. On top-b15's extraction the tree's loads
+# saw up to 0.409 ns of slew at the clock gates of u_egress0's FIFO (sign-off,
+# electrical), against the 0.32 ns limit. Here the port is freed, the design is
+# repaired, and the constant is set again before the stage's own repair, which times
 # the function mode.
 set top_scan_enable [get_ports $::env(SCAN_ENABLE)]
 unset_case_analysis $top_scan_enable
@@ -15,3 +18,40 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_M
 set_case_analysis 0 $top_scan_enable
 puts [format "eco hook: scan enable freed for repair; %d slew and %d capacitance misses after it" \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+
+# Hold repair to completion
+# repair_timing -hold ends its call after the first buffer that it takes back for a
+# setup or slew loss, since the take-back resets its buffer count and the call reads
+# that as no progress (RSZ-0064). On top-b15's extraction one call stopped at -98.6 ps
+# and a second call reached the margin (make probe-eco PROBE_HOLD_CALLS=6), so the
+# stage's hold repair is called again while its total negative slack still improves.
+# The margin is 20 ps instead of the stage's 10, since the round routes every net
+# afresh and the clock arrivals move with the new wires.
+set eco_hold_margin 20
+set eco_hold_calls 6
+rename ::repair_timing ::eco_stock_repair_timing
+proc ::repair_timing {args} {
+    if {"-hold" ni $args} {
+        return [uplevel 1 [list ::eco_stock_repair_timing {*}$args]]
+    }
+    set index [lsearch -exact $args -hold_margin]
+    if {$index >= 0} {
+        lset args [expr {$index + 1}] $::eco_hold_margin
+    } else {
+        lappend args -hold_margin $::eco_hold_margin
+    }
+    if {"-max_buffer_percent" ni $args} {
+        lappend args -max_buffer_percent 100
+    }
+    for {set call 1} {$call <= $::eco_hold_calls} {incr call} {
+        set worst_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        set total_before [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+        uplevel 1 [list ::eco_stock_repair_timing {*}$args]
+        set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        set total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+        puts [format "eco hook: hold repair call %d, hold %.1f ps, TNS %.2f ns" $call $worst [expr {$total / 1000.0}]]
+        if {$worst >= $::eco_hold_margin - 0.5 || ($total <= $total_before + 1.0 && $worst <= $worst_before + 0.5)} {
+            break
+        }
+    }
+}
