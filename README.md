@@ -74,9 +74,14 @@ On the flow's extraction it reads setup WNS -79.9 ps (TNS -5.66 ns) and hold
 -167.1 ps and -183.4 ps. The scan shift simulation of its final netlists passes on
 the chains by lane column. The top's final stage now swaps threshold flavors
 before it writes the database (run top-b15s: setup TNS -5.66 to -2.29 ns,
-hold -115.5 to -112.3 ps, slew pins 253 to 187, on the flow's extraction). An ECO probe on top-b15 found that a round of
-repair on the routed top would leave hold near -99 ps, so the top's timing
-misses are for its clock tree (`runs/top_back_end.rst`, ECO probe on top-b15).
+hold -115.5 to -112.3 ps, slew pins 253 to 187, on the flow's extraction).
+An ECO probe on top-b15 had found hold repair on the routed top stopping near
+-99 ps. That stop is the repair command's own: it ends a call after the first
+buffer that it takes back (`RSZ-0064`), and a second call on the same
+extraction reaches the margin (`runs/top_back_end.rst`, Hold repair to
+completion). The top's ECO stage therefore now runs one round (run top-b15e,
+top-b15's route), whose hook calls hold repair until it stops gaining, at a
+20 ps margin, before every net is routed again.
 Sign-off's slack and electrical checks on top-b15s confirm the gains (setup
 endpoints 247 to 103, hold at SS -115.5 to -108.1 ps, slew pins at SS 252 to
 182; `runs/top_signoff.rst`, Top-b15s). Top-b14 itself (lane-9's views) reached global
@@ -104,8 +109,9 @@ beside the lane's patch stage, which it pushed out of memory) and `fb95053`
 (17 minutes, beside the flat measurements), `faf6557` (20 minutes, beside
 the top's detailed route of top-b14), `48d50b3` (21 minutes, the same),
 `4f6f63e` (18 minutes, beside top-b15's global placement), `2563165` (19
-minutes, beside top-b15's detailed route) and `0904140` (26 minutes, beside the
-whole sign-off run of top-b15). Placement figures are at the slow corner with ideal clocks,
+minutes, beside top-b15's detailed route), `0904140` (26 minutes, beside the
+whole sign-off run of top-b15) and `426b364` (22 minutes, beside top-b15e's
+ECO repair). Placement figures are at the slow corner with ideal clocks,
 scan flops, clock gates, 5% derates and 30 ps of setup uncertainty; tree and
 route figures load the slow and fast corners with propagated clocks. Each run
 named below has its row in `runs/runs.csv`.
@@ -271,11 +277,15 @@ named below has its row in `runs/runs.csv`.
   stage's route from scratch moves clock arrivals by 20 ps and more from run
   to run, so a rebuild need not reproduce lane-11's result; a hold buffer on
   such scan paths before routing would give margin.
-- Repair on the routed top was probed on top-b13 (`runs/top_back_end.rst`):
-  chains ahead of the three early leaves took the worst hold from -183.4 to
-  -114.6 ps, but 21,702 hold buffers then left -99.2 ps (fast-corner skew),
-  and setup repair made no progress on the clock gates' enables. The top's ECO
-  stage therefore only extracts (`ECO_ROUNDS` = 0).
+- Repair on the routed top was probed on top-b13 and top-b15
+  (`runs/top_back_end.rst`). Setup repair makes no progress on the clock
+  gates' enables. Hold repair stopped near -99 ps in both, which was read as
+  the fast corner's skew, but is the repair command ending its call after its
+  first take-back: a second call reaches the margin. The same stop cuts short
+  the clock stage's hold repair at both levels (top-b15: -76.4 ps after
+  17,074 buffers; lane-5: -37.7 ps after 2,042), which the flow's
+  `flow/lib/cts.tcl` does not yet call again, since that change rebuilds both
+  levels from their trees.
 - The top's detailed route took 2 hours 31 minutes at 14 threads on top-b13
   (18 GB peak). Since top-b14's grid (M7 straps every 5.4 um) and clock stage,
   its first iteration takes about half as much processor time again (9.5
