@@ -193,11 +193,12 @@ probe-trunk:
 # other M8 and M9 strap pitches and M7 strap widths. It saves nothing.
 PROBE_MESH_PITCH ?= 10.8
 PROBE_M7_WIDTH ?= 0.544
+PROBE_MESH_WIDTH ?= 2.0
 PROBE_NETS ?= VDD
 probe-ir:
 	@test -f $(RUN_DIR)/place.odb || { echo "probe-ir: no $(RUN_DIR)/place.odb"; exit 1; }
 	@mkdir -p $(RUN_DIR)/logs $(RUN_DIR)/ir $(RUN_DIR)/reports
-	env CORNERS=slow PROBE_MESH_PITCH=$(PROBE_MESH_PITCH) PROBE_M7_WIDTH=$(PROBE_M7_WIDTH) PROBE_NETS="$(PROBE_NETS)" \
+	env CORNERS=slow PROBE_MESH_PITCH=$(PROBE_MESH_PITCH) PROBE_MESH_WIDTH=$(PROBE_MESH_WIDTH) PROBE_M7_WIDTH=$(PROBE_M7_WIDTH) PROBE_NETS="$(PROBE_NETS)" \
 	  $(OPENROAD) scripts/top_ir_probe.tcl > $(RUN_DIR)/logs/probe_ir.log 2>&1 || { tail -20 $(RUN_DIR)/logs/probe_ir.log; exit 1; }
 	@grep '^probe\|^bumps\|Net  \|Worstcase\|Percentage' $(RUN_DIR)/logs/probe_ir.log
 

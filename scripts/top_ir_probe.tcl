@@ -2,8 +2,9 @@
 #
 # Loads the placed top, takes its power grid off (pdngen -ripup), builds the grid of
 # flow/jtx_top/pdn.tcl again with the M8 and M9 strap pitch of PROBE_MESH_PITCH (um; the
-# grid's is 10.8) and the M7 strap width of PROBE_M7_WIDTH (um; the grid's is 0.544,
-# with as much spacing), then runs the final stage hook's bump and IR section
+# grid's is 10.8), the M8 and M9 strap width of PROBE_MESH_WIDTH (um; the grid's is
+# 2.0) and the M7 strap width of PROBE_M7_WIDTH (um; the grid's is 0.544, with as much
+# spacing), then runs the final stage hook's bump and IR section
 # (flow/jtx_top/final.tcl, from "# Bump feed points") for the nets of PROBE_NETS. The
 # figures are the flow's estimate, which read 5.27% on VDD where sign-off read 2.40% for
 # top-b15's grid, so only the change between grids counts. Nothing is saved (make target
@@ -18,10 +19,11 @@ set grid [read $file]
 close $file
 set pitch $::env(PROBE_MESH_PITCH)
 set width $::env(PROBE_M7_WIDTH)
+set mesh_width $::env(PROBE_MESH_WIDTH)
 foreach {pattern replacement} [list \
         {-layer M7 -width 0.544 -spacing 0.544 -pitch 5.4} "-layer M7 -width $width -spacing $width -pitch 5.4" \
-        {-layer M8 -width 2.0 -spacing 3.4 -pitch 10.8} "-layer M8 -width 2.0 -spacing [expr {$pitch / 2 - 2.0}] -pitch $pitch" \
-        {-layer M9 -width 2.0 -spacing 3.4 -pitch 10.8} "-layer M9 -width 2.0 -spacing [expr {$pitch / 2 - 2.0}] -pitch $pitch"] {
+        {-layer M8 -width 2.0 -spacing 3.4 -pitch 10.8} "-layer M8 -width $mesh_width -spacing [expr {$pitch / 2 - $mesh_width}] -pitch $pitch" \
+        {-layer M9 -width 2.0 -spacing 3.4 -pitch 10.8} "-layer M9 -width $mesh_width -spacing [expr {$pitch / 2 - $mesh_width}] -pitch $pitch"] {
     if {[string first $pattern $grid] < 0} {
         error "probe: '$pattern' is not in flow/jtx_top/pdn.tcl"
     }
@@ -30,7 +32,7 @@ foreach {pattern replacement} [list \
 eval $grid
 pdngen
 global_connect
-puts "probe: M8 and M9 straps every $pitch um, M7 straps $width um wide"
+puts "probe: M8 and M9 straps $mesh_width um wide every $pitch um, M7 straps $width um wide"
 
 set file [open $::env(FLOW_DIR)/jtx_top/final.tcl]
 set hook [read $file]
