@@ -24,10 +24,12 @@ puts [format "eco hook: scan enable freed for repair; %d slew and %d capacitance
 # setup or slew loss, since the take-back resets its buffer count and the call reads
 # that as no progress (RSZ-0064). On top-b15's extraction one call stopped at -98.6 ps
 # and a second call reached the margin (make probe-eco PROBE_HOLD_CALLS=6), so the
-# stage's hold repair is called again while its total negative slack still improves.
-# The margin is 20 ps instead of the stage's 10, since the round routes every net
-# afresh and the clock arrivals move with the new wires.
-set eco_hold_margin 20
+# stage's hold repair is called again while its worst or total slack still improves.
+# A margin of 20 ps, against the new wires' move of the clock arrivals, took 45,967
+# new or resized cells on top-b15 and left the incremental global route in maze
+# routing for over 50 minutes, so the margin stays at the stage's 10 ps (26,615 cells
+# in the probe).
+set eco_hold_margin 10
 set eco_hold_calls 6
 rename ::repair_timing ::eco_stock_repair_timing
 proc ::repair_timing {args} {

@@ -80,8 +80,8 @@ An ECO probe on top-b15 had found hold repair on the routed top stopping near
 buffer that it takes back (`RSZ-0064`), and a second call on the same
 extraction reaches the margin (`runs/top_back_end.rst`, Hold repair to
 completion). The top's ECO stage therefore now runs one round (run top-b15e,
-top-b15's route), whose hook calls hold repair until it stops gaining, at a
-20 ps margin, before every net is routed again.
+top-b15's route), whose hook calls hold repair until it stops gaining, before
+every net is routed again.
 Sign-off's slack and electrical checks on top-b15s confirm the gains (setup
 endpoints 247 to 103, hold at SS -115.5 to -108.1 ps, slew pins at SS 252 to
 182; `runs/top_signoff.rst`, Top-b15s). Top-b14 itself (lane-9's views) reached global
