@@ -216,8 +216,11 @@ named below has its row in `runs/runs.csv`.
 - The top's power grid, probed on top-b15's placement (`make -f flow/flow.mk
   FLOW_BLOCK=jtx_top probe-ir PROBE_MESH_PITCH=5.4`, the flow's estimate):
   M8 and M9 straps of each net every 5.4 um instead of 10.8 take the estimated
-  drop on VDD from 5.27% to 3.24%, which would put sign-off's 2.40% near 1.5%
-  (`runs/top_back_end.rst`, Power grid: a probe of a denser mesh). Not built.
+  drop on VDD from 5.27% to 3.24%, but those 2.0 um straps stand 0.7 um apart,
+  where the kit's deck asks 1.0 um (M8.S.8, M9.S.8). Straps of 1.6 um every
+  5.4 um keep 1.1 um and read 3.70%, which would put sign-off's 2.40% near
+  1.7% (`runs/top_back_end.rst`, Power grid: a probe of a denser mesh). Not
+  built.
 - The top's static IR drop on top-b15 is 2.40% on VDD and 2.49% on VSS
   against the 2% limit (`signoff --only ir`), with the specification's 50 um
   bumps (81 VDD and 80 VSS; until commit `7e465da` the flow and
