@@ -57,3 +57,29 @@ proc ::repair_timing {args} {
         }
     }
 }
+
+# Incremental global route before the wires come off
+# The stage takes every wire off and then ends the incremental global route, which on
+# top-b15e was still maze routing after 50 minutes (twice), where the probe, which
+# keeps the wires, ended it in minutes after the same edits. The global routes do not
+# depend on the detailed wires, so the route is ended at the first wire removal, and
+# the stage's own end call is skipped.
+set ::eco_global_route_ended 0
+rename ::odb::dbWire_destroy ::eco_stock_wire_destroy
+proc ::odb::dbWire_destroy {wire} {
+    if {!$::eco_global_route_ended} {
+        set ::eco_global_route_ended 1
+        set clock [clock seconds]
+        ::eco_stock_global_route -end_incremental -congestion_report_file $::run_dir/reports/eco_congestion_1.rpt
+        puts "eco hook: incremental global route ended ahead of the wire removal in [expr {[clock seconds] - $clock}] s"
+    }
+    ::eco_stock_wire_destroy $wire
+}
+rename ::global_route ::eco_stock_global_route
+proc ::global_route {args} {
+    if {"-end_incremental" in $args && $::eco_global_route_ended} {
+        puts "eco hook: incremental global route already ended"
+        return
+    }
+    uplevel 1 [list ::eco_stock_global_route {*}$args]
+}
