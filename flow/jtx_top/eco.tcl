@@ -60,8 +60,8 @@ proc ::repair_timing {args} {
 
 # Incremental global route before the wires come off
 # The stage takes every wire off and then ends the incremental global route, which on
-# top-b15e was still maze routing after 50 minutes (twice), where the probe, which
-# keeps the wires, ended it in minutes after the same edits. The global routes do not
+# top-b15e was still maze routing after 50 minutes, where the probe, which keeps the
+# wires, ended it in minutes after edits of the same size. The global routes do not
 # depend on the detailed wires, so the route is ended at the first wire removal, and
 # the stage's own end call is skipped.
 set ::eco_global_route_ended 0
