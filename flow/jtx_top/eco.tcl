@@ -63,15 +63,22 @@ proc ::repair_timing {args} {
 # top-b15e was still maze routing after 50 minutes, where the probe, which keeps the
 # wires, ended it in minutes after edits of the same size. The global routes do not
 # depend on the detailed wires, so the route is ended at the first wire removal, and
-# the stage's own end call is skipped.
+# the stage's own end call is skipped. Ending it takes some nets' wires off itself, so
+# the wire in hand is read again from its net afterwards (a stale one crashed the stage
+# in dbWire::destroy).
 set ::eco_global_route_ended 0
 rename ::odb::dbWire_destroy ::eco_stock_wire_destroy
 proc ::odb::dbWire_destroy {wire} {
     if {!$::eco_global_route_ended} {
         set ::eco_global_route_ended 1
+        set net [$wire getNet]
         set clock [clock seconds]
         ::eco_stock_global_route -end_incremental -congestion_report_file $::run_dir/reports/eco_congestion_1.rpt
         puts "eco hook: incremental global route ended ahead of the wire removal in [expr {[clock seconds] - $clock}] s"
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            return
+        }
     }
     ::eco_stock_wire_destroy $wire
 }
