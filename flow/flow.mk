@@ -209,10 +209,11 @@ probe-ir:
 PROBE_HOLD_ARGS ?=
 PROBE_HOLD_CALLS ?= 1
 PROBE_CLOCK_REBALANCE ?= 0
+PROBE_GATE_SKEW ?= 0
 probe-eco:
 	@test -f $(RUN_DIR)/eco.odb -a -f $(RUN_DIR)/eco.spef || { echo "probe-eco: no $(RUN_DIR)/eco.odb or eco.spef"; exit 1; }
 	@mkdir -p $(RUN_DIR)/logs $(RUN_DIR)/reports
-	env CORNERS="$(CLOSING_CORNERS)" PROBE_HOLD_ARGS="$(PROBE_HOLD_ARGS)" PROBE_CLOCK_REBALANCE=$(PROBE_CLOCK_REBALANCE) PROBE_HOLD_CALLS=$(PROBE_HOLD_CALLS) $(OPENROAD) scripts/top_eco_probe.tcl > $(RUN_DIR)/logs/probe_eco.log 2>&1 \
+	env CORNERS="$(CLOSING_CORNERS)" PROBE_HOLD_ARGS="$(PROBE_HOLD_ARGS)" PROBE_CLOCK_REBALANCE=$(PROBE_CLOCK_REBALANCE) PROBE_HOLD_CALLS=$(PROBE_HOLD_CALLS) PROBE_GATE_SKEW=$(PROBE_GATE_SKEW) $(OPENROAD) scripts/top_eco_probe.tcl > $(RUN_DIR)/logs/probe_eco.log 2>&1 \
 	  || { tail -20 $(RUN_DIR)/logs/probe_eco.log; exit 1; }
 	@grep '^probe\|^eco hook' $(RUN_DIR)/logs/probe_eco.log
 

@@ -9,7 +9,8 @@
 # on the global route's estimate. It saves nothing (make target probe-eco).
 # PROBE_HOLD_ARGS adds options to the hold repair, PROBE_HOLD_CALLS calls it again while
 # it gains, and PROBE_CLOCK_REBALANCE=1 trims the spine's clock chains on the routed
-# arrivals first (scripts/clock_rebalance.tcl).
+# arrivals first (scripts/clock_rebalance.tcl). PROBE_GATE_SKEW=1 delays the clock of
+# each gate whose enable misses setup (scripts/gate_skew.tcl).
 source $::env(FLOW_DIR)/lib/setup.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 source $::env(FLOW_DIR)/lib/clocks.tcl
@@ -48,6 +49,11 @@ if {$::env(PROBE_CLOCK_REBALANCE)} {
     rebalance_clock
     puts "probe: clock rebalance [expr {[clock seconds] - $clock}] s"
     probe_timing "after clock rebalance (edited clock nets unextracted)"
+}
+if {$::env(PROBE_GATE_SKEW)} {
+    source scripts/gate_skew.tcl
+    skew_gates
+    probe_timing "after gate skew (edited clock nets unextracted)"
 }
 set status [dict create]
 foreach inst [$block getInsts] {

@@ -63,9 +63,8 @@ proc ::repair_timing {args} {
 # top-b15e was still maze routing after 50 minutes, where the probe, which keeps the
 # wires, ended it in minutes after edits of the same size. The global routes do not
 # depend on the detailed wires, so the route is ended at the first wire removal, and
-# the stage's own end call is skipped. Ending it takes some nets' wires off itself, so
-# the wire in hand is read again from its net afterwards (a stale one crashed the stage
-# in dbWire::destroy).
+# the stage's own end call is skipped. The wire in hand did not survive that call (the
+# stage crashed in dbWire::destroy), so it is read again from its net afterwards.
 set ::eco_global_route_ended 0
 rename ::odb::dbWire_destroy ::eco_stock_wire_destroy
 proc ::odb::dbWire_destroy {wire} {
