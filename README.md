@@ -79,13 +79,31 @@ An ECO probe on top-b15 had found hold repair on the routed top stopping near
 -99 ps. That stop is the repair command's own: it ends a call after the first
 buffer that it takes back (`RSZ-0064`), and a second call on the same
 extraction reaches the margin (`runs/top_back_end.rst`, Hold repair to
-completion). The top's ECO stage therefore now runs one round (run top-b15e,
-top-b15's route), whose hook calls hold repair until it stops gaining, before
-every net is routed again.
+completion). The top's ECO stage therefore now runs one round, whose hook
+calls hold repair until it stops gaining, before every net is routed again.
+On top-b15's extraction that round's repair reads setup -79.9 ps and hold
++10.0 ps, with 27,340 cells new or resized. Its detailed route (run top-b15e,
+started 09:24 UTC at commit `5c591f6`) had not ended at the time of this
+commit, so top-b15e has no routed figures yet. Two earlier starts of the
+round were stopped: with a 20 ps hold margin it added 45,967 cells and its
+incremental global route, which followed the removal of every wire, was still
+maze routing after 50 minutes; the hook now ends that route ahead of the
+wire removal (19 s).
 Sign-off's slack and electrical checks on top-b15s confirm the gains (setup
 endpoints 247 to 103, hold at SS -115.5 to -108.1 ps, slew pins at SS 252 to
 182; `runs/top_signoff.rst`, Top-b15s). Top-b14 itself (lane-9's views) reached global
 route only: its detailed route did not end within its session.
+
+Two probes point at the top's next changes (`runs/top_back_end.rst`). Clock
+gates whose enables miss setup, given a chain of buffers ahead of their clock
+pin within what their registers' launch paths allow, take setup after repair
+from -75.2 to -20.6 ps on top-b15's extraction, with hold at the margin (Clock
+gate skew on the routed top). A trial of the clock stage with gates that drive
+their registers, an SLVT trunk and repeated hold repair (top-b16t, not kept)
+ended the clock stage at -54.5 ps and +2.5 ps, but read -110.3 ps at global
+route, where the record FIFO of station 3 came 138 ps before its launching
+register: the spine is still balanced by short chains of `BUFx2` on placement
+estimates that routing does not keep.
 
 The whole `signoff` run at the top on top-b15 (commit `4fc6741`,
 `runs/top_signoff.rst`, Whole run on top-b15) reached a verdict, the first at
