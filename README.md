@@ -81,8 +81,8 @@ buffer that it takes back (`RSZ-0064`), and a second call on the same
 extraction reaches the margin (`runs/top_back_end.rst`, Hold repair to
 completion). The top's ECO stage therefore now runs one round, whose hook
 calls hold repair until it stops gaining, before every net is routed again.
-On top-b15's extraction that round's repair reads setup -79.9 ps and hold
-+10.0 ps, with 27,340 cells new or resized. Its detailed route (run top-b15e,
+On top-b15's extraction that round's setup repair left -79.9 ps, and its
+second hold repair call reached +10.0 ps, with 27,340 cells new or resized. Its detailed route (run top-b15e,
 started 09:24 UTC at commit `5c591f6`) had not ended at the time of this
 commit, so top-b15e has no routed figures yet. Two earlier starts of the
 round were stopped: with a 20 ps hold margin it added 45,967 cells and its
