@@ -82,9 +82,11 @@ extraction reaches the margin (`runs/top_back_end.rst`, Hold repair to
 completion). The top's ECO stage therefore now runs one round, whose hook
 calls hold repair until it stops gaining, before every net is routed again.
 On top-b15's extraction that round's setup repair left -79.9 ps, and its
-second hold repair call reached +10.0 ps, with 27,340 cells new or resized. Its detailed route (run top-b15e,
-started 09:24 UTC at commit `5c591f6`) had not ended at the time of this
-commit, so top-b15e has no routed figures yet. Two earlier starts of the
+second hold repair call reached +10.0 ps, with 27,340 cells new or resized
+(run top-b15e, commit `5c591f6`). Its detailed route ended its first
+iteration after 87 minutes with 43,595 violations (top-b15's: 56 minutes,
+29,493), so the rest would have run past the working session, and it was
+stopped: top-b15e has no routed figures. Two earlier starts of the
 round were stopped: with a 20 ps hold margin it added 45,967 cells and its
 incremental global route, which followed the removal of every wire, was still
 maze routing after 50 minutes; the hook now ends that route ahead of the
@@ -93,6 +95,12 @@ Sign-off's slack and electrical checks on top-b15s confirm the gains (setup
 endpoints 247 to 103, hold at SS -115.5 to -108.1 ps, slew pins at SS 252 to
 182; `runs/top_signoff.rst`, Top-b15s). Top-b14 itself (lane-9's views) reached global
 route only: its detailed route did not end within its session.
+
+The committed top flow now holds the ECO round, which no run has yet taken
+through its detailed route. `make` at this commit reruns the top's ECO stage
+(about six hours at 12 threads by top-b15e's first iteration) before the
+final stage. Every routed figure of the top below is top-b15's (flow of commit
+`5a56823`) or top-b15s's (final stage of commit `de1cbbd`).
 
 Two probes point at the top's next changes (`runs/top_back_end.rst`). Clock
 gates whose enables miss setup, given a chain of buffers ahead of their clock
@@ -128,8 +136,8 @@ beside the lane's patch stage, which it pushed out of memory) and `fb95053`
 the top's detailed route of top-b14), `48d50b3` (21 minutes, the same),
 `4f6f63e` (18 minutes, beside top-b15's global placement), `2563165` (19
 minutes, beside top-b15's detailed route), `0904140` (26 minutes, beside the
-whole sign-off run of top-b15) and `426b364` (22 minutes, beside top-b15e's
-ECO repair). Placement figures are at the slow corner with ideal clocks,
+whole sign-off run of top-b15), `426b364` (22 minutes, beside top-b15e's
+ECO repair) and `c6e2d75` (30 minutes, beside top-b15e's detailed route). Placement figures are at the slow corner with ideal clocks,
 scan flops, clock gates, 5% derates and 30 ps of setup uncertainty; tree and
 route figures load the slow and fast corners with propagated clocks. Each run
 named below has its row in `runs/runs.csv`.
