@@ -111,7 +111,12 @@ their registers, an SLVT trunk and repeated hold repair (top-b16t, not kept)
 ended the clock stage at -54.5 ps and +2.5 ps, but read -110.3 ps at global
 route, where the record FIFO of station 3 came 138 ps before its launching
 register: the spine is still balanced by short chains of `BUFx2` on placement
-estimates that routing does not keep.
+estimates that routing does not keep. Holding clock nets to M5 and above made
+that worse (top-b17t, -239.8 ps at global route). Gate skew applied in the
+clock stage of the committed tree, with repeated hold repair (top-b18t), gave
+the top's best global route (-47.2 ps, TNS -0.98 ns, hold -35.0 ps), but its
+latest spine register came 222 ps later than top-b15's, against a skew
+target of 100 ps that is already missed, so it is not in the flow.
 
 The whole `signoff` run at the top on top-b15 (commit `4fc6741`,
 `runs/top_signoff.rst`, Whole run on top-b15) reached a verdict, the first at
