@@ -106,7 +106,7 @@ Two probes point at the top's next changes (`runs/top_back_end.rst`). Clock
 gates whose enables miss setup, given a chain of buffers ahead of their clock
 pin within what their registers' launch paths allow, take setup after repair
 from -75.2 to -20.6 ps on top-b15's extraction, with hold at the margin (Clock
-gate skew on the routed top). A trial of the clock stage with gates that drive
+gate skew on the routed top), but the skew delays the gates' registers too. A trial of the clock stage with gates that drive
 their registers, an SLVT trunk and repeated hold repair (top-b16t, not kept)
 ended the clock stage at -54.5 ps and +2.5 ps, but read -110.3 ps at global
 route, where the record FIFO of station 3 came 138 ps before its launching
