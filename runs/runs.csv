@@ -48,5 +48,5 @@ top-b15-whole,jtx_top,fc2dffb; top-b15 (5a56823 flow) with lane-11; signoff run 
 top-b15-hold-probe,jtx_top,fc2dffb; top-b15 ECO-stage database and SPEF through make probe-eco (426b364) with a routed clock rebalance and hold repair called again while it gains (6 threads),ECO probe (repair and legalisation only; changed nets on the global route estimate; not routed),-75.2,-4604,10.0,0 (global route),not routed,,,,top_back_end.rst
 top-b16t,jtx_top,426b364 in a second checkout (not kept): top-b15 placement; clock hook from scripts/gate_drive_hook.py (ICGx5 SLVT gates of 24) with an SLVT trunk; clock-stage hold repair called until it stops gaining; 3 threads,global route (trial; not kept),-110.3,-75828.9,-39.2,0,not routed,13150,76.4,2.0,top_back_end.rst
 top-b15e,jtx_top,fc2dffb; top-b15 routed database through the ECO stage of 5c591f6 (one round: scan enable repair; hold repair called until it stops gaining; incremental global route ended before the wire removal) at 12 threads,ECO round repaired (setup -79.9 ps; hold +10.0 ps; 27340 cells new or resized); detailed route stopped after its first iteration (87 minutes),-79.9,,10.0,not reported (incremental global route),43595 after iteration 0 (stopped),,,,top_back_end.rst
-top-b17t,jtx_top,19fee60 in a second checkout (not kept): top-b16t's clock hook with MIN_CLOCK_ROUTING_LAYER M5; 8 threads,global route (trial; not kept),-239.8,-75809.7,-62.4,0,not routed,13179,76.4,1.9,top_back_end.rst
+top-b17t,jtx_top,c6e2d75 in a second checkout (not kept): top-b16t's clock hook with MIN_CLOCK_ROUTING_LAYER M5; 8 threads,global route (trial; not kept),-239.8,-75809.7,-62.4,0,not routed,13179,76.4,1.9,top_back_end.rst
 top-b18t,jtx_top,19fee60 in a second checkout (not kept): committed clock hook with gate skew (scripts/gate_skew.tcl) ahead of setup repair and hold repair called until it stops gaining; 6 threads,global route (trial; not kept),-47.2,-975.2,-35.0,0,not routed,14998,76.8,1.3,top_back_end.rst
