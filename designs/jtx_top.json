@@ -51,6 +51,7 @@
       "+test=kinds +seed=2",
       "+test=latency +seed=1",
       "+test=config +seed=1",
+      "+test=config_pairing +seed=1",
       "+test=backpressure +seed=1",
       "+test=wrap +seed=1",
       "+test=reset +seed=1",

@@ -101,6 +101,11 @@ KLEN_FULL = 25
 KLEN_NONE = 26
 KLEN_SHORT = 27
 
+# Config pairing: an entry whose key spans both halves, and an entry only ever given a lone low half
+PAIRED = 44
+LONE_HALF = 201
+PAIRED_NAME_LENGTH = 17
+
 ALL_ONES = (1 << 64) - 1
 
 
@@ -219,6 +224,13 @@ class Case:
             self.entries[index] = halves
         return stream.position()
 
+    def config_half(self, index, half, payload, gap=0, wait=None):
+        """A config message of one record, which breaks the pairing rule."""
+        stream = self.streams[0]
+        records = [jm.pack_record(jm.CONFIG, index, payload, mfirst=1, mlast=1, half=half)]
+        self._add_records(stream, records, self._controls(records, gap=gap, wait=wait), 0, [])
+        return stream.position()
+
     def barrier(self, streams=(1, 2, 3)):
         """Short stream 0 messages, each offered once one stream's messages so far have left egress."""
         start = self.streams[0].position()
@@ -332,7 +344,7 @@ class Case:
         parts = []
         for stream in self.streams:
             parts.append("%d/%d/%d" % (len(stream.words), len(stream.messages), len(stream.text)))
-        return "%-12s records/messages/bytes per stream %s" % (self.name, " ".join(parts))
+        return "%-14s records/messages/bytes per stream %s" % (self.name, " ".join(parts))
 
 
 # Setup shared by every case
@@ -693,6 +705,61 @@ def case_config():
     return case
 
 
+def paired_name(rng, previous=None):
+    """A 17-letter name, so that its key text is 20 bytes and both halves hold key bytes."""
+    letters = "abcdefghijklmnopqrstuvwxyz0123456789_"
+    while True:
+        name = "".join(rng.choice(letters) for _ in range(PAIRED_NAME_LENGTH))
+        if previous is None or (name[:15] != previous[:15] and name[15:] != previous[15:]):
+            return name
+
+
+def case_config_pairing():
+    case = Case("config_pairing", "a lone low half on stream 0, then a pair split by 1 to 13 idle cycles, "
+                "against three-record messages on streams 1 to 3", 8000)
+    rng = case.rng
+    name = paired_name(rng)
+    entries = base_entries()
+    entries[PAIRED] = jm.entry_halves(jm.key_text(name), False, jm.INT)
+    wait, settle_gap = setup(case, entries)
+
+    def uses(value):
+        return (jm.scalar(jm.INT, PAIRED, value) + jm.scalar(jm.INT, ID, value + 1)
+                + jm.scalar(jm.INT, PAIRED, value + 2))
+
+    for split in range(1, 14):
+        new_name = paired_name(rng, name)
+        new_entry = jm.entry_halves(jm.key_text(new_name), False, jm.INT)
+
+        # stream 0 on the old entry
+        for number in range(2):
+            case.send(0, uses(1000 * split + number))
+
+        # The lone half comes 8 messages into stream 1 and the pair 15 cycles after it, both while
+        # streams 1 to 3 are inside messages. Streams 2 and 3 start one and two cycles later, so the
+        # three stations meet the pair at different records of their messages.
+        stream1_start = case.streams[1].position()
+        case.config_half(LONE_HALF, 0, rng.randrange(1 << 128), wait=(WAIT_TAKEN, 1, stream1_start + 24))
+        rewrite = case.config({PAIRED: new_entry}, gap=14, split=split)
+
+        # stream 0 on the new entry, one message on each lane
+        for number in range(2):
+            case.send(0, uses(1000 * split + 10 + number))
+
+        # streams 1 to 3 back to back, each message on the old entry or the new one
+        for s in (1, 2, 3):
+            for number in range(40):
+                first = number == 0
+                case.send(s, uses(1000 * split + 100 * s + 3 * number),
+                          gap=settle_gap + s - 1 if first else 0, wait=wait if first else None,
+                          other={PAIRED: new_entry})
+
+        case.settle()
+        wait = (WAIT_TAKEN, 0, rewrite)
+        name = new_name
+    return case
+
+
 def case_backpressure():
     case = Case("backpressure", "egress held low through messages longer than the 16 KB ring, then released",
                 16000)
@@ -899,6 +966,7 @@ def build_cases():
         case_kinds(),
         case_latency(),
         case_config(),
+        case_config_pairing(),
         case_backpressure(),
         case_wrap(),
         case_reset(),
@@ -913,6 +981,7 @@ RUNS = [
     "+test=kinds +seed=2",
     "+test=latency +seed=1",
     "+test=config +seed=1",
+    "+test=config_pairing +seed=1",
     "+test=backpressure +seed=1",
     "+test=wrap +seed=1",
     "+test=reset +seed=1",

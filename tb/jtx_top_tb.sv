@@ -855,6 +855,8 @@ module jtx_top_tb;
             int end_offset;
             logic beat_primary;
             logic beat_other;
+            logic beat_either;
+            string verdict;
 
             count = popcount32(egress_tkeep[S]);
             if (egress_tkeep[S] == 0 || ((33'(egress_tkeep[S]) + 33'd1) & 33'(egress_tkeep[S])) != 0) begin
@@ -901,6 +903,7 @@ module jtx_top_tb;
             end
             beat_primary = 1'b1;
             beat_other = has_other;
+            beat_either = has_other;
             for (int i = 0; i < count; i++) begin
                 logic [7:0] b;
                 b = egress_tdata[S][8 * i +: 8];
@@ -910,14 +913,21 @@ module jtx_top_tb;
                 if (has_other && b != text_byte(S, other_start + message_position + i)) begin
                     beat_other = 1'b0;
                 end
+                if (b != text_byte(S, start + message_position + i) &&
+                    b != text_byte(S, other_start + message_position + i)) begin
+                    beat_either = 1'b0;
+                end
             end
             if ((primary_match || other_match) && !(primary_match && beat_primary) &&
                 !(other_match && beat_other)) begin
                 int from;
                 from = message_position;
+                verdict = "differ";
+                if (beat_primary || beat_other || beat_either) begin
+                    verdict = "mix the old and the new entry";
+                end
                 fail($sformatf("egress%0d message %0d bytes %0d to %0d %s\n  got      %s\n  expected %s%s", S,
-                    message_index, from, from + count - 1,
-                    (beat_primary || beat_other) ? "mix the old and the new entry" : "differ",
+                    message_index, from, from + count - 1, verdict,
                     show_bytes(egress_tdata[S], count), show_expected(S, start + from, count),
                     has_other ? {"\n  or       ", show_expected(S, other_start + from, count)} : ""));
             end
