@@ -11,6 +11,7 @@ module jtx_fifo #(
     input  logic             pop,
     output logic [WIDTH-1:0] head,
     output logic             head_valid,
+    output logic [WIDTH-1:0] second,
     output logic             two_or_more
 );
 
@@ -44,8 +45,10 @@ module jtx_fifo #(
     // Read as an AND-OR over the one-hot select
     always_comb begin
         head = '0;
+        second = '0;
         for (int i = 0; i < DEPTH; i++) begin
             head = head | (entry[i] & {WIDTH{read_select[i]}});
+            second = second | (entry[i] & {WIDTH{read_select[(i + DEPTH - 1) % DEPTH]}});
         end
     end
 

@@ -3,7 +3,8 @@
 // whole messages of text back in the same turn, so text leaves in the order
 // the records came in. Descriptor writes go into both lanes as back-to-back
 // pairs between two messages, taken in band on stream 0 and from the
-// broadcast span elsewhere.
+// broadcast span elsewhere. A half 0 is paired only with the half 1 of the
+// same index pushed right behind it, and otherwise goes on alone.
 module jtx_station #(
     parameter bit CONFIG_IN_BAND = 1'b0,
     parameter int SPAN_STAGES = 1,
@@ -41,14 +42,18 @@ module jtx_station #(
 
     localparam logic [3:0] KIND_CONFIG = 4'd11;
     localparam int TEXT_COUNT_BITS = $clog2(TEXT_CREDITS + 1);
+    localparam int RECORD_WIDTH = CONFIG_IN_BAND ? 151 : 150;
 
     // Record span and FIFO
-    logic         arriving_valid;
-    logic [149:0] arriving_record;
-    logic [149:0] head;
-    logic         head_valid;
-    logic         head_pair;
-    logic         record_pop;
+    logic                    arriving_valid;
+    logic [149:0]            arriving_record;
+    logic [RECORD_WIDTH-1:0] record_push_data;
+    logic [RECORD_WIDTH-1:0] record_head;
+    logic [RECORD_WIDTH-1:0] record_second;
+    logic [149:0]            head;
+    logic                    head_valid;
+    logic                    head_more;
+    logic                    record_pop;
 
     jtx_span #(
         .WIDTH     (150),
@@ -64,44 +69,74 @@ module jtx_station #(
     );
 
     jtx_fifo #(
-        .WIDTH (150),
+        .WIDTH (RECORD_WIDTH),
         .DEPTH (RECORD_CREDITS)
     ) u_record_fifo (
         .clk         (clk),
         .rst_n       (rst_n),
         .scan_en     (scan_en),
         .push        (arriving_valid),
-        .push_data   (arriving_record),
+        .push_data   (record_push_data),
         .pop         (record_pop),
-        .head        (head),
+        .head        (record_head),
         .head_valid  (head_valid),
-        .two_or_more (head_pair)
+        .second      (record_second),
+        .two_or_more (head_more)
     );
 
     logic head_config;
     logic head_mlast;
 
+    assign head = record_head[149:0];
     assign head_config = (head[144:141] == KIND_CONFIG);
     assign head_mlast = head[148];
 
     // Config source
+    // A pushed record that is the half 1 of the half 0 pushed just before it
+    // carries a closing tag, so the pop side reads one bit of the entry behind
+    // the head instead of comparing indices on the insert path.
     logic         source_valid;
-    logic         source_pair;
+    logic         source_more;
+    logic         source_closes;
     logic [136:0] source;
     logic         source_half;
     logic         boundary;
     logic         insert;
     logic         in_message;
+    logic         open_half;
+    logic [7:0]   open_index;
 
     if (CONFIG_IN_BAND) begin : g_in_band
+        logic arriving_config;
+        logic arriving_closes;
+
+        assign arriving_config = (arriving_record[144:141] == KIND_CONFIG);
+        assign arriving_closes = arriving_config && arriving_record[149] && open_half
+                                 && (arriving_record[140:133] == open_index);
+        assign record_push_data = {arriving_closes, arriving_record};
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                open_half <= 1'b0;
+                open_index <= '0;
+            end else if (arriving_valid) begin
+                open_half <= arriving_config && !arriving_record[149];
+                open_index <= arriving_record[140:133];
+            end
+        end
+
         assign source_valid = head_valid && head_config;
-        assign source_pair = head_pair;
+        assign source_more = head_more;
+        assign source_closes = record_second[150];
         assign source = {head[149], head[140:133], head[127:0]};
         assign boundary = 1'b1;
         assign config_credit = 1'b0;
     end else begin : g_broadcast
         logic         config_arriving_valid;
         logic [136:0] config_arriving;
+        logic         config_arriving_closes;
+        logic [137:0] config_head;
+        logic [137:0] config_second;
 
         jtx_span #(
             .WIDTH     (137),
@@ -116,21 +151,38 @@ module jtx_station #(
             .out_data  (config_arriving)
         );
 
+        assign config_arriving_closes = config_arriving[136] && open_half
+                                        && (config_arriving[135:128] == open_index);
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                open_half <= 1'b0;
+                open_index <= '0;
+            end else if (config_arriving_valid) begin
+                open_half <= !config_arriving[136];
+                open_index <= config_arriving[135:128];
+            end
+        end
+
         jtx_fifo #(
-            .WIDTH (137),
+            .WIDTH (138),
             .DEPTH (CONFIG_CREDITS)
         ) u_config_fifo (
             .clk         (clk),
             .rst_n       (rst_n),
             .scan_en     (scan_en),
             .push        (config_arriving_valid),
-            .push_data   (config_arriving),
+            .push_data   ({config_arriving_closes, config_arriving}),
             .pop         (insert),
-            .head        (source),
+            .head        (config_head),
             .head_valid  (source_valid),
-            .two_or_more (source_pair)
+            .second      (config_second),
+            .two_or_more (source_more)
         );
 
+        assign record_push_data = arriving_record;
+        assign source = config_head[136:0];
+        assign source_closes = config_second[137];
         assign boundary = !in_message;
 
         always_ff @(posedge clk) begin
@@ -146,8 +198,9 @@ module jtx_station #(
 
     // Demux and insertion control
     // A pair starts only once both halves are here, so a late high half on
-    // stream 0 never holds this stream back. A lone high half goes on by
-    // itself to avoid a hang.
+    // stream 0 never holds this stream back. A lone half of either kind goes
+    // on by itself to avoid a hang and to keep it from taking the next
+    // entry's half 0 as its partner.
     logic         skid_valid;
     logic         pairing;
     logic         parity;
@@ -159,7 +212,7 @@ module jtx_station #(
     logic [149:0] push_record;
     logic [149:0] config_record;
 
-    assign start_pair = !pairing && source_valid && (source_half || source_pair) && boundary;
+    assign start_pair = !pairing && source_valid && (source_half || source_more) && boundary;
     assign finish_pair = pairing && source_valid;
     assign insert = (start_pair || finish_pair) && !skid_valid;
 
@@ -185,7 +238,7 @@ module jtx_station #(
             record_credit <= 1'b0;
         end else begin
             if (insert) begin
-                pairing <= start_pair && !source_half;
+                pairing <= start_pair && !source_half && source_closes;
             end else if (send_data) begin
                 pairing <= 1'b0;
             end
