@@ -54,7 +54,7 @@ Floorplan and pins
    * - top outline
      - 1168.99 x 375.30 um, four columns of two lanes about a 70 um spine
    * - ingress, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
-     - west edge, on M4 and M6, over the spine and 40 um beyond it
+     - west edge, on M4 and M6, spread over the spine's height
    * - egress
      - east edge, on M4 and M6
    * - ``clk``
@@ -62,7 +62,7 @@ Floorplan and pins
    * - signal routing
      - M1 to M7 (lanes M1 to M6, crossed by the top only on M7)
    * - supply
-     - M8 and M9 mesh, 1.6 um straps on a 10.8 um pitch
+     - M8 and M9 mesh, 2.0 um straps on a 10.8 um pitch
 
 The west edge is meant to abut the packet parser, whose output registers face
 the ingress ports. The egress ports face the DMA queues across the die, which

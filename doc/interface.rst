@@ -25,7 +25,7 @@ Port                       Dir   Bits  Meaning
 ``ingress{s}_valid``       in    1     record present
 ``ingress{s}_ready``       out   1     record accepted at this edge if valid
 ``egress{s}_tdata``        out   256   text bytes, byte 0 in bits 7:0
-``egress{s}_tkeep``        out   32    valid bytes, always a run from byte 0
+``egress{s}_tkeep``        out   32    valid bytes, a run of 1 to 32 from byte 0
 ``egress{s}_tlast``        out   1     beat holds the last byte of a message
 ``egress{s}_tuser``        out   1     message needs software attention
 ``egress{s}_tvalid``       out   1     beat present
@@ -44,7 +44,8 @@ Lane ports
 
 ``jtx_lane`` sees one record bus and one text bus. Both sides of every lane
 port are registered at the station, so the lane is timed the same way in all
-eight placements.
+eight placements. At a lane, config records may come without message flags,
+and their flags are ignored.
 
 =====================  ====  ====  ==========================================
 Port                   Dir   Bits  Meaning
@@ -55,7 +56,7 @@ Port                   Dir   Bits  Meaning
 ``rec_valid``          in    1     record present
 ``rec_ready``          out   1     record accepted at this edge if valid
 ``text_tdata``         out   256   text bytes, byte 0 in bits 7:0
-``text_tkeep``         out   32    valid bytes, a run from byte 0
+``text_tkeep``         out   32    valid bytes, a run of 1 to 32 from byte 0
 ``text_tlast``         out   1     beat holds the last byte of a message
 ``text_tuser``         out   1     message needs software attention
 ``text_valid``         out   1     beat present (held until taken)
@@ -105,7 +106,7 @@ Bits       Field         Meaning
 10          CLOSE   closes the innermost nested message
 11          CONFIG  descriptor write (stream 0 only)
 12          EMPTY   a message with no fields
-13 to 15    --      reserved, printed as ``null``
+13 to 15    --      reserved, printed as a field whose value is ``null``
 ==========  ======  =========================================================
 
 The proto3 JSON mapping quotes 64-bit integers, and parsers accept quoted
@@ -125,7 +126,8 @@ Source rules
 ~~~~~~~~~~~~
 
 The source must keep these rules. The text is undefined where one is
-broken, and the design never hangs because of it.
+broken, and the design never hangs because of it. A broken pair leaves
+undefined only the entries that its records name.
 
 * Every message starts with a record that has ``mfirst`` set and ends with
   one that has ``mlast`` set. A one-record message has both.
@@ -154,8 +156,8 @@ its ``index``.
 ==============  ==========  ======================================================
 Half, bits      Field       Meaning
 ==============  ==========  ======================================================
-low, 127:0      key 0-15    key text bytes 0 to 15
-high, 111:0     key 16-29   key text bytes 16 to 29
+low, 127:0      key 0-15    key text bytes 0 to 15, byte 0 in bits 7:0
+high, 111:0     key 16-29   key text bytes 16 to 29, byte 16 in bits 7:0
 high, 116:112   ``klen``    key length in bytes, 0 to 30 (31 reads as 30)
 high, 117       ``rep``     the field is repeated and prints as a JSON array
 high, 121:118   ``dkind``   the kind that the field is declared with
@@ -178,18 +180,26 @@ produce no text.
 
 Each station inserts every pair into the record streams of both its lanes,
 the two records back to back, only after both records of the pair have
-reached the station, and only at a message boundary of its own stream. So
-a message sees either the old entry or the new one, never one new half.
+reached the station, and only at a message boundary of its own stream.
+There it inserts every pair it holds ahead of its stream's own records, so
+each pair holds streams 1 to 3 for two cycles, and config messages sent back
+to back hold them for as long as they last. Because the two halves go in
+back to back at a boundary, a message sees either the old entry or the new
+one, never one new half.
 
 * On stream 0 the write takes effect exactly at the config message's place.
   Messages before it use the old entry, and messages after it the new one.
 * On streams 1 to 3 the write takes effect at some message boundary of the
   stream, after the config message was accepted on stream 0. Messages that
   end before that boundary use the old entry, later ones the new entry.
-  Which boundary it is depends on timing and is free. Once a message of a
-  stream has used the new entry, every later message of that stream does.
+  The boundary is free, except that a message whose first record is
+  accepted in the cycle that accepts the pair's half 1 on stream 0, or later,
+  uses the new entry. Once a message of a stream has used the new entry,
+  every later message of that stream does.
 
-A config message does not advance the alternation of stream 0.
+A station whose lanes are full (its egress stalled) cannot insert, so it
+holds stream 0 once its six-record config FIFO is full. A config message
+does not advance the alternation of stream 0.
 
 Text output
 -----------
@@ -327,23 +337,132 @@ Latency and rate
 
 The last text byte of a record leaves egress at most 36 cycles after the
 record is accepted at ingress, when it meets no contention. That means its
-stream's egress is ready throughout, its ingress is never held back, and the
-text of the records that the stream offered before it, drained at 32 bytes
-a cycle, never leaves more than 160 bytes (about one longest token) waiting.
-Text above that rate queues in the lane at one 32-byte beat a cycle. For
-example, five records of 16 control characters under a 30-byte key make 671
-bytes in five cycles, so the last of them waits for 21 beats and can take 40
-cycles.
+stream's egress is ready throughout, its ingress is never held back, no
+config pair is inserted into its stream's lanes while it is in flight, and
+the text of the records that the stream offered before it, drained at one
+beat a cycle (a message of ``n`` bytes is ``ceil(n / 32)`` beats), never
+leaves more than 5 beats (160 bytes) waiting. Text above that rate queues in
+the lane at one 32-byte beat a cycle. For example, five records of 16
+control characters under a 30-byte key make 671 bytes in five cycles, so the
+last of them waits for 21 beats and can take 40 cycles.
 
-Each stream sustains one record and 32 text bytes a cycle. Every message
-ends its last beat, so a message of ``n`` bytes takes ``ceil(n / 32)`` beats.
-The rate goals are stated on messages of about 1 KB with mixed tokens: a
-lane with its text bus always ready sends at least 30 bytes a cycle on
-24/40, 36 and 41-byte tokens, and the block at least 120 of 128 bytes a cycle
-on its four streams.
+Each stream sustains one record and 32 text bytes a cycle. Because no beat
+holds bytes of two messages, the text rate depends on the message lengths,
+and the rate goals are stated on the two workloads below, which the
+testbenches' ``workload`` runs generate:
+
+* A lane with its text bus always ready sends at least 30 bytes a cycle on
+  the lane workload.
+* The block, with all four streams offered at full rate (``valid`` always
+  high) and every egress ready, sends at least 120 of 128 bytes a cycle on
+  the top workload.
+
+In the tables below, the bytes of a token are all the text that its record
+prints, so a message's first token carries the ``{`` in place of a ``,`` and
+its last token also carries the closing ``}``. The shares are of the records
+that the runs generate.
+
+The lane workload is 44 messages of 1,002 to 1,036 bytes, built from four
+fixed tokens. A third of the messages alternate the 24 and 40-byte tokens, a
+third alternate the 36 and 41-byte tokens, and a third take every token at
+random from the four. The rate is measured over messages 6 to 37, which
+hold 927 records at 35.0 bytes a record. Every string is 16 lowercase
+letters, so every string chunk is longer than 8 bytes and none needs
+escaping.
+
+.. list-table:: Lane workload, messages 6 to 37
+   :header-rows: 1
+   :widths: 30 12 28 12 12
+
+   * - Key
+     - Kind
+     - Value
+     - Bytes
+     - Records
+   * - ``"uid_fld":``
+     - UINT
+     - 11 digits
+     - 24
+     - 26.8%
+   * - ``"sequence_number":``
+     - UINT
+     - 19 digits
+     - 40 to 41
+     - 25.1%
+   * - ``"payload_chunk_":``
+     - STRING
+     - 16 lowercase letters
+     - 36 to 37
+     - 24.3%
+   * - ``"session_token_id":``
+     - INT
+     - 9223372036854775807
+     - 41 to 42
+     - 23.8%
+
+In the top workload each stream carries 43 or 44 messages and 45,469 to
+46,042 bytes. A message takes fields until its text reaches a length drawn
+from 900 to 1,150 bytes, so messages hold 904 to 1,210 bytes. Each field is
+drawn at random as in the table below. A special byte, drawn with the given
+probability in place of a plain one (a letter, digit, space or one of
+``_-./:``), is one of ``"``, ``\``, newline, tab, 0x00, 0x1f, 0x7f, 0xc3 and
+0xa9. Over the run's 175
+messages and 5,336 records a record averages 34.3 bytes. Strings are 34.1%
+of the records, and strings longer than 8 bytes 24.2%.
+
+.. list-table:: Top workload, all four streams
+   :header-rows: 1
+   :widths: 40 10 12 12
+
+   * - Field
+     - Drawn
+     - Bytes
+     - Records
+   * - INT ``"session_token_id":``, 19 digits
+     - 30%
+     - 41 to 42
+     - 23.5%
+   * - STRING ``"x_request_correlation_ident":``, 8 bytes, 3% special
+     - 12.5%
+     - 41 to 52
+     - 9.8%
+   * - STRING ``"x_request_correlation_ident":``, 16 bytes, 3% special
+     - 12.5%
+     - 49 to 64
+     - 9.3%
+   * - UINT ``"count":``, 19 or 20 digits
+     - 15%
+     - 30 to 32
+     - 11.7%
+   * - STRING ``"name":``, 16 bytes, 5% special
+     - 10%
+     - 26 to 46
+     - 7.2%
+   * - BYTES ``"blob":``, 16 random bytes
+     - 10%
+     - 34 to 35
+     - 7.6%
+   * - OPEN ``"child":``, followed by the three records below
+     - 10%
+     - 10
+     - 7.7%
+   * - INT ``"session_token_id":`` inside ``"child"``, below 2^63
+     -
+     - 38 to 40
+     - 7.7%
+   * - STRING ``"x_request_correlation_ident":`` inside ``"child"``, 16
+       plain bytes
+     -
+     - 49
+     - 7.7%
+   * - CLOSE of ``"child"``
+     -
+     - 1 to 2
+     - 7.7%
 
 A lane keeps at most 8 blocks that were closed early (at a message end or
-by the age limit) and not yet sent, so under a long egress stall it stops
-taking records after 8 short messages. An age cut comes at least 4 cycles
-after the block's first byte, and later when the lane already holds 8 such
-blocks.
+by the age limit) and not yet sent. Under a long egress stall its ingress
+stops once 8 such blocks wait and the stages before them are full. With
+one-record messages that is after 28 messages at a lane and 60 on a stream
+of the top. An age cut comes at least 4 cycles after the block's first
+byte, and later when the lane already holds 8 such blocks.

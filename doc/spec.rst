@@ -68,28 +68,21 @@ Rates and workload
 ------------------
 
 Each stream sustains one record and 32 text bytes a cycle. At 1.0625 GHz
-that is 34 GB/s a stream and 136 GB/s for the four. The lane's goal is at
-least 30 of 32 bytes a cycle with its text bus always ready, and the top's
-goal is at least 120 of 128 bytes a cycle over the four egress ports.
+that is 34 GB/s a stream and 136 GB/s for the four.
 
 The rate depends on message length because of beat framing. Every message
 starts on a fresh beat and a beat never holds bytes of two messages, so a
 message of n bytes costs ceil(n / 32) beats. A 257-byte message takes 9
 beats, which is 257 / 288 = 89% of 32 bytes a cycle. A message of about
 1 KB whose length falls anywhere within a block wastes 15.5 bytes on average,
-so framing alone costs about 1.5%. The text rate is therefore stated for a
-defined workload:
-
-* All four streams are offered at full rate (``valid`` always high), and
-  egress is always ready.
-* Tokens are mixed (integers, strings, bytes fields and nested messages of
-  26 to 49 bytes a token) and average at least 32 bytes a record.
-* Messages hold about 1 KB of text (900 to 1,150 bytes), and each stream
-  carries at least 44 KB.
+so framing alone costs about 1.5%. The rate goals of the lane and the top
+are therefore stated on defined workloads, which are given with the goals in
+the interface document (Froghopper-JTX interface, Latency and rate).
 
 The top testbench's ``workload`` run (cases from ``model/gen_top_cases.py``)
-follows this definition and prints ``FIGURE egress_bytes_per_cycle``. The
-lane testbench's ``workload`` run prints ``FIGURE text_bytes_per_cycle``, and
+runs the top workload and prints ``FIGURE egress_bytes_per_cycle``. The
+lane testbench's ``workload`` run (cases from ``model/gen_lane_cases.py``)
+runs the lane workload and prints ``FIGURE text_bytes_per_cycle``, and
 on the lane as built (eight formatter stages) it measures 31.20. The back
 half of the lane alone (``tests/unit/back``) reaches 31.07, 31.53 and 31.10
 bytes a cycle on 1 KB messages of 24/40, 36 and 41-byte tokens, and 32.00 on
@@ -181,12 +174,12 @@ fanout tree in front of a clock gate or an SRAM pin.
      - a+16 or a+17
      - ``text_`` beat, taken at the next edge
 
-So a one-piece token that ends a message is taken at ``text_`` 17 or 18
-cycles after its record was taken at ``rec_``. The front unit testbench
-(``tests/unit/front``) requires exactly ``FMT_STAGES`` + 5 = 13 cycles from
-``rec_`` to ``tok_`` when nothing stalls. The back unit testbench
-(``tests/unit/back``) measures 4 or 5 cycles from the ``tok_`` handshake to
-the ``text_`` handshake for a message end.
+So a one-piece token that ends a message in the block where it starts is
+taken at ``text_`` 17 or 18 cycles after its record was taken at ``rec_``.
+The front unit testbench (``tests/unit/front``) requires exactly
+``FMT_STAGES`` + 5 = 13 cycles from ``rec_`` to ``tok_`` when nothing stalls.
+The back unit testbench (``tests/unit/back``) measures 4 or 5 cycles from the
+``tok_`` handshake to the ``text_`` handshake for a message end.
 
 Ingress and decode
 ~~~~~~~~~~~~~~~~~~
@@ -570,9 +563,11 @@ Stations
 The demux sends a data record to lane 2s + parity and flips the parity at
 each ``mlast``. A config pair starts only when both halves are in the station
 and, on stations 1 to 3, only outside a message. Its two records then go to
-both lanes, back to back, so nothing can come between the halves. A lone
-high half is passed on alone, so that a broken source cannot hang the
-station. Stations 1 to 3 drop config records that arrive on their own
+both lanes, back to back, so nothing can come between the halves. The
+halves of a pair are a low half and the high half of the same index that the
+station received right after it. A lone high half, and a low half that is
+followed by any other record, are passed on alone, so that a broken source
+can neither hang the station nor split the next pair. Stations 1 to 3 drop config records that arrive on their own
 stream.
 
 The merge takes a beat only from the lane whose turn it is, and raises that
@@ -634,50 +629,68 @@ figures are derived from the RTL's stage counts, as built, with
      - 3
      - 19
      - ``jtx_token_asm``
+   * - third piece held while the packer holds 64 bytes
+     - 1
+     - 20
+     - ``jtx_text_packer``
    * - age limit on the last block
      - 4
-     - 23
+     - 24
      - ``jtx_text_packer``
    * - write slot to bank, worst write turn
      - 2
-     - 25
+     - 26
      - ``jtx_text_scatter``, ``jtx_text_ring``
    * - bank read
      - 1
-     - 26
+     - 27
      - ``jtx_lane_egress``
    * - lane output register
      - 1
-     - 27
+     - 28
      - ``jtx_lane_egress``
    * - ``text_`` handshake, station beat register
      - 1
-     - 28
+     - 29
      - ``jtx_station``
    * - span, egress FIFO
      - 1
-     - 29
+     - 30
      - ``jtx_egress_port``
    * - egress output register
      - 1
-     - 30
+     - 31
      - ``jtx_egress_port``
    * - egress handshake
      - 1
-     - 31
+     - 32
      - ``jtx_egress_port``
 
-The worst case is therefore 31 cycles, which keeps 5 cycles in hand. A
-one-piece token that ends its message needs neither the extra pieces nor the
-age wait, and leaves in 23 or 24 cycles. When the longest token (147 bytes)
-ends a message, its end waits one cycle in the packer's end queue instead of
-the age limit, and it leaves within 28. The age limit applies to the last
-block of a record that does not end its message and does not fill its block,
-such as a 131-byte string token under a 30-byte key. Because the count starts
-with the block's first byte, which came with this record's last piece or
-before it, that block leaves at most 4 cycles after the last piece.
+The packer sends at most one block a cycle and takes a piece only while it
+holds fewer than 64 bytes, so the blocks of a long token leave one a cycle
+and can hold its pieces back. When a token with a 34-byte head, such as the
+longest token, starts 30 or 31 bytes into its block, its head and first 64
+value bytes leave at least 64 bytes held, so its third piece waits a cycle
+and its last piece is taken at edge 20.
 
-The 5 cycles in hand cover waits inside the stream's own lane that are not
+The age limit applies to the last block of a record that does not end its
+message and does not fill its block, such as a 131-byte string token under a
+30-byte key. Because the count starts with the block's first byte, which came
+with this record's last piece or before it, that block leaves at most 4
+cycles after the last piece. For the 131-byte token that starts 30 bytes into
+its block, the closing quote is alone in the last block and is taken at edge
+20, which gives the steps above.
+
+The worst case is therefore 32 cycles, which keeps 4 cycles in hand. A
+one-piece token that ends its message in the block where it starts needs
+neither the extra pieces nor the age wait, and leaves in 23 or 24 cycles,
+one more for each further block that it reaches. When the longest token
+(147 bytes) ends a message, it needs no age wait, but it covers five or six
+blocks, which leave the packer one a cycle from edge 16. Its last block is
+sent at edge 20 or 21, so the token leaves 27 to 29 cycles after its record,
+depending on where it starts in its block and on the write turn.
+
+The 4 cycles in hand cover waits inside the stream's own lane that are not
 contention at the ports. A record right behind a long token waits while that
 token's pieces go out, which is at most 3 cycles, and a string chunk split at
 ``ESC_BYTES`` below 16 adds one cycle. A merge turn adds nothing when the
@@ -691,8 +704,8 @@ top testbench asserts the 36-cycle limit on every record that saw no
 contention and prints the worst as ``FIGURE latency_worst_cycles``. The lane
 testbench holds the lane to 29 cycles from ``rec_`` to ``text_``, one less
 than the 36 - 6 = 30 that the spine leaves it. Its worst measured lane
-latency is 24 cycles (the ``pacing`` run), against the 25 derived above (edge
-3 to edge 28). The top testbench's worst is 29 cycles, against the 31
+latency is 24 cycles (the ``pacing`` run), against the 26 derived above (edge
+3 to edge 29). The top testbench's worst is 29 cycles, against the 32
 derived.
 
 
@@ -1008,7 +1021,7 @@ and carries ``tkeep`` as a count, so that cut is now 152 + 139 + 3 x 266 =
    * - station s
      - a region of the spine within column s, beside its lanes' pins
    * - ingress, ``rst_n``, scan pins
-     - west edge, over the spine and 40 um beyond it, M4 and M6 alternating
+     - west edge, spread over the spine's height, M4 and M6 alternating
    * - egress pins
      - east edge, likewise
    * - ``clk``

@@ -155,7 +155,7 @@ named below has its row in `runs/runs.csv`.
 | Latency, record to last byte, no contention | 36 cycles | worst 29 (top bench), 24 (lane bench) | bench assertions | met in every run |
 | Lane placed timing (func, SS) | WNS no worse than -47 ps at placement | +13.3 ps | lane-1 | met |
 | Top placed timing (func, SS) | WNS no worse than -47 ps at placement | -15.4 ps, TNS -68 ps, hold +10.5 ps | top-b8 (committed floorplan, lane views from its global route) | met |
-| Lane after clock tree and global route | setup and hold met | WNS -3.4 ps, hold +5.0 ps, no overflow | lane-2 | met at global route |
+| Lane after clock tree and global route | setup and hold met | WNS -3.4 ps, hold +5.0 ps, no overflow | lane-2 | hold met, setup missed at global route |
 | Lane routed, extracted (flow's final stage) | setup and hold met at SS and FF | WNS -40.9 ps, TNS -233 ps, hold -3.0 ps; 0 router violations | lane-5 | missed |
 | Lane after the ECO stage and the final stage's threshold swaps, extracted | setup and hold met at SS and FF | lane-7 and lane-8: WNS +8.6 ps, hold +5.7 ps, 4 slew pins over 320 ps (clock gates' `SE` on `scan_en`); lane-9 (with the lane's ECO edits and hold swaps): WNS +17.1 ps, hold +4.6 ps, `SE` pins mended, 44 slew pins over behind two repair buffers; lane-11 (slew repaired down to 30% below the limit, clock-path hold swaps): WNS +15.0 ps, hold +0.1 ps, no slew pin over; 0 router violations in each | lane-7, lane-8, lane-9, lane-11 | met on lane-11 |
 | Lane routing, DRC and LVS after the fixed ECO stage | pass | pass, run alone on lane-8 and in the whole runs on lane-9 and lane-11 (DRC on 84 of 420 windows) | lane-8, lane-9, lane-11, `runs/lane_signoff.rst` | met |
