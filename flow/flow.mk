@@ -189,18 +189,24 @@ probe-trunk:
 	  > $(RUN_DIR)/logs/probe_trunk.log 2>&1 || { tail -20 $(RUN_DIR)/logs/probe_trunk.log; exit 1; }
 	@grep '^probe' $(RUN_DIR)/logs/probe_trunk.log
 
-# IR probe on the placed top (scripts/top_ir_probe.tcl): the flow's static IR estimate with
-# other M8 and M9 strap pitches and M7 strap widths. It saves nothing.
+# IR probe (scripts/top_ir_probe.tcl, scripts/lane_ir_probe.tcl): the flow's static IR
+# estimate. At the top, on the placed top with other M8 and M9 strap pitches and M7 strap
+# widths; at the lane, on the lane at PROBE_STAGE with each SRAM at PROBE_SRAM_MW. It saves
+# nothing.
 PROBE_MESH_PITCH ?= 10.8
 PROBE_M7_WIDTH ?= 0.544
+PROBE_M7_PITCH ?= 5.4
 PROBE_MESH_WIDTH ?= 2.0
 PROBE_NETS ?= VDD
+PROBE_STAGE ?= place
+PROBE_SRAM_MW ?= 6.0
 probe-ir:
-	@test -f $(RUN_DIR)/place.odb || { echo "probe-ir: no $(RUN_DIR)/place.odb"; exit 1; }
+	@test -f $(RUN_DIR)/$(PROBE_STAGE).odb || { echo "probe-ir: no $(RUN_DIR)/$(PROBE_STAGE).odb"; exit 1; }
 	@mkdir -p $(RUN_DIR)/logs $(RUN_DIR)/ir $(RUN_DIR)/reports
-	env CORNERS=slow PROBE_MESH_PITCH=$(PROBE_MESH_PITCH) PROBE_MESH_WIDTH=$(PROBE_MESH_WIDTH) PROBE_M7_WIDTH=$(PROBE_M7_WIDTH) PROBE_NETS="$(PROBE_NETS)" \
-	  $(OPENROAD) scripts/top_ir_probe.tcl > $(RUN_DIR)/logs/probe_ir.log 2>&1 || { tail -20 $(RUN_DIR)/logs/probe_ir.log; exit 1; }
-	@grep '^probe\|^bumps\|Net  \|Worstcase\|Percentage' $(RUN_DIR)/logs/probe_ir.log
+	env CORNERS=slow PROBE_MESH_PITCH=$(PROBE_MESH_PITCH) PROBE_MESH_WIDTH=$(PROBE_MESH_WIDTH) PROBE_M7_WIDTH=$(PROBE_M7_WIDTH) PROBE_M7_PITCH=$(PROBE_M7_PITCH) PROBE_NETS="$(PROBE_NETS)" \
+	  PROBE_STAGE=$(PROBE_STAGE) PROBE_SRAM_MW=$(PROBE_SRAM_MW) \
+	  $(OPENROAD) scripts/$(patsubst jtx_%,%,$(FLOW_BLOCK))_ir_probe.tcl > $(RUN_DIR)/logs/probe_ir.log 2>&1 || { tail -20 $(RUN_DIR)/logs/probe_ir.log; exit 1; }
+	@grep '^probe\|^bumps\|Net  \|Worstcase\|Percentage\|^Total' $(RUN_DIR)/logs/probe_ir.log
 
 # ECO probe on the routed block (scripts/top_eco_probe.tcl): the ECO stage's first round up
 # to its detailed route, on eco.odb and eco.spef in the run folder. It saves nothing.
@@ -258,7 +264,7 @@ $(RUN_DIR)/place.odb: $(RUN_DIR)/place.stamp
 # Clock tree, with setup and hold repair at both corners
 $(RUN_DIR)/cts.stamp: $(RUN_DIR)/place.odb FORCE
 	$(call stamp,$(RUN_DIR)/place.odb $(SDC_FILE) $(BLOCK_VIEWS) $(LIB)/setup.tcl $(LIB)/report.tcl \
-	  $(LIB)/clocks.tcl $(LIB)/cts.tcl $(wildcard $(BLOCK_DIR)/cts.tcl),$(CTS_VARIABLES))
+	  $(LIB)/clocks.tcl $(LIB)/cts.tcl $(wildcard $(BLOCK_DIR)/cts.tcl $(BLOCK_DIR)/hold_repair.tcl),$(CTS_VARIABLES))
 
 $(RUN_DIR)/cts.odb: $(RUN_DIR)/cts.stamp
 	$(call run,cts,env CORNERS="$(CLOSING_CORNERS)" $(OPENROAD) $(LIB)/cts.tcl)
@@ -285,7 +291,7 @@ $(RUN_DIR)/route.odb: $(RUN_DIR)/route.stamp
 # ECO on the routed block's own extraction
 $(RUN_DIR)/eco.stamp: $(RUN_DIR)/route.odb FORCE
 	$(call stamp,$(RUN_DIR)/route.odb $(SDC_FILE) $(BLOCK_VIEWS) $(LIB)/setup.tcl $(LIB)/report.tcl \
-	  $(LIB)/clocks.tcl $(LIB)/eco.tcl $(wildcard $(BLOCK_DIR)/eco.tcl),$(ECO_VARIABLES))
+	  $(LIB)/clocks.tcl $(LIB)/eco.tcl $(wildcard $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/hold_repair.tcl),$(ECO_VARIABLES))
 
 $(RUN_DIR)/eco.odb: $(RUN_DIR)/eco.stamp
 	$(call run,eco,env CORNERS="$(CLOSING_CORNERS)" $(OPENROAD) $(LIB)/eco.tcl)

@@ -3,8 +3,8 @@
 # Loads the placed top, takes its power grid off (pdngen -ripup), builds the grid of
 # flow/jtx_top/pdn.tcl again with the M8 and M9 strap pitch of PROBE_MESH_PITCH (um; the
 # grid's is 10.8), the M8 and M9 strap width of PROBE_MESH_WIDTH (um; the grid's is
-# 2.0) and the M7 strap width of PROBE_M7_WIDTH (um; the grid's is 0.544, with as much
-# spacing), then runs the final stage hook's bump and IR section
+# 2.0) and the M7 strap width and pitch of PROBE_M7_WIDTH and PROBE_M7_PITCH (um; the
+# grid's are 0.544, with as much spacing, and 5.4), then runs the final stage hook's bump and IR section
 # (flow/jtx_top/final.tcl, from "# Bump feed points") for the nets of PROBE_NETS. The
 # figures are the flow's estimate, which read 5.27% on VDD where sign-off read 2.40% for
 # top-b15's grid, so only the change between grids counts. Nothing is saved (make target
@@ -19,9 +19,10 @@ set grid [read $file]
 close $file
 set pitch $::env(PROBE_MESH_PITCH)
 set width $::env(PROBE_M7_WIDTH)
+set m7_pitch $::env(PROBE_M7_PITCH)
 set mesh_width $::env(PROBE_MESH_WIDTH)
 foreach {pattern replacement} [list \
-        {-layer M7 -width 0.544 -spacing 0.544 -pitch 5.4} "-layer M7 -width $width -spacing $width -pitch 5.4" \
+        {-layer M7 -width 0.544 -spacing 0.544 -pitch 5.4} "-layer M7 -width $width -spacing $width -pitch $m7_pitch" \
         {-layer M8 -width 2.0 -spacing 3.4 -pitch 10.8} "-layer M8 -width $mesh_width -spacing [expr {$pitch / 2 - $mesh_width}] -pitch $pitch" \
         {-layer M9 -width 2.0 -spacing 3.4 -pitch 10.8} "-layer M9 -width $mesh_width -spacing [expr {$pitch / 2 - $mesh_width}] -pitch $pitch"] {
     if {[string first $pattern $grid] < 0} {
@@ -32,7 +33,7 @@ foreach {pattern replacement} [list \
 eval $grid
 pdngen
 global_connect
-puts "probe: M8 and M9 straps $mesh_width um wide every $pitch um, M7 straps $width um wide"
+puts "probe: M8 and M9 straps $mesh_width um wide every $pitch um, M7 straps $width um wide every $m7_pitch um"
 
 set file [open $::env(FLOW_DIR)/jtx_top/final.tcl]
 set hook [read $file]

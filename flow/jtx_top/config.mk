@@ -60,9 +60,10 @@ DETAILED_ROUTE_WNS_FLOOR := -1000
 DETAILED_ROUTE_ITERATIONS := 20
 
 # ECO
-# One round: the hook (flow/jtx_top/eco.tcl) repairs the scan enable's tree and calls
-# hold repair until it stops gaining, then every net is routed again, which takes about
-# as long as the detailed route. On top-b15's extraction a second call of hold repair
-# took hold from -98.6 ps to the margin (make probe-eco, runs/top_back_end.rst, Hold
-# repair to completion).
-ECO_ROUNDS := 1
+# No round by default. A round (ECO_ROUNDS=1 on make's command line) runs the hook
+# (flow/jtx_top/eco.tcl), which repairs the scan enable's tree and calls hold repair until
+# it stops gaining, and then routes every net again. On top-b15e that route ended its
+# first iteration after 87 minutes with 43,595 violations, about six hours in all at 12
+# threads, which with the first route is more than a working session. The clock stage
+# now repairs hold to completion instead (flow/jtx_top/hold_repair.tcl).
+ECO_ROUNDS := 0

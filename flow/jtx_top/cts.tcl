@@ -647,11 +647,6 @@ puts [format "cts: %d delay stages ahead of the %s for %.1f ps, lane registers %
 # with 30 ps of hold uncertainty at the fast corner nearly every SI needs a buffer: on the
 # placed top the stage's hold repair stopped at the default cap of 20% of the instances
 # (RSZ-0060) after 13,902 buffers. The stage's hold repair, which follows this hook in
-# flow/lib/cts.tcl, gets a cap of 50% here.
-rename ::repair_timing ::stock_repair_timing
-proc ::repair_timing {args} {
-    if {"-hold" in $args && "-max_buffer_percent" ni $args} {
-        lappend args -max_buffer_percent 50
-    }
-    return [uplevel 1 [list ::stock_repair_timing {*}$args]]
-}
+# flow/lib/cts.tcl, gets a cap of 50% here, and is called until it stops gaining.
+source $::env(BLOCK_DIR)/hold_repair.tcl
+hold_repair_to_completion 50 6

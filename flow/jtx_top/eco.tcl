@@ -20,43 +20,11 @@ puts [format "eco hook: scan enable freed for repair; %d slew and %d capacitance
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
 # Hold repair to completion
-# repair_timing -hold ends its call after the first buffer that it takes back for a
-# setup or slew loss, since the take-back resets its buffer count and the call reads
-# that as no progress (RSZ-0064). On top-b15's extraction one call stopped at -98.6 ps
-# and a second call reached the margin (make probe-eco PROBE_HOLD_CALLS=6), so the
-# stage's hold repair is called again while its worst or total slack still improves.
-# A margin of 20 ps, against the new wires' move of the clock arrivals, took 45,967
-# new or resized cells on top-b15 and left the incremental global route in maze
-# routing for over 50 minutes, so the margin stays at the stage's 10 ps (26,615 cells
-# in the probe).
-set eco_hold_margin 10
-set eco_hold_calls 6
-rename ::repair_timing ::eco_stock_repair_timing
-proc ::repair_timing {args} {
-    if {"-hold" ni $args} {
-        return [uplevel 1 [list ::eco_stock_repair_timing {*}$args]]
-    }
-    set index [lsearch -exact $args -hold_margin]
-    if {$index >= 0} {
-        lset args [expr {$index + 1}] $::eco_hold_margin
-    } else {
-        lappend args -hold_margin $::eco_hold_margin
-    }
-    if {"-max_buffer_percent" ni $args} {
-        lappend args -max_buffer_percent 100
-    }
-    for {set call 1} {$call <= $::eco_hold_calls} {incr call} {
-        set worst_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-        set total_before [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
-        uplevel 1 [list ::eco_stock_repair_timing {*}$args]
-        set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-        set total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
-        puts [format "eco hook: hold repair call %d, hold %.1f ps, TNS %.2f ns" $call $worst [expr {$total / 1000.0}]]
-        if {$worst >= $::eco_hold_margin - 0.5 || ($total <= $total_before + 1.0 && $worst <= $worst_before + 0.5)} {
-            break
-        }
-    }
-}
+# A margin of 20 ps, against the new wires' move of the clock arrivals, took 45,967 new or
+# resized cells on top-b15 and left the incremental global route in maze routing for over
+# 50 minutes, so the margin stays at 10 ps (26,615 cells in the probe), with no buffer cap.
+source $::env(BLOCK_DIR)/hold_repair.tcl
+hold_repair_to_completion 100 6 10
 
 # Incremental global route before the wires come off
 # The stage takes every wire off and then ends the incremental global route, which on
