@@ -98,5 +98,9 @@ names = [
 reason = "Bits 255 to 153 of the record, above half, are reserved in the Froghopper-JTX interface (section Record layout). The source sends them as zero and the lane ignores them, as the Froghopper-JTX specification (section Ingress and decode) has the reserved bits dropped at the lane's ingress."
 
 # Activity for power: the lane workload
+# Each SRAM counts 6 mW at one access a cycle. Its Liberty view gives 1.345 pJ on each
+# clock edge (2.86 mW at 941 ps, the clock is never gated) and 0.13 mW of leakage, so
+# 3.1 mW is added to each instance.
 [power]
 workload = "test=workload,seed=1"
+macro_mw.fakeram_256x128 = 3.1
