@@ -62,7 +62,7 @@ Floorplan and pins
    * - signal routing
      - M1 to M7 (lanes M1 to M6, crossed by the top only on M7)
    * - supply
-     - M8 and M9 mesh, 2.0 um straps on a 10.8 um pitch
+     - M8 and M9 mesh, 1.6 um straps on a 5.4 um pitch
 
 The west edge is meant to abut the packet parser, whose output registers face
 the ingress ports. The egress ports face the DMA queues across the die, which

@@ -1037,13 +1037,14 @@ The lane's grid has M1 and M2 rails on every row, M5 straps (0.12 um) and M6
 straps (0.288 um) on a 5.4 um pitch, and its power pins on M6. Over each SRAM
 the core's M5 straps are joined by one more pair between each two of them,
 with vias down to the SRAM's M4 supply pins. The top repeats the rails and
-straps in the spine and channels, adds M7 straps (0.544 um, one of each net
-every 5.4 um) across the whole die that drop onto the lanes' M6 pins, and
-carries an M8 and M9 mesh (2.0 um straps, the kit's widest, one of each net every 10.8 um) that
-the bumps feed. The first routed top had M7 straps every 10.8 um and 1.6 um
-mesh straps, and read 3.29% of static drop, all of it over 2% at the lanes'
-supply terminals; the denser M7 and wider mesh are its answer, not yet
-measured on a routed top.
+straps in the spine and channels, adds M7 straps (0.288 um, one of each net
+every 2.7 um) across the whole die that drop onto the lanes' M6 pins, and
+carries an M8 and M9 mesh (1.6 um straps, one of each net every 5.4 um) that
+the bumps feed. The top's drop is largest at the lanes' supply terminals, and
+what lowers it there is the number of M7 crossings over the lanes' M6 pins
+rather than the width of the M7 straps, so the M7 straps are narrow and
+dense. The mesh straps stand 1.1 um apart, above the 1.0 um that the kit's
+rules ask between wide M8 and M9 edges.
 
 The static IR drop may be at most 3% of the supply on each rail. A lane's drop
 is measured from its M6 pins, which themselves sit at the top's drop, so the
@@ -1056,15 +1057,15 @@ The bumps sit on a 50 um square grid, VDD and VSS alternating, so each VDD
 bump serves about 5,000 um2 and a lane of the planned size lies under about
 five bumps of each net. ASAP7's M8 and M9 have an 80 nm pitch and are not
 the thick top metal of a production process, and the mesh covers
-2.0 / 10.8 = 18.5% of the die per net on each layer, so its sheet resistance
-is about 5.4 times that of solid M9. Most of the top's drop is
+1.6 / 5.4 = 29.6% of the die per net on each layer, so its sheet resistance
+is about 3.4 times that of solid M9. Most of the top's drop is
 therefore spreading around each bump, which grows with the current a bump
 serves (the square of the pitch) and with the logarithm of the pitch over the
-width the bump lands on. A bump's pad is 21.6 um wide, two strap pitches, so
-that it always covers two M9 straps of its own net. The top's IR run takes
+width the bump lands on. A bump's pad is 21.6 um wide, four strap pitches, so
+that it always covers four M9 straps of its own net. The top's IR run takes
 its feed points where those straps cross the M8 straps of the same net under
-the pad. At the 50 um pitch the top has 81 VDD and 80 VSS bumps, with 324 and
-320 feed points.
+the pad. At the 50 um pitch the top has 81 VDD and 80 VSS bumps, with 1,296
+and 1,280 feed points.
 
 
 Scan

@@ -178,8 +178,9 @@ file mkdir $run_dir/reports $run_dir/ir
 
 # Bumps
 # The bumps sit on the specification's 50 um square grid centred on the die, VDD and
-# VSS alternating. A 21.6 um pad always covers two M9 straps of its own net, and the
-# net is fed where those straps cross the M8 straps of the same net under the pad.
+# VSS alternating. A 21.6 um pad covers the M9 straps of its own net within it (four on
+# the 5.4 um mesh), and the net is fed where those straps cross the M8 straps of the
+# same net under the pad.
 set bump_pitch 50.0
 set bump_pad 21.6
 set supply 0.7

@@ -14,20 +14,20 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # Whole die
 # M7 crosses the lanes and drops onto their M6 pins. M8 and M9 carry no signals, so
-# their straps are spread evenly with one of each net every 10.8 um, which lets a
-# 21.6 um bump pad land on two straps of its own net wherever it sits.
-# The routed top of run top-b13 read 3.29% of static drop on VDD against 2%, and every
-# point over 2% was a lane's supply terminal (18.5 to 23.0 mV), with the spine's worst
-# cell at 8.8 mV (runs/top_signoff.rst, Where the static drop lies): the current of
-# about 82 mA a lane has to come down through the mesh and M7 over the lanes. So M7 has
-# one strap of each net every 5.4 um instead of 10.8, twice the straps and cuts onto the
-# lanes' M6 pins, and M8 and M9 straps are 2.0 um wide, the kit's widest (PDN-0107),
-# instead of 1.6 (about 2.2 ohm a square for each net instead of 2.7). The M8 and M9
-# straps keep their centre lines, so the bump feed points of the sign-off configuration
-# still lie on them.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.5
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.5
+# their straps are spread evenly with one of each net every 5.4 um, which lets a 21.6 um
+# bump pad land on four straps of its own net wherever it sits. M8 and M9 straps are
+# 1.6 um wide, since 2.0 um at this pitch would stand 0.7 um apart where the kit's deck
+# asks 1.0 um (M8.S.8, M9.S.8).
+# Every point of the top's static drop over 2% has been a lane's supply terminal, so the
+# current has to come down over the lanes. On the flow's estimate of the placed top
+# (make probe-ir, lanes at 125 mW) the grid of top-b15 (M7 0.544 um every 5.4 um, 2.0 um
+# mesh every 10.8 um) read 5.27%, this mesh with that M7 3.70%, and M7 straps every 2.7 um
+# 3.05% at 0.288 um and 3.08% at 0.544 um wide, where 0.544 um every 5.4 um read 3.71%:
+# the number of M7 crossings over the lanes' M6 pins decides, not the strap width. So M7
+# has narrow straps, one of each net every 2.7 um, which take as many M7 tracks as before.
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.288 -pitch 2.7 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.5
 
 # The kit's rules want 45 nm between V6 cuts and 57 nm between V8 cuts, wider than
 # pdngen's default arrays, so both connections get an explicit cut pitch. Between M6 and
