@@ -42,9 +42,37 @@ hold buffers add the grey dots in the spine.
 
 ## Status
 
-The block is not signed off; the lane partition is. RTL, testbenches,
-reference model, protocol models, constraints and the flow from RTL to GDS
-exist for both levels.
+The block is not signed off. RTL, testbenches, reference model, protocol
+models, constraints and the flow from RTL to GDS exist for both levels.
+
+Two changes since the last layouts call for new ones at both levels, and no
+layout of this checkout has been signed off yet:
+
+- The stations now pair a config half 0 only with the half 1 of its own
+  index that follows it (commit `c1c2364`, after RTL freeze, for the top
+  bench's `config_pairing` run, which fails on the frozen RTL). It changes
+  the top's RTL only.
+- The lane's power and IR checks now count each SRAM at 6 mW (commit
+  `fc728ce`, `power.macro_mw`). Before, they took the SRAM's Liberty power
+  alone, about 3.0 mW, so lane-11's 57.3 mW, its IR pass on the 1% share
+  and top-b15's 2.40% and 2.49% rest on about half the SRAM current that the
+  specification counts.
+
+The top's grid is rebuilt for that current (commit `14e326e`): M7 straps of
+0.288 um every 2.7 um and an M8 and M9 mesh of 1.6 um straps every 5.4 um,
+on a probe that took the flow's drop estimate from 5.27% to 3.05%, about
+1.85% at sign-off by scaling (`runs/top_back_end.rst`, Station pairing and
+the grid for 6 mW SRAMs). The top's clock stage now calls hold repair until
+it stops gaining, and the top's ECO round is off by default (`ECO_ROUNDS`
+0). The round's hook (`flow/jtx_top/eco.tcl`) stays in the tree and runs
+with `ECO_ROUNDS=1` at commit `b3045c1` or later. The patch stage
+(`flow/lib/patch.tcl`) stays unused as before.
+
+This checkout's build folder started empty, so the lane is being rebuilt
+from its RTL at 12 threads (run lane-12). Its first detailed route was
+stopped by the out-of-memory killer beside four IR probes and runs again
+alone. Everything below that names lane-11 or top-b15 is of the RTL of
+`fc2dffb` and the SRAMs at their Liberty power.
 
 **Lane: SIGNOFF PASS** on run lane-11 (commit `a21e021`;
 `runs/lane_signoff.rst`, Lane-11: SIGNOFF PASS): `signoff run
@@ -79,8 +107,8 @@ An ECO probe on top-b15 had found hold repair on the routed top stopping near
 -99 ps. That stop is the repair command's own: it ends a call after the first
 buffer that it takes back (`RSZ-0064`), and a second call on the same
 extraction reaches the margin (`runs/top_back_end.rst`, Hold repair to
-completion). The top's ECO stage therefore now runs one round, whose hook
-calls hold repair until it stops gaining, before every net is routed again.
+completion). An ECO round whose hook calls hold repair until it stops
+gaining, before every net is routed again, was then run on top-b15.
 On top-b15's extraction that round's setup repair left -79.9 ps, and its
 second hold repair call reached +10.0 ps, with 27,340 cells new or resized
 (run top-b15e, commit `5c591f6`). Its detailed route ended its first
@@ -96,10 +124,7 @@ endpoints 247 to 103, hold at SS -115.5 to -108.1 ps, slew pins at SS 252 to
 182; `runs/top_signoff.rst`, Top-b15s). Top-b14 itself (lane-9's views) reached global
 route only: its detailed route did not end within its session.
 
-The committed top flow now holds the ECO round, which no run has yet taken
-through its detailed route. `make` at this commit reruns the top's ECO stage
-(about six hours at 12 threads by top-b15e's first iteration) before the
-final stage. Every routed figure of the top below is top-b15's (flow of commit
+Every routed figure of the top below is top-b15's (flow of commit
 `5a56823`) or top-b15s's (final stage of commit `de1cbbd`).
 
 Two probes point at the top's next changes (`runs/top_back_end.rst`). Clock
@@ -129,8 +154,8 @@ insertion and skew, and the level figures have been measured on both levels'
 extracted parasitics (`make measure`, same record), last on top-b15 with
 lane-11 (the flow's extraction of each level).
 
-RTL freeze is declared on the RTL of commit `fc2dffb` (nothing under `rtl/`
-has changed since; see RTL freeze below).
+RTL freeze is declared on the RTL of commit `fc2dffb`; one change has been
+made since, in the stations (see RTL freeze below).
 
 Function figures come from CI trials of `make test` on clean clones of commits
 `734d84b` (19 minutes beside the top's sign-off run and a lane trial),
@@ -181,6 +206,18 @@ named below has its row in `runs/runs.csv`.
 `signoff/pending` lists the misses that the project's own scripts measure.
 
 ### Open items
+
+- The spine unit bench (`tests/unit/spine/run.sh`, outside CI) fails its
+  `reset` run with `readies rose apart after reset` and `ready 0000 or tvalid
+  1111 high inside reset`, at the frozen RTL as well as after the station
+  change; the top bench's `reset` run passes. The unit bench's reset
+  expectations were not brought up to date with the reset tree of commit
+  `fc2dffb`, and the cause was not traced further.
+- The specification's latency section says that a record right behind a
+  long token waits at most 3 cycles. With the packer's hold of a third piece
+  (the budget's step at edge 20) it can wait 4, and a string split at
+  `ESC_BYTES` below 16 adds one, which would exceed the 4 cycles in hand.
+  This was found by reading the derivation; no bench case for it was run.
 
 - The lane's clock tree takes 319 to 395 ps from its `clk` pin on extracted
   wires (lane-8; 347 to 417 ps on the M5 estimate that built it) against the
@@ -318,9 +355,10 @@ named below has its row in `runs/runs.csv`.
   the fast corner's skew, but is the repair command ending its call after its
   first take-back: a second call reaches the margin. The same stop cuts short
   the clock stage's hold repair at both levels (top-b15: -76.4 ps after
-  17,074 buffers; lane-5: -37.7 ps after 2,042), which the flow's
-  `flow/lib/cts.tcl` does not yet call again, since that change rebuilds both
-  levels from their trees.
+  17,074 buffers; lane-5: -37.7 ps after 2,042). The top's clock stage now
+  calls it again through its hook (`flow/jtx_top/hold_repair.tcl`); the
+  lane's does not, since that would change the lane's flow from its tree
+  (lane-12's clock stage read -35.3 ps).
 - The top's detailed route took 2 hours 31 minutes at 14 threads on top-b13
   (18 GB peak). Since top-b14's grid (M7 straps every 5.4 um) and clock stage,
   its first iteration takes about half as much processor time again (9.5
@@ -356,10 +394,18 @@ named below has its row in `runs/runs.csv`.
 
 ## RTL freeze
 
-RTL freeze is declared on the RTL of commit `fc2dffb`: nothing under `rtl/`
-has changed since, and the layouts of runs lane-5, lane-7, lane-9, lane-11, top-b13 and top-b14 are built
-from it. From here on, a change under `rtl/` needs a reason from a report, a review
-or a failing test, written in its commit.
+RTL freeze is declared on the RTL of commit `fc2dffb`, and the layouts of
+runs lane-5, lane-7, lane-9, lane-11, top-b13, top-b14 and top-b15 are built
+from it. From here on, a change under `rtl/` needs a reason from a report, a
+review or a failing test, written in its commit.
+
+One change has been made since, in the stations and `jtx_fifo` (top only,
+commit `c1c2364`). Its reason is the top bench's `config_pairing` run
+(commit `77ccb0c`): after a lone config half 0, a station paired it with the
+half 0 of the next write, and the next write's half 1 went in alone, so a
+message of streams 1 to 3 printed a key made of two entries. The run fails
+on the frozen RTL and passes on the changed one. No layout is built from it
+yet.
 
 The first full pass (both levels routed, streamed to GDS, whole sign-off runs,
 flat timing) was read for RTL changes, and none was found to be called for:
