@@ -50,3 +50,5 @@ top-b16t,jtx_top,426b364 in a second checkout (not kept): top-b15 placement; clo
 top-b15e,jtx_top,fc2dffb; top-b15 routed database through the ECO stage of 5c591f6 (one round: scan enable repair; hold repair called until it stops gaining; incremental global route ended before the wire removal) at 12 threads,ECO round repaired (setup -79.9 ps; hold +10.0 ps; 27340 cells new or resized); detailed route stopped after its first iteration (87 minutes),-79.9,,10.0,not reported (incremental global route),43595 after iteration 0 (stopped),,,,top_back_end.rst
 top-b17t,jtx_top,c6e2d75 in a second checkout (not kept): top-b16t's clock hook with MIN_CLOCK_ROUTING_LAYER M5; 8 threads,global route (trial; not kept),-239.8,-75809.7,-62.4,0,not routed,13179,76.4,1.9,top_back_end.rst
 top-b18t,jtx_top,19fee60 in a second checkout (not kept): committed clock hook with gate skew (scripts/gate_skew.tcl) ahead of setup repair and hold repair called until it stops gaining; 6 threads,global route (trial; not kept),-47.2,-975.2,-35.0,0,not routed,14998,76.8,1.3,top_back_end.rst
+top-b19-grid-probe,jtx_top,c1c2364; scratch top placed against views of the rebuilt lane's placement (timing-driven global placement off); make probe-ir with six M7 and mesh grids (flow IR estimate 5.27% to 3.05% on VDD),place (scratch; IR probes only),-13.6,-108.2,16.0,not routed,not routed,10035,75.7,0.1,top_back_end.rst
+top-b19p,jtx_top,bf067b0 in a scratch folder: new station RTL; grid of 14e326e; hold repair to completion in the clock stage; views of the rebuilt lane's global route; 3 threads,global route (preview; not kept),-207.2,-75588.0,-39.5,0,not routed,14802,76.8,1.9,top_back_end.rst

@@ -68,6 +68,14 @@ it stops gaining, and the top's ECO round is off by default (`ECO_ROUNDS`
 with `ECO_ROUNDS=1` at commit `b3045c1` or later. The patch stage
 (`flow/lib/patch.tcl`) stays unused as before.
 
+A preview of the next top run in a scratch folder (top-b19p, against views
+of the rebuilt lane's global route, not kept) reached the margin with hold
+repair's third call in the clock stage, and read hold -39.5 ps at global
+route (top-b15: -127.3 ps) with no overflow, but setup -207.2 ps (top-b15:
+-154.1 ps). Its worst path, the broadcast's valid into station 3's config
+FIFO gates, has its repeated nets on M4 while M6 and M7 are nearly free
+(`runs/top_back_end.rst`, Top-b19p).
+
 This checkout's build folder started empty, so the lane is being rebuilt
 from its RTL at 12 threads (run lane-12). Its first detailed route was
 stopped by the out-of-memory killer beside four IR probes and runs again
