@@ -86,12 +86,16 @@ proc eco_clock_slew {} {
         }
         set net [get_nets -of_objects $pin]
         foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-            dict set drivers [get_full_name [get_cells -of_objects $driver]] $slew
+            set cell [get_cells -of_objects $driver]
+            dict set drivers [get_full_name $cell] [list $cell $slew]
         }
     }
     set upsized 0
-    dict for {name slew} $drivers {
-        set inst [[ord::get_db_block] findInst $name]
+    dict for {name entry} $drivers {
+        # The timing graph's name of a cell in a generate block carries escaped
+        # brackets, which findInst does not match, so the cell is mapped instead.
+        lassign $entry cell slew
+        set inst [sta::sta_to_db_inst $cell]
         set master [[$inst getMaster] getName]
         if {![regexp {^(BUF|ICG|INV)x(\d+)f?_ASAP7_75t_(\w+)$} $master -> family size vt]} {
             puts "eco: clock driver $name ($master) has no larger size in this script"
