@@ -809,3 +809,47 @@ west-end gates on a short branch) rather than more chains is still the fix,
 and the extracted clock nets must be compared with the estimate that built
 them. The routed picture (``doc/images/jtx_lane_route.png``) draws the cells of
 the routed database by unit, not its wires.
+
+Lane-12: the lane rebuilt from an empty build folder
+----------------------------------------------------
+
+This checkout's build folder started empty on a new machine, so the lane
+was rebuilt from its RTL with the committed flow at 12 threads (``make -f
+flow/flow.mk NUM_CORES=12 lane-final lane-views``, from 18:59 UTC). The
+lane's RTL and flow are those of lane-11, and its sign-off now counts each
+SRAM at 6 mW (``power.macro_mw``). The rebuild does not reproduce lane-5's
+tree and route:
+
+::
+
+    metrics: stage place wns_ps 19.3 tns_ps 0.0 hold_ps -39.9 cells 64279 ...
+    metrics: stage cts wns_ps -2.8 tns_ps -2.8 hold_ps -35.3 cells 76728 ...
+    metrics: stage global_route wns_ps -4.0 tns_ps -6.9 hold_ps -40.0 cells 79518 ...
+
+Both hold repairs stopped on ``RSZ-0064`` after 1,471 and 249 buffers (the
+repair command's early stop after its first take-back), where lane-5's
+global route had reached +5.0 ps. The first detailed route was stopped by
+the out-of-memory killer 19 minutes into its first iteration, with four top
+IR probes beside it. The second ran alone and ended with no violations
+after seven iterations (23,342, 2,952, 2,074, 52, 7, 7, 0) in 2 hours 25
+minutes, at a peak of 30.8 GB.
+
+The ECO round's extraction read setup -26.5 ps, hold -15.1 ps and 23 slew
+misses. Its repair put 102 buffers on 95 nets for slew, resized 22 cells
+for setup (+10.9 ps on the resizer's estimate) and inserted 548 hold
+buffers, and then the stage stopped:
+
+::
+
+    [INFO RSZ-0032] Inserted 548 hold buffers.
+    Error: eco.tcl, 257 invalid command name "NULL"
+
+The next step gives a larger driver to each clock driver whose sinks see
+more than 65 ps of slew, and it looked the driver up by its timing-graph
+name. Tree buffers named after nets in generate blocks carry escaped
+brackets in that name (``clkbuf_4_5__f_u_lane_egress.g_hold\[0\].slot_clk_1``),
+which ``findInst`` does not match. On the routed lane 2,522 of 10,107
+clock-pin drivers are not found that way, and one of them was over the aim
+this time. Lane-11's round met none. The stage now maps the cell through
+the timing graph (``sta::sta_to_db_inst``, commit ``039fe96``), which finds
+every one of them, and the stage was started again from the routed lane.

@@ -77,9 +77,13 @@ FIFO gates, has its repeated nets on M4 while M6 and M7 are nearly free
 (`runs/top_back_end.rst`, Top-b19p).
 
 This checkout's build folder started empty, so the lane is being rebuilt
-from its RTL at 12 threads (run lane-12). Its first detailed route was
-stopped by the out-of-memory killer beside four IR probes and runs again
-alone. Everything below that names lane-11 or top-b15 is of the RTL of
+from its RTL at 12 threads (run lane-12, `runs/lane_back_end.rst`,
+Lane-12). Its first detailed route was stopped by the out-of-memory killer
+beside four IR probes. The second ended with no violations after seven
+iterations. The ECO stage then stopped on a fault of its own after its
+repair: it looked clock drivers up by a name with escaped brackets, which
+the database does not match (fixed in commit `039fe96`). The stage runs
+again from the routed lane, and the lane's sign-off follows it. Everything below that names lane-11 or top-b15 is of the RTL of
 `fc2dffb` and the SRAMs at their Liberty power.
 
 **Lane: SIGNOFF PASS** on run lane-11 (commit `a21e021`;
