@@ -83,7 +83,10 @@ beside four IR probes. The second ended with no violations after seven
 iterations. The ECO stage then stopped on a fault of its own after its
 repair: it looked clock drivers up by a name with escaped brackets, which
 the database does not match (fixed in commit `039fe96`). The stage runs
-again from the routed lane, and the lane's sign-off follows it.
+again from the routed lane, and the lane's sign-off follows it. Sign-off's
+power and IR checks on the routed lane-12 ahead of its ECO round read 75.6
+mW and a static drop of 0.54% on VDD and 0.46% on VSS against the lane's 1%
+share, with each SRAM at 6 mW, so the lane's grid stays.
 Everything below that names lane-11 or top-b15 is of the RTL of `fc2dffb`
 and the SRAMs at their Liberty power.
 
@@ -212,7 +215,8 @@ named below has its row in `runs/runs.csv`.
 | Mutants | 85% of 30, 70% of 20 in control | lane and top 30/30 and 18/20 | `signoff --only mutants` | met |
 | Scan shift through every chain, final netlists | every chain shifts | top-b15: 8 chains of 11,193 to 14,444 flops through the spine segments by lane column and the lanes (96,152 flops, none out of place); top-b13: 8 chains of 12,019 flops; lane 4 chains, 10,101 flops | `make scan-shift-top` on top-b15 with lane-11 and on top-b13 with lane-5, `make scan-shift-lane` on lane-5, lane-7, lane-9 and lane-11 | met |
 | Lane sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | lane-5: FAIL (slack, clocks, electrical). lane-7: FAIL (routing, DRC, LVS on lost patches; clocks; electrical). lane-9: FAIL, 26 checks pass (slack: setup +10.9 ps, hold +4.6 ps at every corner and mode; routing, DRC, LVS, equivalence, RTL comparison, gate-level simulation 20 of 20, grid, IR, power among them); clocks fails only on its stale pending row (removed); electrical: 18 pins over 0.32 ns at SS, 17 at TT, 44 at FF, behind two repair buffers. lane-11: SIGNOFF PASS, 28 checks pass (setup +8.0 ps at SS, hold +0.1 ps at FF, +1.8 ps at SS), with each SRAM at its Liberty power (about 3.0 mW) in power and IR | lane-5, lane-7, lane-9, lane-11, `runs/lane_signoff.rst` | met on lane-11 under its configuration; not run with the SRAMs at 6 mW |
-| Lane power (workload, TT) | no limit | 57.3 mW a lane with each SRAM at its Liberty power (about 3.0 mW); not yet measured at 6 mW | lane-9 and lane-11 sign-off | recorded |
+| Lane power (workload, TT) | no limit | 57.3 mW a lane with each SRAM at its Liberty power (about 3.0 mW); 75.6 mW with each SRAM at 6 mW (lane-12 routed, before its ECO round, estimate) | lane-9 and lane-11 sign-off; `signoff --only power,ir` on lane-12's route | recorded |
+| Static IR drop in the lane | at most 1% | 0.54% VDD, 0.46% VSS with each SRAM at 6 mW (lane-12 routed, before its ECO round, estimate) | `signoff --only power,ir` on lane-12's route, `runs/lane_back_end.rst` (Lane-12) | met on the estimate; the final lane's run is to come |
 | Top routed, extracted (flow's final stage) | setup and hold met at SS and FF | top-b15: WNS -79.9 ps, TNS -5.66 ns, hold -115.5 ps, 253 slew pins over 320 ps; 0 router violations; GDS streamed (top-b13: WNS -167.1 ps, TNS -3.43 ns, hold -183.4 ps) | top-b15, top-b13 | missed |
 | Top after the final stage's threshold swaps (no wire moves), extracted | setup and hold met at SS and FF | top-b15s (top-b15's routed database), flow: WNS -79.9 ps, TNS -2.29 ns, hold -112.3 ps (TNS -77.7 ns), 187 slew pins over 320 ps; sign-off (`--only slack,electrical`): setup -79.9 ps (103 endpoints, against 247 on top-b15), hold -108.1 ps at SS, -95.4 ps at TT, -112.3 ps at FF (1,690 / 3,448 / 5,778 endpoints, against 2,890 / 4,651 / 7,059), 182 / 31 / 29 slew pins at SS / TT / FF (against 252 / 32 / 29); the worst setup path is SLVT already and misses by its clock gate's early clock | top-b15s, `runs/top_back_end.rst` (B15s), `runs/top_signoff.rst` (Top-b15s) | missed |
 | Top sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | top-b15 (whole run, commit `4fc6741`, 22:09 to 03:07 UTC): SIGNOFF FAIL, on `record` alone (no recorded row for the top in `runs/signoff.csv`; a run with `--record` writes it); 25 checks pass (equivalence and RTL comparison, gate-level simulation 20 of 20, bench, coverage, mutants, crossings, grid, power, LVS traced to pins, macros, parasitics, corners, exceptions, constraints, SDC, routing, DRC on 890 of 4,446 windows, levels on lane-11's run, goals among them); open on their pending rows: slack (setup -79.9 ps, hold -115.5 ps at SS, -99.4 ps at TT, -114.7 ps at FF), clocks (port skew 53.6 ps at SS, clock slew 151.5 ps at TT), electrical (252 slew pins at SS) and IR drop (2.40% VDD, 2.49% VSS). Top-b13's second whole run was stopped by the out-of-memory killer during DRC | top-b15, top-b13, `runs/top_signoff.rst` (Whole run on top-b15) | open, every reported miss in `signoff/pending` but `record` |
