@@ -52,3 +52,4 @@ top-b17t,jtx_top,c6e2d75 in a second checkout (not kept): top-b16t's clock hook 
 top-b18t,jtx_top,19fee60 in a second checkout (not kept): committed clock hook with gate skew (scripts/gate_skew.tcl) ahead of setup repair and hold repair called until it stops gaining; 6 threads,global route (trial; not kept),-47.2,-975.2,-35.0,0,not routed,14998,76.8,1.3,top_back_end.rst
 top-b19-grid-probe,jtx_top,c1c2364; scratch top placed against views of the rebuilt lane's placement (timing-driven global placement off); make probe-ir with six M7 and mesh grids (flow IR estimate 5.27% to 3.05% on VDD),place (scratch; IR probes only),-13.6,-108.2,16.0,not routed,not routed,10035,75.7,0.1,top_back_end.rst
 top-b19p,jtx_top,bf067b0 in a scratch folder: new station RTL; grid of 14e326e; hold repair to completion in the clock stage; views of the rebuilt lane's global route; 3 threads,global route (preview; not kept),-207.2,-75588.0,-39.5,0,not routed,14802,76.8,1.9,top_back_end.rst
+lane-12,jtx_lane,c1c2364 (lane RTL of fc2dffb); committed lane flow rebuilt from an empty build folder at 12 threads; ECO stage with the driver lookup of 039fe96,detailed route (0 violations after 7 iterations); ECO round's repair done (extraction before it: setup -26.5 ps; hold -15.1 ps); its reroute running at the end of the session; power and IR on the route (SRAMs at 6 mW): 75.6 mW; 0.54% VDD; 0.46% VSS,-26.5,-288.3,-15.1,0 (global route),0 after 7 iterations,27885,95.7,2.2,lane_back_end.rst
