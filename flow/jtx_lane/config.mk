@@ -54,3 +54,8 @@ FINAL_FROM := eco
 # route, below the 10% aim, and 350 ps on lane-9's new route (+22% or more). On lane-5's
 # route 44 nets carry a pin over 240 ps, 8 over 288 ps.
 ECO_SLEW_MARGIN := 30
+# Clock pins over ECO_CLOCK_SLEW ps at the slow corner get a larger driver, and the ECO
+# hook moves or splits their leaf. The specification's 60 ps holds at TT. On lane-13 the
+# worst register clock pin read 64.4 ps at the slow corner in the flow and 61.0 ps at TT
+# in sign-off, so 65 at the slow corner let TT misses through; 60 leaves about 5%.
+ECO_CLOCK_SLEW := 60

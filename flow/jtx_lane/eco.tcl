@@ -1,8 +1,9 @@
-# jtx_lane ECO hook: two buffers that repair cannot place
+# jtx_lane ECO hook: clock and scan-enable edits that repair does not make
 #
 # Sourced by flow/lib/eco.tcl at global level in the first round, with the routed lane's
 # extraction read, the fillers out and the incremental global route started, ahead of
-# repair. Both edits come from the whole sign-off run of lane-7 (runs/lane_signoff.rst):
+# repair. The first two edits come from the whole sign-off run of lane-7
+# (runs/lane_signoff.rst):
 #
 # - electrical: scan_en reaches the escape unit's eleven clock gates through one BUFx24
 #   at the east end of a 140 um wire. The western gates' SE pins see up to 0.345 ns of
@@ -145,6 +146,84 @@ proc eco_move_to {inst x y} {
 }
 set eco_moved_cells [dict create]
 
+# A leaf whose driver already sits within 10 um of its registers' middle and is the
+# largest buffer of its family is split in two instead. On lane-13's ECO round,
+# clkbuf_leaf_12_clknet_port_regs (BUFx24 SLVT) drove 30 registers spread over 32 x 24 um
+# from 4 um off their middle; after the round's route four of their clock pins read 62
+# to 64 ps at the slow corner and two read 61.0 ps at TT in sign-off, against 60. The
+# registers are parted at the median of the longer side of their bounding box. The
+# driver moves to the middle of the part nearer to it, and a copy of it, on the same
+# input net and with the same wiring rule, goes to the middle of the other part and
+# drives that part alone.
+proc eco_largest {master} {
+    if {![regexp {^(BUF|INV)x(\d+)f?_ASAP7_75t_(\w+)$} $master -> family size vt]} {
+        return 0
+    }
+    foreach candidate [get_lib_cells -quiet ${family}x*_ASAP7_75t_$vt] {
+        if {[regexp "^${family}x(\\d+)f?_ASAP7_75t_$vt\$" [get_property $candidate name] -> other]
+                && $other > $size} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc eco_middle {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [eco_pin_xy $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / double([llength $iterms])}] [expr {$sum_y / double([llength $iterms])}]]
+}
+
+set eco_splits 0
+proc eco_split_leaf {net driver registers} {
+    global eco_dbu
+    set block [ord::get_db_block]
+    set points {}
+    foreach iterm $registers {
+        lassign [eco_pin_xy $iterm] x y
+        lappend points [list $x $y $iterm]
+    }
+    set xs [lsort -real [lmap point $points {lindex $point 0}]]
+    set ys [lsort -real [lmap point $points {lindex $point 1}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set sorted [lsort -real -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    set first [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 2}]
+    set second [lmap point [lrange $sorted $half end] {lindex $point 2}]
+    lassign [eco_middle $first] first_x first_y
+    lassign [eco_middle $second] second_x second_y
+    lassign [eco_pin_xy [$driver findITerm Y]] driver_x driver_y
+    if {abs($first_x - $driver_x) + abs($first_y - $driver_y)
+            > abs($second_x - $driver_x) + abs($second_y - $driver_y)} {
+        lassign [list $first $second] second first
+        lassign [list $first_x $first_y $second_x $second_y] second_x second_y first_x first_y
+    }
+    incr ::eco_splits
+    set name eco_clock_split_$::eco_splits
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $copy_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $second {
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    eco_move_to $driver $first_x $first_y
+    eco_move_to $copy $second_x $second_y
+    puts [format "eco hook: leaf %s split: %d registers stay on it, moved to their middle, and %d go to %s at (%.2f, %.2f)" \
+        [$driver getName] [llength $first] [llength $second] $name \
+        [expr {$second_x / double($eco_dbu)}] [expr {$second_y / double($eco_dbu)}]]
+}
+
 set leaf_nets [dict create]
 foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
@@ -172,6 +251,10 @@ dict for {name net} $leaf_nets {
     lassign [eco_pin_xy [$driver findITerm Y]] driver_x driver_y
     set distance [expr {(abs($middle_x - $driver_x) + abs($middle_y - $driver_y)) / double($eco_dbu)}]
     if {$distance <= 10.0} {
+        if {[eco_largest [[$driver getMaster] getName]] && [llength $registers] >= 4} {
+            eco_split_leaf $net $driver $registers
+            incr moved_leaves
+        }
         continue
     }
     eco_move_to $driver $middle_x $middle_y
@@ -198,7 +281,7 @@ if {$moved_leaves > 0} {
         $inst setPlacementStatus PLACED
     }
 }
-puts "eco hook: $moved_leaves leaf clock buffers moved"
+puts "eco hook: $moved_leaves leaf clock buffers moved, $eco_splits of them split"
 
 # Hold repair to completion
 # The round's hold repair follows this hook and has the same early stop on RSZ-0064 as
