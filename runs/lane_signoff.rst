@@ -371,3 +371,46 @@ to ``runs/signoff.csv``. The scan shift simulation of the same final netlist
 (``make scan-shift-lane``, run beside it) passed: ``CHAIN 0`` to ``CHAIN 3
 PASS``, ``scan_shift: 10101 flops, 0 out of place, 0 missing, 0 on no chain``,
 ``SCAN SHIFT PASS``.
+
+Lane-14: SIGNOFF PASS with each SRAM at 6 mW
+--------------------------------------------
+
+Lane-14 is lane-13's routed lane through the ECO round with the hook of
+commit ``866c21c``, which splits the leaf clock net whose two register pins
+failed lane-13's clock slew (``runs/lane_back_end.rst``, Lane-14). The
+whole run, ``signoff run signoff/jtx_lane.toml -j 8 --record``, with each
+SRAM counted at 6 mW (``power.macro_mw``), ran from 17:33 to 18:01 UTC
+beside the top's placement and clock stage:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 474 s
+    PASS  slack        36 of 36 items passed, 480 s
+    PASS  power        3 of 3 items passed, 548 s
+    PASS  clocks       10 of 10 items passed, 948 s
+    PASS  ir           2 of 2 items passed, 1104 s
+            note: static, with ideal supplies: VDD over its 26 pin shapes on M6; VSS over its 26 pin shapes on M6
+    PASS  drc          3 of 3 items passed, 1185 s
+            note: the deck ran on 84 of the die's 420 windows; --seed draws others
+    PASS  routing      6 of 6 items passed, 1198 s
+    figures: bench_cycles=2293 bench_text_bytes_per_cycle=31.2 synth_cells=64958 die_area_um2=39877 core_area_um2=38071 cell_area_um2=10112 wire_length_um=5.4426e+05 power_mw=75.671 period_ns=0.941 setup_slack_ns=0.021627 hold_slack_ns=0.000588 timed_endpoints=42968 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS jtx_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+From the run's items:
+
+- Setup +21.6 ps at SS in ``func`` (+156.6 ps at TT, +220.6 ps at FF).
+- Hold +14.9 ps at SS, +7.8 ps at TT and +0.6 ps at FF, in both modes
+  (``u_text_scatter.slot_data[397]_reg`` to
+  ``u_token_asm.tok_data[317]_reg/SI`` at TT and FF).
+- Clock slew 43.2 ps at TT against 60 (lane-13: 61.0 ps); port skew 24.7 ps
+  at SS against 47.05.
+- Power 75.67 mW on the workload at TT, with each SRAM at 6 mW.
+- Static IR drop 0.53% on VDD (3.72 mV at ``clkbuf_2_3_0_clknet_port``) and
+  0.45% on VSS (3.12 mV at ``clkbuf_leaf_46_clknet_port``), against the
+  lane's 1% share.
+
+The run wrote its figures to ``runs/signoff.csv``. The hold margin at FF is
+0.6 ps. The lane's timing inside the top has been read flat only with
+lane-11 (+0.1 ps inside each lane at FF, as alone), not yet with lane-14.
+The scan shift simulation of lane-14's final netlist is in
+``runs/lane_back_end.rst`` (Lane-14).

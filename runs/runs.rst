@@ -3,8 +3,8 @@ Runs
 
 One row for each run that decided something. Placement figures are at the
 slow corner with ideal clocks, scan flops, clock gates, 5% derates and 30 ps
-setup uncertainty. Overflow and DRC counts need global and detailed routing,
-which no run has reached yet.
+setup uncertainty. Overflow and DRC counts need global and detailed routing;
+a run that stopped before them says so in those columns.
 
 .. csv-table:: Runs (``runs.csv``)
    :file: runs.csv

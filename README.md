@@ -19,11 +19,12 @@ The picture is drawn by `make images` (`scripts/layout_image.py`).
 
 ![Routed lane](doc/images/jtx_lane_route.png)
 
-The routed lane (run lane-11, signed off: lane-5's placement and tree,
-rerouted by the ECO stage with the lane's hook of commit `91d4763` and its slew
-aim of commit `6deb1a2`), drawn the same way from its routed database by the
-lane's image rule of `make images` at commit `a21e021`: cells by unit, SRAMs
-grey; wires and fillers are not drawn.
+The routed lane (run lane-14, signed off with each SRAM at 6 mW: lane-13's
+placement, tree and route through the ECO stage with the lane's hook of
+commit `866c21c`), drawn from its routed database by the lane's image rule
+(`make -f flow/flow.mk lane-image`, `scripts/layout_dump.tcl` and
+`scripts/layout_image.py`) at commit `866c21c`: cells by unit in the colours
+above, SRAMs grey; wires and fillers are not drawn.
 
 ![Placed top](doc/images/jtx_top_place.png)
 
@@ -42,11 +43,12 @@ hold buffers add the grey dots in the spine.
 
 ## Status
 
-The block is not signed off. RTL, testbenches, reference model, protocol
-models, constraints and the flow from RTL to GDS exist for both levels.
+The block is not signed off: the lane is, the top is not. RTL,
+testbenches, reference model, protocol models, constraints and the flow from
+RTL to GDS exist for both levels.
 
-Two changes since the last layouts call for new ones at both levels, and no
-layout of this checkout has been signed off yet:
+Two changes since the last signed-off layouts call for new ones at both
+levels:
 
 - The stations now pair a config half 0 only with the half 1 of its own
   index that follows it (commit `c1c2364`, after RTL freeze, for the top
@@ -54,68 +56,65 @@ layout of this checkout has been signed off yet:
   the top's RTL only.
 - The lane's power and IR checks now count each SRAM at 6 mW (commit
   `fc728ce`, `power.macro_mw`). Before, they took the SRAM's Liberty power
-  alone, about 3.0 mW, so lane-11's 57.3 mW, its IR pass on the 1% share
-  and top-b15's 2.40% and 2.49% rest on about half the SRAM current that the
-  specification counts.
+  alone, about 3.0 mW, so lane-11's 57.3 mW and top-b15's 2.40% and 2.49%
+  rest on about half the SRAM current that the specification counts.
 
-The top's grid is rebuilt for that current (commit `14e326e`): M7 straps of
-0.288 um every 2.7 um and an M8 and M9 mesh of 1.6 um straps every 5.4 um,
-on a probe that took the flow's drop estimate from 5.27% to 3.05%, about
-1.85% at sign-off by scaling (`runs/top_back_end.rst`, Station pairing and
-the grid for 6 mW SRAMs). The top's clock stage now calls hold repair until
-it stops gaining, and the top's ECO round is off by default (`ECO_ROUNDS`
-0). The round's hook (`flow/jtx_top/eco.tcl`) stays in the tree and runs
-with `ECO_ROUNDS=1` at commit `b3045c1` or later. The patch stage
-(`flow/lib/patch.tcl`) stays unused as before.
+**Lane: SIGNOFF PASS on run lane-14, with each SRAM at 6 mW** (commit
+`866c21c`; `runs/lane_signoff.rst`, Lane-14: SIGNOFF PASS with each SRAM at
+6 mW). `signoff run signoff/jtx_lane.toml -j 8 --record` whole, in `func`
+and `shift` at SS, TT and FF: 28 checks pass, among them setup +21.6 ps at
+SS, hold +14.9 ps at SS, +7.8 ps at TT and +0.6 ps at FF, clock slew 43.2
+ps at TT against 60, power 75.67 mW on the workload, static IR drop 0.53% on
+VDD and 0.45% on VSS against the lane's 1% share, routing, DRC (84 of 420
+windows), LVS traced to pins, equivalence and gate-level simulation. Its
+figures are in `runs/signoff.csv`. The lane's grid is unchanged.
+
+Lane-14 was built in this checkout's build folder from the lane's RTL at 12
+threads (run lane-13: placement, tree with hold repair called again while it
+gains, global route and detailed route, commit `6f05aa0`), then through the
+ECO round with the lane's hook of commit `866c21c` and the final stage's
+threshold swaps (`runs/lane_back_end.rst`, Lane-13 and Lane-14). Lane-13's
+own round and whole sign-off had failed on clock slew alone (197.4 ps at TT
+on 60 pins behind the slot-1 gate's leaf buffers, then 61.0 ps on two pins
+of one leaf net driven by a `BUFx24` SLVT). The hook now moves leaf clock
+buffers that lie more than 10 um from their registers to the middle of them,
+and splits a leaf whose driver is already the largest and in the middle,
+for register clock pins over 60 ps at the slow corner (`ECO_CLOCK_SLEW`).
+The final stage's hold swaps repeat while they swap (commit `5a96e21`). The
+hold margin at FF is 0.6 ps, and a rebuild from a clean checkout routes
+again at the thread count it is given and need not reproduce lane-14 (see
+Open items).
+
+The lane's earlier pass, SIGNOFF PASS on run lane-11 (commit `a21e021`;
+`runs/lane_signoff.rst`, Lane-11: SIGNOFF PASS), counted each SRAM at its
+Liberty power. Everything below that names lane-11 or top-b15 is of the RTL
+of `fc2dffb` and the SRAMs at their Liberty power.
+
+The top's grid is rebuilt for the new SRAM current (commit `14e326e`): M7
+straps of 0.288 um every 2.7 um and an M8 and M9 mesh of 1.6 um straps every
+5.4 um, on a probe that took the flow's drop estimate from 5.27% to 3.05%,
+about 1.85% at sign-off by scaling (`runs/top_back_end.rst`, Station pairing
+and the grid for 6 mW SRAMs). The top's clock stage now calls hold repair
+until it stops gaining, and the top's ECO round is off by default
+(`ECO_ROUNDS` 0). The round's hook (`flow/jtx_top/eco.tcl`) stays in the
+tree and runs with `ECO_ROUNDS=1` at commit `b3045c1` or later. The patch
+stage (`flow/lib/patch.tcl`) stays unused as before.
 
 The top's global route now routes the worst 5% of nets by slack first, on
 layers chosen by resistance, keeps setup repair's buffers and repairs slew
 with `scan_en` freed (commit `5662af3`; previews top-b20p and top-b20q,
-`runs/top_back_end.rst`). Run top-b20, the top rebuilt with that flow
-against lane-13's final views before the leaf-buffer moves below, reads at
-global route setup -25.8 ps (TNS -0.20 ns), hold -40.7 ps (no hold repair
-there), one slew pin over and no overflow, against top-b15's -154.1 ps and
--127.3 ps. Its detailed route was held while lane-13's ECO round ran
-again and then stopped, since it could not end within the session; the top
-has no routed figures with the new station RTL, and a top run against the
-final lane is still to come.
+`runs/top_back_end.rst`). Run top-b20, against lane-13's views before its
+leaf-buffer moves, read at global route setup -25.8 ps (TNS -0.20 ns), hold
+-40.7 ps (no hold repair there), one slew pin over and no overflow, against
+top-b15's -154.1 ps and -127.3 ps, and was not routed.
 
-This checkout's build folder started empty, so the lane was rebuilt from its
-RTL at 12 threads, with hold repair called again while it gains in the clock
-stage, the global route and the ECO round (commit `6f05aa0`; run lane-13,
-`runs/lane_back_end.rst`, Lane-13). Its whole sign-off with each SRAM at 6
-mW failed first on hold (-0.136 ps at FF, one scan path) and then on clock
-slew alone (197.4 ps at TT against 60, on 60 register clock pins behind
-seven leaf buffers of `u_text_scatter`'s slot-1 gate tree, 25 to 55 um from
-their registers); power (75.7 mW) and IR (0.54% VDD, 0.45% VSS against the
-lane's 1% share) passed. The final stage's hold swaps now make a second
-pass, and the lane's ECO hook moves leaf clock buffers to the middle of
-their registers (commit `5a96e21`). With both, the whole sign-off run on
-lane-13 fails on clocks alone: 2 register clock pins at 61.0 ps at TT
-against 60, behind `clkbuf_leaf_12_clknet_port_regs` (a `BUFx24` SLVT with
-30 sinks, which no swap can speed up). Setup +15.3 ps, hold +0.7 ps,
-routing, DRC, LVS, electrical, power (75.7 mW) and IR (0.53% VDD, 0.45% VSS
-against 1%) pass (`runs/lane_back_end.rst`, Lane-13; `runs/signoff.csv`).
-Everything below that names lane-11 or top-b15 is of the RTL of `fc2dffb`
-and the SRAMs at their Liberty power.
-
-**Lane: not signed off at this commit.** Its last pass, under the
-configuration of its time with each SRAM at its Liberty power, was SIGNOFF
-PASS on run lane-11 (commit `a21e021`;
-`runs/lane_signoff.rst`, Lane-11: SIGNOFF PASS): `signoff run
-signoff/jtx_lane.toml` whole, in `func` and `shift` at SS, TT and FF, 28
-checks pass (setup +8.0 ps, hold +0.1 ps at FF and +1.8 ps at SS; routing, DRC,
-LVS, IR, electrical, clocks, equivalence, gate-level simulation among them).
-Lane-11 is lane-5's placement, tree and route (lane-5 was the lane's first
-route with no router violations) taken through the flow's ECO stage, which
-repairs on the routed lane's own extraction and routes every net again (with
-the lane's edits in its hook: a buffer on `scan_en` and one on a long clock
-wire), now repairing slew down to 30% below the limit, since the new route
-lengthens some nets by 22% or more; then the final stage's threshold swaps,
-whose last hold pass slows the launching side of two scan paths on the clock
-path (`runs/lane_back_end.rst`). The hold margin at FF is 0.1 ps. A
-rebuild from a clean checkout routes again, at the thread count it is given,
-and need not reproduce lane-11 (see Open items).
+**Top: not signed off; run top-b21 is in progress.** The top is being
+rebuilt from its floorplan against lane-14's views with the committed flow
+(`make -f flow/flow.mk NUM_CORES=12 top-final`, from 17:33 UTC;
+`runs/top_back_end.rst`, Top-b21). At this commit it has no routed figures:
+the top's detailed route took about 4 hours on top-b15. The top's IR drop
+with each SRAM at 6 mW is therefore still only the flow's estimate, and
+`signoff/pending` still holds top-b15's rows.
 
 The top is now run top-b15 (`runs/top_back_end.rst`, B15): the flow of
 top-b14 (spine gates split into copies of at most 40 registers, registers
@@ -209,7 +208,7 @@ named below has its row in `runs/runs.csv`.
 | Top placed timing (func, SS) | WNS no worse than -47 ps at placement | -15.4 ps, TNS -68 ps, hold +10.5 ps | top-b8 (committed floorplan, lane views from its global route) | met |
 | Lane after clock tree and global route | setup and hold met | WNS -3.4 ps, hold +5.0 ps, no overflow | lane-2 | hold met, setup missed at global route |
 | Lane routed, extracted (flow's final stage) | setup and hold met at SS and FF | WNS -40.9 ps, TNS -233 ps, hold -3.0 ps; 0 router violations | lane-5 | missed |
-| Lane after the ECO stage and the final stage's threshold swaps, extracted | setup and hold met at SS and FF | lane-7 and lane-8: WNS +8.6 ps, hold +5.7 ps, 4 slew pins over 320 ps (clock gates' `SE` on `scan_en`); lane-9 (with the lane's ECO edits and hold swaps): WNS +17.1 ps, hold +4.6 ps, `SE` pins mended, 44 slew pins over behind two repair buffers; lane-11 (slew repaired down to 30% below the limit, clock-path hold swaps): WNS +15.0 ps, hold +0.1 ps, no slew pin over; 0 router violations in each | lane-7, lane-8, lane-9, lane-11 | met on lane-11 |
+| Lane after the ECO stage and the final stage's threshold swaps, extracted | setup and hold met at SS and FF | lane-7 and lane-8: WNS +8.6 ps, hold +5.7 ps, 4 slew pins over 320 ps (clock gates' `SE` on `scan_en`); lane-9 (with the lane's ECO edits and hold swaps): WNS +17.1 ps, hold +4.6 ps, `SE` pins mended, 44 slew pins over behind two repair buffers; lane-11 (slew repaired down to 30% below the limit, clock-path hold swaps): WNS +15.0 ps, hold +0.1 ps, no slew pin over; lane-14 (lane-13's route; leaf clock buffers moved or split): WNS +21.6 ps, hold +0.6 ps, no slew pin over, worst register clock pin 47.2 ps at the slow corner; 0 router violations in each | lane-7, lane-8, lane-9, lane-11, lane-14 | met on lane-11 and lane-14 |
 | Lane routing, DRC and LVS after the fixed ECO stage | pass | pass, run alone on lane-8 and in the whole runs on lane-9 and lane-11 (DRC on 84 of 420 windows) | lane-8, lane-9, lane-11, `runs/lane_signoff.rst` | met |
 | Top clock tree and global route | setup and hold met, no overflow | top-b13: clock stage WNS -209.2 ps, hold -141.3 ps after 18,863 hold buffers; global route no overflow, WNS -301.2 ps, hold -158.4 ps. top-b14 (new clock stage, lane-9's views): clock stage WNS -106.6 ps, hold -112.0 ps after 7,959 hold buffers; global route no overflow, WNS -126.8 ps, hold -120.1 ps. top-b15 (the same flow, lane-11's views): clock stage WNS -92.5 ps, hold -85.0 ps after 17,074 hold buffers; global route no overflow, WNS -154.1 ps, hold -127.3 ps | top-b13, top-b14, top-b15 | overflow met, timing missed |
 | Clock insertion, top port to every sink | at most 595 ps at SS | top-b15 with lane-11: 827.8 ps at a `u_station3` FIFO register (spine 669 to 828 ps, lanes 678 to 786 ps); top-b13 with lane-11: 846.9 ps | `make measure-clock` on top-b15 and top-b13 with lane-11, flat, extracted | missed |
@@ -222,10 +221,10 @@ named below has its row in `runs/runs.csv`.
 | Top cells | planned 28,000; synthesis may hold 1.5 times | 41,764 synthesized, 236 below the bar | `signoff --only size` | met, little margin |
 | Coverage | 90% of lines and branches | lane 100% / 99.2%, top 100% / 99.3% | `signoff --only coverage`, in CI at both levels | met |
 | Mutants | 85% of 30, 70% of 20 in control | lane and top 30/30 and 18/20 | `signoff --only mutants` | met |
-| Scan shift through every chain, final netlists | every chain shifts | top-b15: 8 chains of 11,193 to 14,444 flops through the spine segments by lane column and the lanes (96,152 flops, none out of place); top-b13: 8 chains of 12,019 flops; lane 4 chains, 10,101 flops | `make scan-shift-top` on top-b15 with lane-11 and on top-b13 with lane-5, `make scan-shift-lane` on lane-5, lane-7, lane-9 and lane-11 | met |
-| Lane sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | lane-5: FAIL (slack, clocks, electrical). lane-7: FAIL (routing, DRC, LVS on lost patches; clocks; electrical). lane-9: FAIL, 26 checks pass (slack: setup +10.9 ps, hold +4.6 ps at every corner and mode; routing, DRC, LVS, equivalence, RTL comparison, gate-level simulation 20 of 20, grid, IR, power among them); clocks fails only on its stale pending row (removed); electrical: 18 pins over 0.32 ns at SS, 17 at TT, 44 at FF, behind two repair buffers. lane-11: SIGNOFF PASS, 28 checks pass (setup +8.0 ps at SS, hold +0.1 ps at FF, +1.8 ps at SS), with each SRAM at its Liberty power (about 3.0 mW) in power and IR | lane-5, lane-7, lane-9, lane-11, `runs/lane_signoff.rst` | met on lane-11 under its configuration; not run with the SRAMs at 6 mW |
-| Lane power (workload, TT) | no limit | 57.3 mW a lane with each SRAM at its Liberty power (about 3.0 mW); 75.6 mW with each SRAM at 6 mW (lane-12 routed, before its ECO round, estimate) | lane-9 and lane-11 sign-off; `signoff --only power,ir` on lane-12's route | recorded |
-| Static IR drop in the lane | at most 1% | 0.54% VDD, 0.46% VSS with each SRAM at 6 mW (lane-12 routed, before its ECO round, estimate) | `signoff --only power,ir` on lane-12's route, `runs/lane_back_end.rst` (Lane-12) | met on the estimate; the final lane's run is to come |
+| Scan shift through every chain, final netlists | every chain shifts | top-b15: 8 chains of 11,193 to 14,444 flops through the spine segments by lane column and the lanes (96,152 flops, none out of place); top-b13: 8 chains of 12,019 flops; lane 4 chains, 10,101 flops | `make scan-shift-top` on top-b15 with lane-11 and on top-b13 with lane-5, `make scan-shift-lane` on lane-5, lane-7, lane-9, lane-11 and lane-14 | met |
+| Lane sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | lane-5: FAIL (slack, clocks, electrical). lane-7: FAIL (routing, DRC, LVS on lost patches; clocks; electrical). lane-9: FAIL, 26 checks pass (slack: setup +10.9 ps, hold +4.6 ps at every corner and mode; routing, DRC, LVS, equivalence, RTL comparison, gate-level simulation 20 of 20, grid, IR, power among them); clocks fails only on its stale pending row (removed); electrical: 18 pins over 0.32 ns at SS, 17 at TT, 44 at FF, behind two repair buffers. lane-11: SIGNOFF PASS, 28 checks pass (setup +8.0 ps at SS, hold +0.1 ps at FF, +1.8 ps at SS), with each SRAM at its Liberty power (about 3.0 mW) in power and IR. With each SRAM at 6 mW: lane-13 FAIL on clock slew alone (61.0 ps at TT against 60, 2 pins); lane-14 SIGNOFF PASS, 28 checks pass (setup +21.6 ps at SS, hold +0.6 ps at FF, +14.9 ps at SS, clock slew 43.2 ps at TT) | lane-5, lane-7, lane-9, lane-11, lane-13, lane-14, `runs/lane_signoff.rst` | met on lane-14 (commit `866c21c`) |
+| Lane power (workload, TT) | no limit | 75.67 mW a lane with each SRAM at 6 mW (lane-14, whole sign-off); 57.3 mW with each SRAM at its Liberty power (about 3.0 mW, lane-11) | lane-14 sign-off, `runs/signoff.csv`; lane-9 and lane-11 sign-off | recorded |
+| Static IR drop in the lane | at most 1% | 0.53% VDD (3.72 mV), 0.45% VSS (3.12 mV) with each SRAM at 6 mW (lane-14, whole sign-off) | lane-14 sign-off, `runs/lane_signoff.rst` (Lane-14) | met |
 | Top routed, extracted (flow's final stage) | setup and hold met at SS and FF | top-b15: WNS -79.9 ps, TNS -5.66 ns, hold -115.5 ps, 253 slew pins over 320 ps; 0 router violations; GDS streamed (top-b13: WNS -167.1 ps, TNS -3.43 ns, hold -183.4 ps) | top-b15, top-b13 | missed |
 | Top after the final stage's threshold swaps (no wire moves), extracted | setup and hold met at SS and FF | top-b15s (top-b15's routed database), flow: WNS -79.9 ps, TNS -2.29 ns, hold -112.3 ps (TNS -77.7 ns), 187 slew pins over 320 ps; sign-off (`--only slack,electrical`): setup -79.9 ps (103 endpoints, against 247 on top-b15), hold -108.1 ps at SS, -95.4 ps at TT, -112.3 ps at FF (1,690 / 3,448 / 5,778 endpoints, against 2,890 / 4,651 / 7,059), 182 / 31 / 29 slew pins at SS / TT / FF (against 252 / 32 / 29); the worst setup path is SLVT already and misses by its clock gate's early clock | top-b15s, `runs/top_back_end.rst` (B15s), `runs/top_signoff.rst` (Top-b15s) | missed |
 | Top sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | top-b15 (whole run, commit `4fc6741`, 22:09 to 03:07 UTC): SIGNOFF FAIL, on `record` alone (no recorded row for the top in `runs/signoff.csv`; a run with `--record` writes it); 25 checks pass (equivalence and RTL comparison, gate-level simulation 20 of 20, bench, coverage, mutants, crossings, grid, power, LVS traced to pins, macros, parasitics, corners, exceptions, constraints, SDC, routing, DRC on 890 of 4,446 windows, levels on lane-11's run, goals among them); open on their pending rows: slack (setup -79.9 ps, hold -115.5 ps at SS, -99.4 ps at TT, -114.7 ps at FF), clocks (port skew 53.6 ps at SS, clock slew 151.5 ps at TT), electrical (252 slew pins at SS) and IR drop (2.40% VDD, 2.49% VSS). Top-b13's second whole run was stopped by the out-of-memory killer during DRC | top-b15, top-b13, `runs/top_signoff.rst` (Whole run on top-b15) | open, every reported miss in `signoff/pending` but `record` |
@@ -368,7 +367,10 @@ named below has its row in `runs/runs.csv`.
   finish in three tries (lane-10): the router passes over the whole lane with
   the kept wires and stops with `DRT-1231` on untouched pins. It stays in the
   flow, unused.
-- The lane's hold margin is thin: +0.1 ps at FF on
+- The lane's hold margin is thin. On lane-14 it is +0.6 ps at FF, on
+  `u_text_scatter.slot_data[397]_reg` to `u_token_asm.tok_data[317]_reg/SI`,
+  a scan path, and flat timing of the top with lane-14 has not been run.
+  On lane-11 it was +0.1 ps at FF on
   `u_text_scatter.slot_data[382]_reg` to `u_token_asm.plan_arrays[2]_reg/SI`,
   a scan path with no cell between the flops, which the final stage's last
   hold pass brought from -19.6 ps by slowing the launching flop and four clock
@@ -423,8 +425,8 @@ named below has its row in `runs/runs.csv`.
 ## RTL freeze
 
 RTL freeze is declared on the RTL of commit `fc2dffb`, and the layouts of
-runs lane-5, lane-7, lane-9, lane-11, top-b13, top-b14 and top-b15 are built
-from it. From here on, a change under `rtl/` needs a reason from a report, a
+runs lane-5, lane-7, lane-9, lane-11, lane-13, lane-14, top-b13, top-b14
+and top-b15 are built from it (the lane's RTL has not changed since). From here on, a change under `rtl/` needs a reason from a report, a
 review or a failing test, written in its commit.
 
 One change has been made since, in the stations and `jtx_fifo` (top only,
@@ -432,8 +434,8 @@ commit `c1c2364`). Its reason is the top bench's `config_pairing` run
 (commit `77ccb0c`): after a lone config half 0, a station paired it with the
 half 0 of the next write, and the next write's half 1 went in alone, so a
 message of streams 1 to 3 printed a key made of two entries. The run fails
-on the frozen RTL and passes on the changed one. No layout is built from it
-yet.
+on the frozen RTL and passes on the changed one. Runs top-b20 and top-b21
+are built from it; neither is routed.
 
 The first full pass (both levels routed, streamed to GDS, whole sign-off runs,
 flat timing) was read for RTL changes, and none was found to be called for:
