@@ -111,8 +111,11 @@ top-b15's -154.1 ps and -127.3 ps, and was not routed.
 **Top: not signed off; run top-b21 is in progress.** The top is being
 rebuilt from its floorplan against lane-14's views with the committed flow
 (`make -f flow/flow.mk NUM_CORES=12 top-final`, from 17:33 UTC;
-`runs/top_back_end.rst`, Top-b21). At this commit it has no routed figures:
-the top's detailed route took about 4 hours on top-b15. The top's IR drop
+`runs/top_back_end.rst`, Top-b21). At global route it reads setup -4.0 ps
+(TNS -0.005 ns), hold -19.7 ps (no hold repair there), one slew pin over and
+no overflow (top-b20: -25.8 ps and -40.7 ps). At this commit it has no
+routed figures: its detailed route started at 18:24 UTC, and the top's
+detailed route took about 4 hours on top-b15. The top's IR drop
 with each SRAM at 6 mW is therefore still only the flow's estimate, and
 `signoff/pending` still holds top-b15's rows.
 
