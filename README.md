@@ -197,7 +197,7 @@ the top's detailed route of top-b14), `48d50b3` (21 minutes, the same),
 minutes, beside top-b15's detailed route), `0904140` (26 minutes, beside the
 whole sign-off run of top-b15), `426b364` (22 minutes, beside top-b15e's
 ECO repair), `c6e2d75` (30 minutes, beside top-b15e's detailed route) and
-`aad1a59` (21 minutes). Placement figures are at the slow corner with ideal clocks,
+`aad1a59` (21 minutes) and `866c21c` (17 minutes, beside the top's global route). Placement figures are at the slow corner with ideal clocks,
 scan flops, clock gates, 5% derates and 30 ps of setup uncertainty; tree and
 route figures load the slow and fast corners with propagated clocks. Each run
 named below has its row in `runs/runs.csv`.
