@@ -108,14 +108,14 @@ leaf-buffer moves, read at global route setup -25.8 ps (TNS -0.20 ns), hold
 -40.7 ps (no hold repair there), one slew pin over and no overflow, against
 top-b15's -154.1 ps and -127.3 ps, and was not routed.
 
-**Top: not signed off; run top-b21 is in progress.** The top is being
+**Top: not signed off; run top-b21 is routed, not yet signed off.** The top is being
 rebuilt from its floorplan against lane-14's views with the committed flow
 (`make -f flow/flow.mk NUM_CORES=12 top-final`, from 17:33 UTC;
 `runs/top_back_end.rst`, Top-b21). At global route it reads setup -4.0 ps
 (TNS -0.005 ns), hold -19.7 ps (no hold repair there), one slew pin over and
-no overflow (top-b20: -25.8 ps and -40.7 ps). At this commit it has no
-routed figures: its detailed route started at 18:24 UTC, and the top's
-detailed route took about 4 hours on top-b15. The top's IR drop
+no overflow (top-b20: -25.8 ps and -40.7 ps). Its detailed route ended
+with no violations after thirteen iterations in 2 hours 48 minutes. At this
+commit it has no timing on extracted parasitics and no sign-off run. The top's IR drop
 with each SRAM at 6 mW is therefore still only the flow's estimate, and
 `signoff/pending` still holds top-b15's rows.
 
