@@ -108,8 +108,8 @@ leaf-buffer moves, read at global route setup -25.8 ps (TNS -0.20 ns), hold
 -40.7 ps (no hold repair there), one slew pin over and no overflow, against
 top-b15's -154.1 ps and -127.3 ps, and was not routed.
 
-**Top: not signed off; run top-b21 is routed, not yet signed off.** The top is being
-rebuilt from its floorplan against lane-14's views with the committed flow
+**Top: not signed off.** Run top-b21 is the top rebuilt from its
+floorplan against lane-14's views with the committed flow
 (`make -f flow/flow.mk NUM_CORES=12 top-final`, from 17:33 UTC;
 `runs/top_back_end.rst`, Top-b21). At global route it reads setup -4.0 ps
 (TNS -0.005 ns), hold -19.7 ps (no hold repair there), one slew pin over and
