@@ -25,43 +25,54 @@ proc ::global_route {args} {
 
 # Repair on global routes
 # On global-route parasitics the first pass of setup repair over the top's 1,622 failing
-# endpoints had not ended after 33 minutes (run top-b11), nor had hold repair's over
-# 12,571 endpoints after 24 (top-b13). The worst setup paths are clock gates' enables
-# behind 600 ps of wire, and the hold misses come from the tree, balanced at the slow
-# corner only, whose gated branches arrive up to 150 ps late at the fast one. Buffers
-# cannot mend either, so setup repair here works on the worst endpoint alone
-# (-repair_tns 0), and hold repair is left to the clock stage.
+# endpoints had not ended after 33 minutes (run top-b11). The worst setup paths are clock
+# gates' enables behind 600 ps of wire, which buffers cannot mend, so setup repair here
+# works on the worst endpoint alone (-repair_tns 0).
 #
 # On the top-b20p preview that setup repair took 5 buffers out, and six pins of one
 # config FIFO bit in u_station3 were left 243 um from their repeater with 705 ps of
 # slew. So setup repair keeps the buffers, and slew repair runs again after it.
-rename ::repair_timing ::stock_repair_timing
+#
+# Hold repair runs here to completion, as at the lane (flow/lib/hold_repair.tcl). It was
+# left out while the clock stage left thousands of hold misses (12,571 endpoints on
+# top-b13, whose repair here had not ended after 24 minutes). The clock stage now
+# repairs hold to completion, and top-b21 came to global route with -19.7 ps of hold.
+# Detailed routing then took hold to -34.7 ps on the flow's extraction, and the final
+# stage's swaps left -31.6 ps, so the misses of the global route are repaired here with
+# the stage's margin, before the wires are drawn.
+source $::env(FLOW_DIR)/lib/hold_repair.tcl
+hold_repair_to_completion 50 6
+rename ::repair_timing ::grt_repair_timing
 proc ::repair_timing {args} {
-    if {"-hold" in $args} {
-        puts "global_route: hold repair left out on the top"
-        return
-    }
     if {"-setup" in $args} {
         set index [lsearch -exact $args -repair_tns]
         if {$index >= 0} {
             set args [lreplace $args $index [expr {$index + 1}]]
         }
         lappend args -repair_tns 0 -skip_buffer_removal
-        uplevel 1 [list ::stock_repair_timing {*}$args]
+        uplevel 1 [list ::grt_repair_timing {*}$args]
         repair_design
         return
     }
-    return [uplevel 1 [list ::stock_repair_timing {*}$args]]
+    return [uplevel 1 [list ::grt_repair_timing {*}$args]]
 }
 
 # Scan enable tree
 # The SDC holds scan_en at 0, and slew repair leaves a constant net alone, so the
 # egress clock gates' SE pins saw up to 585 ps of slew on the preview. Each slew repair
 # of the stage frees the port while it runs, as the ECO hook does.
+#
+# Slew margin
+# Top-b21's global route left one pin over the 320 ps slew limit on its estimate, and
+# the flow's extraction of its detailed route read 524. Slew repair here aims 30% under
+# the limit (224 ps), as the lane's ECO stage does on its extraction (ECO_SLEW_MARGIN).
 rename ::repair_design ::stock_repair_design
 proc ::repair_design {args} {
     set scan_enable [get_ports $::env(SCAN_ENABLE)]
     unset_case_analysis $scan_enable
+    if {"-slew_margin" ni $args} {
+        lappend args -slew_margin 30
+    }
     uplevel 1 [list ::stock_repair_design {*}$args]
     set_case_analysis 0 $scan_enable
     puts [format "global_route: slew repair with scan enable freed; %d slew and %d capacitance misses after it" \
