@@ -288,3 +288,21 @@ puts "eco hook: $moved_leaves leaf clock buffers moved, $eco_splits of them spli
 # the clock stage's, so it is called again while it gains (flow/lib/hold_repair.tcl).
 source $::env(FLOW_DIR)/lib/hold_repair.tcl
 hold_repair_to_completion 20 6
+
+# Scan enable freed for slew repair
+# The function SDC holds scan_en at 0, so the round's slew repair takes its tree for a
+# constant and leaves it alone, and only the escape gates' split above mends it. On
+# lane-15 the round's new route left u_token_asm.u_body_gate.u_icg_1/SE at 339.3 ps of
+# slew at the slow corner against the 320 ps limit, behind a BUFx24 (wire4766) that the
+# final stage's slew pass could only take to SLVT. The round's slew repair frees the port
+# while it runs, as the top's global route and ECO hooks do, so that the scan enable tree
+# is repaired to the same 30% margin as every other net.
+rename ::repair_design ::eco_stock_repair_design
+proc ::repair_design {args} {
+    set scan_enable [get_ports $::env(SCAN_ENABLE)]
+    unset_case_analysis $scan_enable
+    uplevel 1 [list ::eco_stock_repair_design {*}$args]
+    set_case_analysis 0 $scan_enable
+    puts [format "eco hook: slew repair with scan enable freed; %d slew and %d capacitance misses after it" \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
