@@ -175,9 +175,13 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # paths were left at -19.6 ps and -8.8 ps (FF and SS) when the ECO stage's new route moved
 # the clock arrivals apart. For each endpoint still under zero, the launching flop and the
 # clock cells above it (its leaf buffer and up to four levels more) go one flavor slower at
-# a time, and then the clock cells above the capturing flop go to SLVT, until the endpoint
+# a time, then the capturing flop goes one flavor slower, and then the clock cells above it
+# go to SLVT, until the endpoint
 # has 2 ps of hold slack (sign-off read lane-11's worst hold at FF as the flow did,
-# -19.58 ps, on the same path). Each swap is kept
+# -19.58 ps, on the same path). A slower capturing flop asks less hold time at SI: on
+# lane-16, u_token_asm.arrays[2]_reg/SI was left at -0.7 ps at FF after every clock cell
+# above its launching flop had been tried, and reads +0.35 ps with that flop in RVT
+# (probe on the lane's final database). Each swap is kept
 # only where the endpoint gains, the setup WNS stays at or above the smaller of its value
 # before and the swap target, no other endpoint comes to miss hold, and the hold TNS falls.
 proc hold_failures {} {
@@ -269,6 +273,10 @@ for {set round 1} {$round <= 3} {incr round} {
             while {[get_property $end_pin slack_min] < $lane_hold_floor && [try_hold_swap $inst slower_flavor $end_pin]} {
                 incr launch_swaps
             }
+        }
+        set capture [sta::sta_to_db_inst [lindex [clock_cells $end_pin] 0]]
+        while {[get_property $end_pin slack_min] < $lane_hold_floor && [try_hold_swap $capture slower_flavor $end_pin]} {
+            incr launch_swaps
         }
         foreach cell [lrange [clock_cells $end_pin] 1 end] {
             set inst [sta::sta_to_db_inst $cell]
