@@ -88,6 +88,8 @@ ECO_CLOCK_SLEW ?= 65
 ECO_REROUTE ?= all
 ECO_VARIABLES := $(ROUTE_VARIABLES) ECO_ROUNDS ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_REROUTE
 FINAL_FROM ?= eco
+# Corners that the final stage's swaps and report load; sign-off also judges TT
+FINAL_CORNERS ?= $(CLOSING_CORNERS)
 
 export DESIGN_NAME SDC_FILE CLOCK_PERIOD MACROS BLOCKS RUN_DIR BLOCK_DIR CORNERS DONT_USE_CELLS \
        SYNTH_COUNT_ONLY RTL_FILES $(SYNTH_VARIABLES) $(FLOORPLAN_VARIABLES) $(PDN_VARIABLES) \
@@ -318,10 +320,10 @@ KIT_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_2
 $(RUN_DIR)/final.stamp: $(RUN_DIR)/$(FINAL_FROM).odb FORCE
 	$(call stamp,$(RUN_DIR)/$(FINAL_FROM).odb $(SDC_FILE) $(BLOCK_VIEWS) $(LIB)/setup.tcl $(LIB)/report.tcl \
 	  $(LIB)/clocks.tcl $(LIB)/final.tcl $(wildcard $(BLOCK_DIR)/final.tcl) \
-	  $(foreach block,$(BLOCKS),$(BUILD)/$(block)/final.gds),CLOSING_CORNERS GDS_ALLOW_EMPTY FINAL_FROM)
+	  $(foreach block,$(BLOCKS),$(BUILD)/$(block)/final.gds),FINAL_CORNERS GDS_ALLOW_EMPTY FINAL_FROM)
 
 $(RUN_DIR)/final.odb: $(RUN_DIR)/final.stamp
-	$(call run,final,env CORNERS="$(CLOSING_CORNERS)" $(OPENROAD) $(LIB)/final.tcl)
+	$(call run,final,env CORNERS="$(FINAL_CORNERS)" $(OPENROAD) $(LIB)/final.tcl)
 
 # The technology file's LEF paths count from the DEF's folder. Streamed with paths that
 # do not resolve, the GDS loses its vias with a warning only.

@@ -59,3 +59,8 @@ ECO_SLEW_MARGIN := 30
 # worst register clock pin read 64.4 ps at the slow corner in the flow and 61.0 ps at TT
 # in sign-off, so 65 at the slow corner let TT misses through; 60 leaves about 5%.
 ECO_CLOCK_SLEW := 60
+# The final stage's swaps load the typical corner too. On lane-16 they brought the worst
+# hold at FF to +0.4 ps, and sign-off then read -0.67 ps at TT on a scan path
+# (u_token_asm.g_advance[2].base64_room[4]_reg to u_text_scatter.slot_data[493]_reg/SI),
+# a corner that the stages before do not load.
+FINAL_CORNERS := slow typical fast

@@ -238,7 +238,10 @@ proc try_hold_swap {inst flavor_of end_pin} {
     set wns_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set tns_after [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
     set new_failures 0
-    if {$end_after > $end_before && $wns_after >= min($wns_before, $lane_swap_slack) && $tns_after > $tns_before} {
+    # An endpoint that is under the floor but not under zero adds nothing to the TNS, so
+    # its swap need only leave the TNS no worse.
+    set tns_kept [expr {$tns_after > $tns_before || ($end_before >= 0.0 && $tns_after >= $tns_before)}]
+    if {$end_after > $end_before && $wns_after >= min($wns_before, $lane_swap_slack) && $tns_kept} {
         foreach name [hold_failures] {
             if {$name ni $failures_before} {
                 incr new_failures
@@ -257,12 +260,18 @@ proc try_hold_swap {inst flavor_of end_pin} {
 # One swap can make room for another: on lane-13 the launching flop of
 # slot_data[353]_reg/SI could go to RVT only after its leaf buffer had (a slower flop
 # also asks more hold time of its own inputs), so the pass over the endpoints under zero
-# repeats while it swaps something, up to three times.
+# repeats while it swaps something, up to three times. Endpoints under the 2 ps floor are
+# taken too, not only those under zero: on lane-16, with the typical corner loaded, the
+# last swap for u_token_asm.arrays[2]_reg/SI at FF (-0.8 ps) was refused because it took
+# u_text_scatter.slot_data[493]_reg/SI at TT, then at +1.7 ps, under zero; that endpoint's
+# own launch side has to go slower first (a probe on that database: the launching flop
+# u_token_asm.g_advance[2].base64_room[4]_reg in RVT, then the refused swap, leave both
+# endpoints over zero, +0.35 and +8.7 ps, with setup unchanged).
 set lane_hold_floor 2.0
 set launch_swaps 0
 for {set round 1} {$round <= 3} {incr round} {
     set targets {}
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 -slack_max $lane_hold_floor] {
         lappend targets [list [get_property $path_end endpoint] [get_property $path_end startpoint]]
     }
     set swaps_before $launch_swaps
