@@ -414,3 +414,48 @@ The run wrote its figures to ``runs/signoff.csv``. The hold margin at FF is
 lane-11 (+0.1 ps inside each lane at FF, as alone), not yet with lane-14.
 The scan shift simulation of lane-14's final netlist is in
 ``runs/lane_back_end.rst`` (Lane-14).
+
+Lane-16: SIGNOFF PASS on a lane rebuilt from an empty build folder
+------------------------------------------------------------------
+
+Lane-16 is the lane rebuilt from its RTL in an empty build folder (run
+lane-15's placement, tree and route), through the ECO round with the hook of
+commit ``1b79b6a`` (``scan_en`` freed while the round repairs slew) and the
+final stage of commit ``af013af`` (typical corner loaded; the capturing flop
+and endpoints under the 2 ps floor in the hold swaps;
+``runs/lane_back_end.rst``, Lane-15 and Lane-16). The whole run,
+``signoff run signoff/jtx_lane.toml -j 10 --record``, with each SRAM counted
+at 6 mW, ran from 03:06 to 03:23 UTC beside the top's global route:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 401 s
+    PASS  slack        36 of 36 items passed, 403 s
+    PASS  clocks       10 of 10 items passed, 790 s
+    PASS  ir           2 of 2 items passed, 802 s
+            note: static, with ideal supplies: VDD over its 26 pin shapes on M6; VSS over its 26 pin shapes on M6
+    PASS  drc          3 of 3 items passed, 882 s
+            note: the deck ran on 84 of the die's 420 windows; --seed draws others
+    PASS  routing      6 of 6 items passed, 997 s
+    figures: bench_cycles=2293 bench_text_bytes_per_cycle=31.2 synth_cells=64958 die_area_um2=39877 core_area_um2=38071 cell_area_um2=10150 wire_length_um=5.3806e+05 power_mw=75.784 period_ns=0.941 setup_slack_ns=0.015416 hold_slack_ns=0.000336 timed_endpoints=42968 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS jtx_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+From the run's items:
+
+- Setup +15.4 ps at SS in ``func`` (``u_text_packer.accept_pointer[2]_reg``
+  to ``u_text_scatter.slot_data[158]_reg/D``), +139.1 ps at TT, +209.1 ps at
+  FF.
+- Hold +4.2 ps at SS, +0.75 ps at TT (``u_text_packer.g_queue[0].entry_block[6]_reg``
+  to ``u_text_scatter.slot_data[372]_reg/SI``) and +0.34 ps at FF
+  (``u_token_asm.arrays[6]_reg`` to ``u_text_scatter.slot_data[500]_reg/SI``),
+  the same in ``shift``; all three are scan paths.
+- Clock slew 51.3 ps at TT against 60; port skew 33.2 ps at SS against 47.05.
+- Power 75.78 mW on the workload at TT, with each SRAM at 6 mW.
+- Static IR drop 0.56% on VDD (3.9 mV at ``clkbuf_4_1_0_u_token_asm.body_clk``)
+  and 0.49% on VSS (3.44 mV at ``hold9963``), against the lane's 1% share.
+
+The run wrote its figures to ``runs/signoff.csv`` in place of lane-14's.
+The hold margins at TT and FF are under 1 ps. The scan shift simulation of
+lane-16's final netlist has not been run, and the top has not been built
+against lane-16's final views (top-b22 took its views before the last three
+final-stage runs, which swapped flavors only).

@@ -1,15 +1,15 @@
 name,figure,value
 jtx_lane,bench_cycles,2293
 jtx_lane,bench_text_bytes_per_cycle,31.2
-jtx_lane,cell_area_um2,10112.1
+jtx_lane,cell_area_um2,10149.8
 jtx_lane,core_area_um2,38071.3
 jtx_lane,die_area_um2,39876.9
 jtx_lane,excepted_endpoints,0
 jtx_lane,exceptions,2
-jtx_lane,hold_slack_ns,0.000588
+jtx_lane,hold_slack_ns,0.000336
 jtx_lane,period_ns,0.941
-jtx_lane,power_mw,75.6707
-jtx_lane,setup_slack_ns,0.021627
+jtx_lane,power_mw,75.7844
+jtx_lane,setup_slack_ns,0.015416
 jtx_lane,synth_cells,64958
 jtx_lane,timed_endpoints,42968
-jtx_lane,wire_length_um,544256
+jtx_lane,wire_length_um,538058
