@@ -456,6 +456,9 @@ From the run's items:
 
 The run wrote its figures to ``runs/signoff.csv`` in place of lane-14's.
 The hold margins at TT and FF are under 1 ps. The scan shift simulation of
-lane-16's final netlist has not been run, and the top has not been built
+lane-16's final netlist (``make scan-shift-lane SCAN_SHIFT_THREADS=2``, after
+the run) passed: ``CHAIN 0`` to ``CHAIN 3 PASS``, ``scan_shift: 10101 flops,
+0 out of place, 0 missing, 0 on no chain``, ``SCAN SHIFT PASS``. The top has
+not been built
 against lane-16's final views (top-b22 took its views before the last three
 final-stage runs, which swapped flavors only).
