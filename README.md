@@ -37,9 +37,11 @@ the port buffers.
 
 ![Routed top](doc/images/jtx_top_route.png)
 
-The routed top (run top-b15), drawn the same way from its routed database by
-the top's image rule at commit `3369738`; the clock stage's gated branches and
-hold buffers add the grey dots in the spine.
+The routed top (run top-b23, built with the flow of commit `4d4f566` against
+lane-16's views), drawn the same way from its routed database by the top's
+image rule (`make -f flow/flow.mk FLOW_BLOCK=jtx_top image`) at commit
+`5d511ba`; the clock stage's gated branches and hold buffers and the global
+route's slew buffers add the grey dots in the spine.
 
 ## Status
 
@@ -71,30 +73,39 @@ loads it and its hold swaps take every endpoint under a 2 ps floor (commit
 earlier pass, lane-14 (commit `866c21c`), was not reproduced by the rebuild:
 the flow's placement does not repeat from run to run (see Open items).
 
-**Top: not signed off.** The last whole sign-off run at the top is top-b15's
-(commit `4fc6741`): it predates the station change and the SRAMs' 6 mW, and
-held lane-11's views. `signoff/pending` lists its misses: setup, hold, clock
-insertion and skew, port skew, clock slew, electrical slew, the lane port
-budgets, flat timing and IR drop. The last routed top is top-b21 (commit
-`866c21c`, lane-14's views, the station change): no router violations; on the
-flow's extraction after the final stage's swaps, setup -2.5 ps, hold -31.6 ps
-(TNS -2.76 ns) and 409 pins over the 320 ps slew limit, where its global
-route had read -4.0 ps, -19.7 ps and one pin (`runs/top_back_end.rst`,
-Top-b21). It had no sign-off run, so the top's IR drop with each SRAM at
-6 mW is still only the flow's estimate for the grid of commit `14e326e`
-(3.05%, about 1.85% at sign-off by scaling from top-b15).
+**Top: not signed off.** Run top-b23 is the top laid out with the station
+change, the new grid and lane-16 inside (commit `5d511ba`, top flow of
+`4d4f566`, at 14 threads; `runs/top_back_end.rst`, Top-b23): no router
+violations after seventeen iterations. It was judged by `--only` runs of
+every check but the whole run's bookkeeping (`runs/top_signoff.rst`, Sign-off
+runs on top-b23), and by the project's flat measurements; no whole run was
+made on it, since one takes about five hours at the top. Passed: bench (14
+runs, `config_pairing` among them), design, coverage, mutants, equivalence,
+RTL match, structure, gate-level simulation (22 of 22), crossings,
+placement, macros, grid, parasitics, corners, power, SDC, constrained paths
+and exceptions. Open on their rows in `signoff/pending`, each with its
+figure:
 
-The top's global route now repairs hold to its 10 ps margin and aims slew
-repair 30% under the limit (commit `4d4f566`), so that routing's drift lands
-nearer the limits. Run top-b22, built from its floorplan against lane-16's
-views (taken before the lane's last flavor swaps), reads at global route
-setup -21.2 ps (TNS -0.11 ns), hold +1.7 ps and no overflow, against
-top-b21's -4.0 ps and -19.7 ps (`runs/top_back_end.rst`, Top-b22). Its
-detailed route has not been run, so the top's
-routed figures are still top-b21's.
+- size: 42,858 cells against 42,000 (1.5 times the 28,000 planned); the
+  stations' pairing change took the top's synthesis over the bar (41,771
+  before it);
+- setup -37.0 ps at SS (24 endpoints, on `u_egress2`'s FIFO read select and
+  the slew buffers that routing lengthened), hold -37.6 ps at SS, -32.7 ps at
+  TT, -34.1 ps at FF (51, 117 and 261 endpoints, on the spine's gated
+  branches): routing moved the global route's -21.2 ps and +1.7 ps, and the
+  top has no repair after detailed routing;
+- electrical slew: 32, 13 and 19 pins over 320 ps at SS, TT and FF (top-b15:
+  252, 32, 29);
+- clocks: port skew 55.1 ps at SS against 47.05 (TT and FF met), clock slew
+  88.6 ps at TT against 60 (19 pins);
+- clock insertion 810.8 ps against 595 and skew 174.5 ps against 100 over
+  both levels, 99 of 1,118 lane port bounds over at SS (none at FF), flat
+  timing misses in the spine alone (`make measure MEASURE_FROM=flow`);
+- IR drop: see the table below.
 
-Changes since top-b15's sign-off run, each of which calls for the new
-layout that top-b21 began:
+Routing, DRC and LVS on top-b23: see the table below.
+
+Top-b23 carries every change made since top-b15's whole sign-off run:
 
 - The stations pair a config half 0 only with the half 1 of its own index
   that follows it (commit `c1c2364`, after RTL freeze, for the top bench's
@@ -108,11 +119,12 @@ layout that top-b21 began:
 - The top's clock stage calls hold repair until it stops gaining, and its
   global route routes the worst 5% of nets by slack first, on layers chosen
   by resistance, keeps setup repair's buffers and repairs slew with
-  `scan_en` freed (commit `5662af3`).
+  `scan_en` freed (commit `5662af3`); it also repairs hold to its 10 ps
+  margin and aims slew repair 30% under the limit (commit `4d4f566`).
 
 Function figures come from CI trials of `make test` on clean clones, the
-latest of commit `4d4f566` (18 minutes, beside the lane's ECO round); earlier trials
-took 16 to 30 minutes.
+latest of commit `5d511ba` (19 minutes); earlier trials took 15 to 30
+minutes.
 
 Placement figures are at the slow corner with ideal clocks, scan flops,
 clock gates, 5% derates and 30 ps of setup uncertainty; tree and route
@@ -125,64 +137,71 @@ gives the latest run that measured it; earlier runs are in `runs/`.
 | Block egress rate, four streams | at least 120 bytes/cycle | 126.08 | top bench, workload | met |
 | Latency, record to last byte, no contention | 36 cycles | worst 29 (top bench), 24 (lane bench) | bench assertions | met in every run |
 | Lane placed timing (func, SS) | WNS no worse than -47 ps at placement | +15.6 ps, hold -39.9 ps before the tree | lane-15 | met |
-| Top placed timing (func, SS) | WNS no worse than -47 ps at placement | -5.7 ps, TNS -6.8 ps, hold +16.9 ps | top-b22 | met |
+| Top placed timing (func, SS) | WNS no worse than -47 ps at placement | -5.7 ps, TNS -6.8 ps, hold +16.9 ps | top-b23 (top-b22 the same) | met |
 | Lane routed, after the ECO stage and the final stage's swaps, extracted | setup and hold met at SS, TT and FF | setup +15.4 ps, hold +0.3 ps, no slew pin over; 0 router violations | lane-16 | met |
 | Lane sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | lane-16: SIGNOFF PASS, 28 checks (setup +15.4 ps at SS, hold +0.34 ps at FF, +0.75 ps at TT, clock slew 51.3 ps at TT); lane-15: electrical FAIL (3 to 4 `SE` pins on `scan_en`, 0.341 ns at FF), slack and clocks pass (run `--only`); lane-14: SIGNOFF PASS | lane-16, lane-15, lane-14, `runs/lane_signoff.rst`, `runs/lane_back_end.rst` | met on lane-16 (commit `af013af`) |
 | Lane power (workload, TT) | no limit | 75.78 mW a lane with each SRAM at 6 mW | lane-16 sign-off | recorded |
 | Static IR drop in the lane | at most 1% | 0.56% VDD (3.9 mV), 0.49% VSS (3.44 mV), each SRAM at 6 mW | lane-16 sign-off | met |
-| Top clock tree and global route | setup and hold met, no overflow | top-b22: clock stage setup -129.0 ps, hold -13.8 ps after three hold calls; global route setup -21.2 ps (TNS -0.11 ns), hold +1.7 ps, no overflow (top-b21: -4.0 ps, -19.7 ps) | top-b22, top-b21, `runs/top_back_end.rst` | overflow and hold met, setup missed |
-| Top routed, after the final stage's swaps, extracted | setup and hold met at SS and FF | top-b21: setup -2.5 ps, hold -31.6 ps (TNS -2.76 ns), 409 slew pins over 320 ps; 0 router violations | top-b21, `runs/top_back_end.rst` | missed |
-| Top sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | top-b15 (commit `4fc6741`): SIGNOFF FAIL on `record` alone; 25 checks pass (DRC on 890 of 4,446 windows, LVS, routing, equivalence, gate-level simulation 20 of 20 among them); open on their pending rows: slack (setup -79.9 ps, hold -115.5 ps at SS), clocks (port skew 53.6 ps, clock slew 151.5 ps at TT), electrical (252 slew pins at SS), IR drop (2.40% VDD, 2.49% VSS, SRAMs at Liberty power). No run since the station change | top-b15, `runs/top_signoff.rst` | open |
-| Clock insertion, top port to every sink | at most 595 ps at SS | 827.8 ps at a `u_station3` FIFO register (spine 669 to 828 ps, lanes 678 to 786 ps) | `make measure-clock`, top-b15 with lane-11, flat, extracted | missed |
-| Clock skew over both levels | at most 100 ps | 159.3 ps at SS | the same | missed |
-| Static IR drop at the top | at most 2% | top-b15: 2.40% VDD, 2.49% VSS at sign-off with the SRAMs at Liberty power; grid of `14e326e` with 6 mW SRAMs: 3.05% on the flow's estimate, about 1.85% at sign-off by scaling, not measured | `signoff --only ir` on top-b15; `make probe-ir` | missed on top-b15; open |
-| Flat timing and per-port report on extracted parasitics | setup and hold met; budgets met | top-b15 with lane-11: func SS setup -79.9 ps (spine), hold -115.5 ps (spine), +1.8 ps inside each lane; 340 of 1,118 port bounds over at SS, 79 at FF | `make measure-flat measure-ports MEASURE_FROM=flow`, `runs/top_signoff.rst` | missed |
+| Top clock tree and global route | setup and hold met, no overflow | top-b23: clock stage setup -129.0 ps, hold -13.8 ps after three hold calls; global route setup -21.2 ps (TNS -0.11 ns), hold +1.7 ps, no overflow (top-b22 the same; top-b21: -4.0 ps, -19.7 ps) | top-b23, top-b21, `runs/top_back_end.rst` | overflow and hold met, setup missed |
+| Top routed, after the final stage's swaps, extracted | setup and hold met at SS and FF | top-b23: setup -37.0 ps (TNS -0.38 ns), hold -37.6 ps (TNS -3.16 ns), 34 slew pins over 320 ps; 0 router violations (top-b21: -2.5 ps, -31.6 ps, 409 pins) | top-b23, `runs/top_back_end.rst` | missed |
+| Top sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | top-b23: no whole run; `--only` runs: 22 checks pass, size fails (42,858 cells), open on their pending rows: slack (setup -37.0 ps at SS, hold -37.6 ps at SS), clocks (port skew 55.1 ps at SS, clock slew 88.6 ps at TT), electrical (32 slew pins at SS); IR, routing, DRC and LVS as below. Top-b15 (commit `4fc6741`, before the station change): whole run, SIGNOFF FAIL on `record` alone | top-b23, top-b15, `runs/top_signoff.rst` | open |
+| Top routing, DRC and LVS at sign-off | pass | top-b23: `--only routing,drc,lvs` started at 09:58 UTC, no result yet (a first try was stopped by the machine running out of memory). Top-b15: routing, DRC on 890 of 4,446 windows and LVS traced to pins passed | top-b23, top-b15, `runs/top_signoff.rst` | open on top-b23 |
+| Clock insertion, top port to every sink | at most 595 ps at SS | 810.8 ps at a `u_station3` FIFO register (spine 636 to 811 ps, lanes 658 to 754 ps) | `make measure-clock`, top-b23 with lane-16, flat, extracted | missed |
+| Clock skew over both levels | at most 100 ps | 174.5 ps at SS | the same | missed |
+| Static IR drop at the top | at most 2% | top-b23: sign-off figure not yet read; the flow's estimate 3.06% on VDD with each lane at 125 mW. Top-b15: 2.40% VDD, 2.49% VSS at sign-off with the SRAMs at Liberty power | `signoff --only ir` on top-b23 and top-b15 | open |
+| Flat timing and per-port report on extracted parasitics | setup and hold met; budgets met | top-b23 with lane-16: func SS setup -37.0 ps, hold -37.6 ps, both in the spine alone; +15.4 ps and +4.2 ps inside each lane, every lane edge met; FF hold -34.1 ps (spine), +0.3 ps inside each lane; 99 of 1,118 port bounds over at SS, none at FF | `make measure MEASURE_FROM=flow`, `runs/top_signoff.rst` | missed |
 | Lane utilization, outline | 48%, near 2:1 | 49.0%, 1.96:1 | `make measure` on lane-5 | met |
 | SLVT share | at most 32% of cells at each level | lane 4.1%, top 2.2% (final databases) | `make measure` on lane-5, top-b13 | met |
 | Channels between lanes | at most 12 um | 10.15 um (final top) | `make measure` on top-b13 | met |
 | Lane cells | planned 48,000; synthesis may hold 1.5 times | 64,958 synthesized | `signoff --only size` | met |
-| Top cells | planned 28,000; synthesis may hold 1.5 times | 41,764 synthesized, 236 below the bar | `signoff --only size` | met, little margin |
+| Top cells | planned 28,000; synthesis may hold 1.5 times | 42,858 synthesized since the station change, 858 over the bar (41,764 before it) | `signoff --only size` on top-b23 | missed |
 | Coverage | 90% of lines and branches | lane 100% / 99.2%, top 100% / 99.3% | `signoff --only coverage`, in CI at both levels | met |
 | Mutants | 85% of 30, 70% of 20 in control | lane and top 30/30 and 18/20 | `signoff --only mutants` | met |
-| Scan shift through every chain, final netlists | every chain shifts | top-b15: 8 chains of 11,193 to 14,444 flops (96,152 flops); lane-16: 4 chains, 10,101 flops, none out of place | `make scan-shift-top` on top-b15 with lane-11, `make scan-shift-lane` on lane-16 | met |
+| Scan shift through every chain, final netlists | every chain shifts | top-b15: 8 chains of 11,193 to 14,444 flops (96,152 flops); lane-16: 4 chains, 10,101 flops, none out of place; not run on top-b23 | `make scan-shift-top` on top-b15 with lane-11, `make scan-shift-lane` on lane-16 | met on top-b15; top-b23 not run |
 
 `signoff/pending` lists the misses that the project's own scripts measure.
 
 ### Open items
 
+- The top's synthesis holds 42,858 cells, over the 42,000 that 1.5 times
+  the plan allows, since the stations' pairing change (commit `c1c2364`;
+  41,771 before it). Where the cells went, by unit, has not been taken
+  apart; bringing the count under the bar needs an RTL change, a new
+  synthesis and a new top layout.
 - The top has no repair after detailed routing. Routing moves its timing
-  from the global route's estimate (top-b21: setup by 41 ps, hold by 15 ps,
-  and 523 new slew pins), and the final stage's threshold swaps recover
-  setup only. An ECO round that routes every net again took about six hours
-  on top-b15e and stays off (`ECO_ROUNDS` 0; its hook `flow/jtx_top/eco.tcl`
-  runs with `ECO_ROUNDS=1` at commit `b3045c1` or later). The patch stage
-  (`flow/lib/patch.tcl`, `FINAL_FROM=patch`), which reroutes only the
-  touched nets, did not finish on the lane in three tries (lane-10: the
-  router passes over the whole block with the kept wires and stops with
-  `DRT-1231` on untouched pins, one at a time), and is unused at both
-  levels. The top's global route now repairs hold to the margin and slew
-  to 30% under the limit ahead of routing (top-b22); its effect after
-  detailed routing is not measured.
-- Clock insertion and skew over both levels miss (827.8 ps against 595,
-  159.3 ps against 100, top-b15 with lane-11). The lane's tree takes 271 to
-  360 ps from its `clk` pin where 240 were planned, and the top's trunk 371
-  ps where 280 were planned. Probes point at the next trees, none routed:
-  clock gates that drive their registers (lane: natural latest register 363
-  to 266 ps; top: the gates' lead over their registers 83 to 39 ps), and an
-  SLVT trunk on M7 (277 to 285 ps on its wire model) (`runs/lane_back_end.rst`,
-  Gates that drive their registers; `runs/top_back_end.rst`, Clock gates
-  that drive their registers, Trunk to the lanes).
-- The top's worst setup paths run from the descriptor broadcast at the west
-  edge into station 3's config FIFO through six or seven repeated wires, and
-  the capturing register's clock comes 60 ps ahead of the launching one's
-  (top-b21 at global route). The plan's mid-span register would mend them for
-  more than 400 cells, where the top's synthesis stands 236 cells below its
-  bar.
-- The top's hold misses come from the tree's balance, made at the slow
-  corner, whose gated branches arrive up to 150 ps late at FF; the clock
-  stage now buffers them to the margin (about 42,000 hold buffers on top-b21).
-- `runs/signoff.csv` has no row for the top, so a whole top run fails
-  `record` until one is made with `--record`.
+  from the global route's estimate (top-b23: setup by 98 ps, hold by 46 ps;
+  top-b21: 41 ps and 15 ps), and the final stage's threshold swaps recover
+  setup (to -37.0 ps on top-b23) but hardly hold. An ECO round that routes
+  every net again took about six hours on top-b15e and stays off
+  (`ECO_ROUNDS` 0; its hook `flow/jtx_top/eco.tcl` runs with `ECO_ROUNDS=1`
+  at commit `b3045c1` or later). The patch stage (`flow/lib/patch.tcl`,
+  `FINAL_FROM=patch`), which reroutes only the touched nets, did not finish
+  on the lane in three tries (lane-10: the router passes over the whole
+  block with the kept wires and stops with `DRT-1231` on untouched pins, one
+  at a time), and is unused at both levels. The global route's slew margin
+  (commit `4d4f566`) did cut the routed slew misses from 524 pins (top-b21)
+  to 36 (top-b23).
+- Top-b23's worst setup path is new: `u_egress2`'s FIFO read select drives
+  five `BUFx24` stages from slew and load repair, two of which take 123 and
+  155 ps on their routed wires. The descriptor broadcast's paths into
+  station 3's config FIFO, worst on top-b21, are no longer the worst.
+- Clock insertion and skew over both levels miss (810.8 ps against 595,
+  174.5 ps against 100, top-b23 with lane-16). The lane's tree takes about
+  300 to 390 ps from its `clk` pin where 240 were planned, and the top's
+  trunk 360 ps where 280 were planned. Probes point at the next trees, none
+  routed: clock gates that drive their registers (lane: natural latest
+  register 363 to 266 ps; top: the gates' lead over their registers 83 to 39
+  ps), and an SLVT trunk on M7 (277 to 285 ps on its wire model)
+  (`runs/lane_back_end.rst`, Gates that drive their registers;
+  `runs/top_back_end.rst`, Clock gates that drive their registers, Trunk to
+  the lanes).
+- The top's hold misses come from the tree's balance: on top-b23's worst
+  hold path the capturing register's gated branch reaches it 200 ps after
+  the launching register's at SS. The clock stage and the global route
+  buffer them to the margin, and routing takes about 46 ps of it back.
+- `runs/signoff.csv` has no row for the top yet: the `--record` run on
+  top-b23 writes it when it ends, and a whole top run fails `record` until
+  one is committed.
 - `make signoff` has not been run from a clean checkout: at 12 threads it
   would take about 14 hours (two detailed routes of 1 to 3 hours, the lane's
   ECO round, two whole sign-off runs, the top's about 5 hours).
@@ -246,9 +265,10 @@ commit `c1c2364`). Its reason is the top bench's `config_pairing` run
 (commit `77ccb0c`): after a lone config half 0, a station paired it with the
 half 0 of the next write, and the next write's half 1 went in alone, so a
 message of streams 1 to 3 printed a key made of two entries. The run fails
-on the frozen RTL and passes on the changed one. Runs top-b20, top-b21 and
-top-b22 are built from it; top-b21 is routed, and none has had a sign-off
-run.
+on the frozen RTL and passes on the changed one. Runs top-b20 to top-b23 are
+built from it; top-b21 and top-b23 are routed, and top-b23 was judged by
+`--only` sign-off runs. The change took the top's synthesis to 42,858 cells,
+over its bar of 42,000 (see Open items).
 
 The first full pass (both levels routed, streamed to GDS, whole sign-off runs,
 flat timing) was read for RTL changes, and none was found to be called for:
