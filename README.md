@@ -76,15 +76,15 @@ the flow's placement does not repeat from run to run (see Open items).
 **Top: not signed off.** Run top-b23 is the top laid out with the station
 change, the new grid and lane-16 inside (commit `5d511ba`, top flow of
 `4d4f566`, at 14 threads; `runs/top_back_end.rst`, Top-b23): no router
-violations after seventeen iterations. It was judged by `--only` runs of
-every check but the whole run's bookkeeping (`runs/top_signoff.rst`, Sign-off
-runs on top-b23), and by the project's flat measurements; no whole run was
-made on it, since one takes about five hours at the top. Passed: bench (14
+violations after seventeen iterations. It was judged by `--only` runs that
+together name every check (`runs/top_signoff.rst`, Sign-off runs on top-b23)
+and by the project's flat measurements; no whole run was made on it, since
+one takes about five hours at the top. Passed: bench (14
 runs, `config_pairing` among them), design, coverage, mutants, equivalence,
 RTL match, structure, gate-level simulation (22 of 22), crossings,
-placement, macros, grid, parasitics, corners, power, SDC, constrained paths
-and exceptions. Open on their rows in `signoff/pending`, each with its
-figure:
+placement, macros, grid, parasitics, corners, power, SDC, constrained paths,
+exceptions and levels (lane-16's own whole run). Open on their rows in
+`signoff/pending`, each with its figure:
 
 - size: 42,858 cells against 42,000 (1.5 times the 28,000 planned); the
   stations' pairing change took the top's synthesis over the bar (41,771
@@ -101,7 +101,8 @@ figure:
 - clock insertion 810.8 ps against 595 and skew 174.5 ps against 100 over
   both levels, 99 of 1,118 lane port bounds over at SS (none at FF), flat
   timing misses in the spine alone (`make measure MEASURE_FROM=flow`);
-- IR drop: see the table below.
+- IR drop: VSS 2.17% against 2% (VDD 1.86% passes), with each SRAM at
+  6 mW; the top draws 683.0 mW on the workload.
 
 Routing, DRC and LVS on top-b23: see the table below.
 
@@ -144,11 +145,11 @@ gives the latest run that measured it; earlier runs are in `runs/`.
 | Static IR drop in the lane | at most 1% | 0.56% VDD (3.9 mV), 0.49% VSS (3.44 mV), each SRAM at 6 mW | lane-16 sign-off | met |
 | Top clock tree and global route | setup and hold met, no overflow | top-b23: clock stage setup -129.0 ps, hold -13.8 ps after three hold calls; global route setup -21.2 ps (TNS -0.11 ns), hold +1.7 ps, no overflow (top-b22 the same; top-b21: -4.0 ps, -19.7 ps) | top-b23, top-b21, `runs/top_back_end.rst` | overflow and hold met, setup missed |
 | Top routed, after the final stage's swaps, extracted | setup and hold met at SS and FF | top-b23: setup -37.0 ps (TNS -0.38 ns), hold -37.6 ps (TNS -3.16 ns), 34 slew pins over 320 ps; 0 router violations (top-b21: -2.5 ps, -31.6 ps, 409 pins) | top-b23, `runs/top_back_end.rst` | missed |
-| Top sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | top-b23: no whole run; `--only` runs: 22 checks pass, size fails (42,858 cells), open on their pending rows: slack (setup -37.0 ps at SS, hold -37.6 ps at SS), clocks (port skew 55.1 ps at SS, clock slew 88.6 ps at TT), electrical (32 slew pins at SS); IR, routing, DRC and LVS as below. Top-b15 (commit `4fc6741`, before the station change): whole run, SIGNOFF FAIL on `record` alone | top-b23, top-b15, `runs/top_signoff.rst` | open |
+| Top sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | top-b23: no whole run; `--only` runs: 20 checks pass, size fails (42,858 cells), open on their pending rows: slack (setup -37.0 ps at SS, hold -37.6 ps at SS), clocks (port skew 55.1 ps at SS, clock slew 88.6 ps at TT), electrical (32 slew pins at SS), IR (VSS 2.17%); routing, DRC and LVS as below. Top-b15 (commit `4fc6741`, before the station change): whole run, SIGNOFF FAIL on `record` alone | top-b23, top-b15, `runs/top_signoff.rst` | open |
 | Top routing, DRC and LVS at sign-off | pass | top-b23: `--only routing,drc,lvs` started at 09:58 UTC, no result yet (a first try was stopped by the machine running out of memory). Top-b15: routing, DRC on 890 of 4,446 windows and LVS traced to pins passed | top-b23, top-b15, `runs/top_signoff.rst` | open on top-b23 |
 | Clock insertion, top port to every sink | at most 595 ps at SS | 810.8 ps at a `u_station3` FIFO register (spine 636 to 811 ps, lanes 658 to 754 ps) | `make measure-clock`, top-b23 with lane-16, flat, extracted | missed |
 | Clock skew over both levels | at most 100 ps | 174.5 ps at SS | the same | missed |
-| Static IR drop at the top | at most 2% | top-b23: sign-off figure not yet read; the flow's estimate 3.06% on VDD with each lane at 125 mW. Top-b15: 2.40% VDD, 2.49% VSS at sign-off with the SRAMs at Liberty power | `signoff --only ir` on top-b23 and top-b15 | open |
+| Static IR drop at the top | at most 2% | top-b23 (each SRAM at 6 mW, each lane at 75.78 mW, grid of `14e326e`): VDD 1.86% (13.0 mV), VSS 2.17% (15.2 mV), both at `u_lane6`'s supply terminal; the top draws 683.0 mW on the workload. Top-b15: 2.40% VDD, 2.49% VSS with the SRAMs at Liberty power | `signoff --only ir` on top-b23 and top-b15 | VDD met, VSS missed |
 | Flat timing and per-port report on extracted parasitics | setup and hold met; budgets met | top-b23 with lane-16: func SS setup -37.0 ps, hold -37.6 ps, both in the spine alone; +15.4 ps and +4.2 ps inside each lane, every lane edge met; FF hold -34.1 ps (spine), +0.3 ps inside each lane; 99 of 1,118 port bounds over at SS, none at FF | `make measure MEASURE_FROM=flow`, `runs/top_signoff.rst` | missed |
 | Lane utilization, outline | 48%, near 2:1 | 49.0%, 1.96:1 | `make measure` on lane-5 | met |
 | SLVT share | at most 32% of cells at each level | lane 4.1%, top 2.2% (final databases) | `make measure` on lane-5, top-b13 | met |
@@ -199,9 +200,9 @@ gives the latest run that measured it; earlier runs are in `runs/`.
   hold path the capturing register's gated branch reaches it 200 ps after
   the launching register's at SS. The clock stage and the global route
   buffer them to the margin, and routing takes about 46 ps of it back.
-- `runs/signoff.csv` has no row for the top yet: the `--record` run on
-  top-b23 writes it when it ends, and a whole top run fails `record` until
-  one is committed.
+- The top's figures in `runs/signoff.csv` come from the `--record` run of
+  timing, power and IR on top-b23, a partial run; it wrote no wire length,
+  which only the routing check gives.
 - `make signoff` has not been run from a clean checkout: at 12 threads it
   would take about 14 hours (two detailed routes of 1 to 3 hours, the lane's
   ECO round, two whole sign-off runs, the top's about 5 hours).
