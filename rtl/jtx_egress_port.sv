@@ -57,7 +57,7 @@ module jtx_egress_port #(
         .pop         (fifo_pop),
         .head        (fifo_head),
         .head_valid  (fifo_valid),
-        .second      (),
+        .next_tag    (),
         .two_or_more ()
     );
 

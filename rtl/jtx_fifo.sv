@@ -11,7 +11,7 @@ module jtx_fifo #(
     input  logic             pop,
     output logic [WIDTH-1:0] head,
     output logic             head_valid,
-    output logic [WIDTH-1:0] second,
+    output logic             next_tag,
     output logic             two_or_more
 );
 
@@ -42,13 +42,14 @@ module jtx_fifo #(
         assign entry[i] = value;
     end
 
-    // Read as an AND-OR over the one-hot select
+    // Read as an AND-OR over the one-hot select. Of the entry behind the head
+    // only the top bit is read, as the tag that the stations set on push.
     always_comb begin
         head = '0;
-        second = '0;
+        next_tag = 1'b0;
         for (int i = 0; i < DEPTH; i++) begin
             head = head | (entry[i] & {WIDTH{read_select[i]}});
-            second = second | (entry[i] & {WIDTH{read_select[(i + DEPTH - 1) % DEPTH]}});
+            next_tag = next_tag | (entry[i][WIDTH-1] & read_select[(i + DEPTH - 1) % DEPTH]);
         end
     end
 

@@ -49,7 +49,7 @@ module jtx_station #(
     logic [149:0]            arriving_record;
     logic [RECORD_WIDTH-1:0] record_push_data;
     logic [RECORD_WIDTH-1:0] record_head;
-    logic [RECORD_WIDTH-1:0] record_second;
+    logic                    record_next_tag;
     logic [149:0]            head;
     logic                    head_valid;
     logic                    head_more;
@@ -80,7 +80,7 @@ module jtx_station #(
         .pop         (record_pop),
         .head        (record_head),
         .head_valid  (head_valid),
-        .second      (record_second),
+        .next_tag    (record_next_tag),
         .two_or_more (head_more)
     );
 
@@ -127,7 +127,7 @@ module jtx_station #(
 
         assign source_valid = head_valid && head_config;
         assign source_more = head_more;
-        assign source_closes = record_second[150];
+        assign source_closes = record_next_tag;
         assign source = {head[149], head[140:133], head[127:0]};
         assign boundary = 1'b1;
         assign config_credit = 1'b0;
@@ -136,7 +136,7 @@ module jtx_station #(
         logic [136:0] config_arriving;
         logic         config_arriving_closes;
         logic [137:0] config_head;
-        logic [137:0] config_second;
+        logic         config_next_tag;
 
         jtx_span #(
             .WIDTH     (137),
@@ -176,13 +176,13 @@ module jtx_station #(
             .pop         (insert),
             .head        (config_head),
             .head_valid  (source_valid),
-            .second      (config_second),
+            .next_tag    (config_next_tag),
             .two_or_more (source_more)
         );
 
         assign record_push_data = arriving_record;
         assign source = config_head[136:0];
-        assign source_closes = config_second[137];
+        assign source_closes = config_next_tag;
         assign boundary = !in_message;
 
         always_ff @(posedge clk) begin
