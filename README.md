@@ -73,22 +73,30 @@ loads it and its hold swaps take every endpoint under a 2 ps floor (commit
 earlier pass, lane-14 (commit `866c21c`), was not reproduced by the rebuild:
 the flow's placement does not repeat from run to run (see Open items).
 
-**Top: not signed off.** Run top-b23 is the top laid out with the station
-change, the new grid and lane-16 inside (commit `5d511ba`, top flow of
-`4d4f566`, at 14 threads; `runs/top_back_end.rst`, Top-b23): no router
-violations after seventeen iterations. It was judged by `--only` runs that
+**Top: not signed off.** The top's RTL has changed since its last layout:
+`jtx_fifo` reads only the tag bit of the entry behind the head (commit
+`b4eca37`), which takes the top's synthesis to 37,620 cells, buffers and ties
+aside, against the size check's 42,000 (`signoff --only size`: PASS; 42,858
+on the RTL of commit `c1c2364`). On that RTL the function checks pass: lock,
+design, bench (14 runs, `config_pairing` among them), coverage and mutants
+(`runs/top_signoff.rst`, The tag read behind the head).
+No layout of this RTL has finished yet.
+
+The last finished layout of the top is run top-b23, of the RTL of commit
+`c1c2364`: the station change, the new grid and lane-16 inside (commit
+`5d511ba`, top flow of `4d4f566`, at 14 threads; `runs/top_back_end.rst`,
+Top-b23). Its figures below are of that RTL and layout. It routed with no
+router violations after seventeen iterations. It was judged by `--only` runs that
 together name every check (`runs/top_signoff.rst`, Sign-off runs on top-b23)
 and by the project's flat measurements; no whole run was made on it, since
 one takes about five hours at the top. Passed: bench (14
 runs, `config_pairing` among them), design, coverage, mutants, equivalence,
 RTL match, structure, gate-level simulation (22 of 22), crossings,
 placement, macros, grid, parasitics, corners, power, SDC, constrained paths,
-exceptions and levels (lane-16's own whole run). Open on their rows in
-`signoff/pending`, each with its figure:
+exceptions and levels (lane-16's own whole run). Size failed on its
+synthesis (42,858 cells). Open on their rows in `signoff/pending`, each with
+its figure:
 
-- size: 42,858 cells against 42,000 (1.5 times the 28,000 planned); the
-  stations' pairing change took the top's synthesis over the bar (41,771
-  before it);
 - setup -37.0 ps at SS (24 endpoints, on `u_egress2`'s FIFO read select and
   the slew buffers that routing lengthened), hold -37.6 ps at SS, -32.7 ps at
   TT, -34.1 ps at FF (51, 117 and 261 endpoints, on the spine's gated
@@ -104,7 +112,8 @@ exceptions and levels (lane-16's own whole run). Open on their rows in
 - IR drop: VSS 2.17% against 2% (VDD 1.86% passes), with each SRAM at
   6 mW; the top draws 683.0 mW on the workload.
 
-Routing, DRC and LVS on top-b23: see the table below.
+Routing and DRC have no result on top-b23, and its LVS pass rests on the
+run's log line alone: see the table below.
 
 Top-b23 carries every change made since top-b15's whole sign-off run:
 
@@ -145,8 +154,8 @@ gives the latest run that measured it; earlier runs are in `runs/`.
 | Static IR drop in the lane | at most 1% | 0.56% VDD (3.9 mV), 0.49% VSS (3.44 mV), each SRAM at 6 mW | lane-16 sign-off | met |
 | Top clock tree and global route | setup and hold met, no overflow | top-b23: clock stage setup -129.0 ps, hold -13.8 ps after three hold calls; global route setup -21.2 ps (TNS -0.11 ns), hold +1.7 ps, no overflow (top-b22 the same; top-b21: -4.0 ps, -19.7 ps) | top-b23, top-b21, `runs/top_back_end.rst` | overflow and hold met, setup missed |
 | Top routed, after the final stage's swaps, extracted | setup and hold met at SS and FF | top-b23: setup -37.0 ps (TNS -0.38 ns), hold -37.6 ps (TNS -3.16 ns), 34 slew pins over 320 ps; 0 router violations (top-b21: -2.5 ps, -31.6 ps, 409 pins) | top-b23, `runs/top_back_end.rst` | missed |
-| Top sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | top-b23: no whole run; `--only` runs: 20 checks pass, size fails (42,858 cells), open on their pending rows: slack (setup -37.0 ps at SS, hold -37.6 ps at SS), clocks (port skew 55.1 ps at SS, clock slew 88.6 ps at TT), electrical (32 slew pins at SS), IR (VSS 2.17%); routing, DRC and LVS as below. Top-b15 (commit `4fc6741`, before the station change): whole run, SIGNOFF FAIL on `record` alone | top-b23, top-b15, `runs/top_signoff.rst` | open |
-| Top routing, DRC and LVS at sign-off | pass | top-b23: `--only routing,drc,lvs` started at 09:58 UTC, no result yet (a first try was stopped by the machine running out of memory). Top-b15: routing, DRC on 890 of 4,446 windows and LVS traced to pins passed | top-b23, top-b15, `runs/top_signoff.rst` | open on top-b23 |
+| Top sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | top-b23: no whole run; `--only` runs: 20 checks pass, size fails (42,858 cells; the RTL of `b4eca37` passes it with 37,620), open on their pending rows: slack (setup -37.0 ps at SS, hold -37.6 ps at SS), clocks (port skew 55.1 ps at SS, clock slew 88.6 ps at TT), electrical (32 slew pins at SS), IR (VSS 2.17%); routing, DRC and LVS as below. Top-b15 (commit `4fc6741`, before the station change): whole run, SIGNOFF FAIL on `record` alone | top-b23, top-b15, `runs/top_signoff.rst` | open |
+| Top routing, DRC and LVS at sign-off | pass | top-b23: `--only routing,drc,lvs`, third try: LVS passed, traced to pins (its log line; the report was lost with the build folder); routing and DRC had not reported when the session ended (two earlier tries were stopped by the machine running out of memory). Top-b15: routing, DRC on 890 of 4,446 windows and LVS traced to pins passed | top-b23, top-b15, `runs/top_signoff.rst` | open on top-b23 |
 | Clock insertion, top port to every sink | at most 595 ps at SS | 810.8 ps at a `u_station3` FIFO register (spine 636 to 811 ps, lanes 658 to 754 ps) | `make measure-clock`, top-b23 with lane-16, flat, extracted | missed |
 | Clock skew over both levels | at most 100 ps | 174.5 ps at SS | the same | missed |
 | Static IR drop at the top | at most 2% | top-b23 (each SRAM at 6 mW, each lane at 75.78 mW, grid of `14e326e`): VDD 1.86% (13.0 mV), VSS 2.17% (15.2 mV), both at `u_lane6`'s supply terminal; the top draws 683.0 mW on the workload. Top-b15: 2.40% VDD, 2.49% VSS with the SRAMs at Liberty power | `signoff --only ir` on top-b23 and top-b15 | VDD met, VSS missed |
@@ -155,7 +164,7 @@ gives the latest run that measured it; earlier runs are in `runs/`.
 | SLVT share | at most 32% of cells at each level | lane 4.1%, top 2.2% (final databases) | `make measure` on lane-5, top-b13 | met |
 | Channels between lanes | at most 12 um | 10.15 um (final top) | `make measure` on top-b13 | met |
 | Lane cells | planned 48,000; synthesis may hold 1.5 times | 64,958 synthesized | `signoff --only size` | met |
-| Top cells | planned 28,000; synthesis may hold 1.5 times | 42,858 synthesized since the station change, 858 over the bar (41,764 before it) | `signoff --only size` on top-b23 | missed |
+| Top cells | planned 28,000; synthesis may hold 1.5 times | 37,620 synthesized, buffers and ties aside (commit `b4eca37`); 42,858 on the RTL of `c1c2364` (top-b23), 37,336 before the station change | `signoff --only size` on the synthesis of `b4eca37` | met |
 | Coverage | 90% of lines and branches | lane 100% / 99.2%, top 100% / 99.3% | `signoff --only coverage`, in CI at both levels | met |
 | Mutants | 85% of 30, 70% of 20 in control | lane and top 30/30 and 18/20 | `signoff --only mutants` | met |
 | Scan shift through every chain, final netlists | every chain shifts | top-b15: 8 chains of 11,193 to 14,444 flops (96,152 flops); lane-16: 4 chains, 10,101 flops, none out of place; not run on top-b23 | `make scan-shift-top` on top-b15 with lane-11, `make scan-shift-lane` on lane-16 | met on top-b15; top-b23 not run |
@@ -164,11 +173,6 @@ gives the latest run that measured it; earlier runs are in `runs/`.
 
 ### Open items
 
-- The top's synthesis holds 42,858 cells, over the 42,000 that 1.5 times
-  the plan allows, since the stations' pairing change (commit `c1c2364`;
-  41,771 before it). Where the cells went, by unit, has not been taken
-  apart; bringing the count under the bar needs an RTL change, a new
-  synthesis and a new top layout.
 - The top has no repair after detailed routing. Routing moves its timing
   from the global route's estimate (top-b23: setup by 98 ps, hold by 46 ps;
   top-b21: 41 ps and 15 ps), and the final stage's threshold swaps recover
@@ -261,15 +265,19 @@ runs lane-5 to lane-16, top-b13, top-b14 and top-b15 are built from it (the
 lane's RTL has not changed since). From here on, a change under `rtl/` needs
 a reason from a report, a review or a failing test, written in its commit.
 
-One change has been made since, in the stations and `jtx_fifo` (top only,
-commit `c1c2364`). Its reason is the top bench's `config_pairing` run
+Two changes have been made since, both in the stations and `jtx_fifo` (top
+only). The first is commit `c1c2364`. Its reason is the top bench's `config_pairing` run
 (commit `77ccb0c`): after a lone config half 0, a station paired it with the
 half 0 of the next write, and the next write's half 1 went in alone, so a
 message of streams 1 to 3 printed a key made of two entries. The run fails
 on the frozen RTL and passes on the changed one. Runs top-b20 to top-b23 are
 built from it; top-b21 and top-b23 are routed, and top-b23 was judged by
-`--only` sign-off runs. The change took the top's synthesis to 42,858 cells,
-over its bar of 42,000 (see Open items).
+`--only` sign-off runs. The change gave `jtx_fifo` a full-width read of the
+entry behind the head, of which the stations use one bit, and took the top's
+synthesis to 42,858 cells, over its bar of 42,000. The second, commit
+`b4eca37`, has the size check's failure as its reason: `jtx_fifo` reads only
+the tag bit of the entry behind the head, and the count is 37,620. The
+pairing rule is unchanged, and `config_pairing` passes on it.
 
 The first full pass (both levels routed, streamed to GDS, whole sign-off runs,
 flat timing) was read for RTL changes, and none was found to be called for:
