@@ -462,3 +462,51 @@ the run) passed: ``CHAIN 0`` to ``CHAIN 3 PASS``, ``scan_shift: 10101 flops,
 not been built
 against lane-16's final views (top-b22 took its views before the last three
 final-stage runs, which swapped flavors only).
+
+Lane-17: electrical fails on three slew pins
+--------------------------------------------
+
+Lane-17 (``runs/lane_back_end.rst``, Lane-17) is the lane rebuilt from its
+RTL with the flow of lane-16 on a new machine. The whole run, ``signoff run
+signoff/jtx_lane.toml -j 5`` (own output folder, without ``--record``), ran
+from 06:21 to 06:46 UTC beside the top's placement:
+
+::
+
+    FAIL  electrical   7 of 13 items passed, 448 s
+            fail slew/func/SS: 3 pins over; worst hold10062/A 0.3761 ns (at most 0.32), hold5823/A 0.3449 ns (at most 0.32)
+            fail slew/func/TT: 1 pins over; worst hold10062/A 0.3398 ns (at most 0.32)
+            fail slew/func/FF: 1 pins over; worst hold10062/A 0.3214 ns (at most 0.32)
+            (shift: the same figures)
+    PASS  slack        36 of 36 items passed, 449 s
+    PASS  clocks       10 of 10 items passed, 850 s
+    PASS  ir           2 of 2 items passed, 1012 s
+    PASS  routing      6 of 6 items passed, 1044 s
+    PASS  gatesim      20 of 20 items passed, 1045 s
+    PASS  mutants      2 of 2 items passed, 1458 s
+    PASS  drc          3 of 3 items passed, 1496 s
+            note: the deck ran on 84 of the die's 420 windows; --seed draws others
+    FAIL  record       15 of 16 items passed, 0 s
+            fail wire_length_um: 5.6046e+05, recorded as 5.3806e+05 (within 1.08e+04)
+    figures: ... cell_area_um2=10227 wire_length_um=5.6046e+05 power_mw=76.548 period_ns=0.941 setup_slack_ns=0.008578 hold_slack_ns=0.003219 ...
+    SIGNOFF FAIL jtx_lane (not signed off): 27 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed: lock, size, design, structure, crossings, coverage,
+equivalence, bench, LVS, grid, placement, RTL match, macros, parasitics,
+corners, power, exceptions, constrained paths, SDC and goals. From the items:
+setup +8.6 ps at SS (``rec_data[79]`` to ``u_ingress.in_record[79]_reg/D``),
+hold +8.7 ps at SS, +8.4 ps at TT and +3.2 ps at FF (scan paths), port skew
+32.3 ps at SS, clock slew 49.0 ps at TT, static IR drop 0.56% on VDD and
+0.54% on VSS, power 76.55 mW. The record check compares with lane-16's
+figures in ``runs/signoff.csv``, which are kept, as lane-16 is the lane's
+signed-off run; lane-17's wire is 4.2% longer.
+
+Lane-17 is not signed off. Lane-16's pass stands for its own database, which
+was lost with the earlier machine's build folder; the flow does not rebuild it
+(its placement does not repeat).
+
+With the two rows in ``signoff/pending``, ``--only electrical,record -j 2``
+(own output folder) read ``OPEN  electrical`` with the row quoted on each
+slew item; its ``record`` check had no figures to compare in a partial run
+(``ERROR ... the checks that ran gave no figure``), so the record row has
+not been read by a whole run.

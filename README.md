@@ -45,7 +45,9 @@ route's slew buffers add the grey dots in the spine.
 
 ## Status
 
-The block is **not signed off**: the lane is, the top is not. RTL,
+The block is **not signed off**: the lane was, on run lane-16, whose
+database no longer exists; its rebuild, lane-17, fails the electrical
+check; the top is not. RTL,
 testbenches, reference model, protocol models, constraints and the flow from
 RTL to GDS exist for both levels. Each run named here has its row in
 `runs/runs.csv` and its record in `runs/`.
@@ -60,6 +62,18 @@ against 47.05, power 75.78 mW on the workload, static IR drop 0.56% on VDD
 and 0.49% on VSS against the lane's 1% share, routing, DRC (84 of 420
 windows), LVS traced to pins, equivalence and gate-level simulation. Its
 figures are in `runs/signoff.csv`.
+
+**Lane-17: SIGNOFF FAIL** on electrical alone, 3 slew pins over 320 ps at SS
+(worst `hold10062/A`, 376 ps, behind a `BUFx2`), and on `record`, whose
+figures are lane-16's (`runs/lane_signoff.rst`, Lane-17). Lane-17 is the lane
+rebuilt from the same RTL and flow as lane-16 in an empty build folder at 12
+threads (commit `b4eca37`; `runs/lane_back_end.rst`, Lane-17), since
+lane-16's build folder was lost with the machine that held it. Its other 27
+checks pass: setup +8.6 ps at SS, hold +3.2 ps at FF, clock slew 49.0 ps at
+TT, port skew 32.3 ps at SS, IR 0.56% and 0.54%, routing, DRC (84 of 420
+windows), LVS traced to pins. Both misses have rows in `signoff/pending`. The
+top's current build (top-b24) holds lane-17, as the lanes' views come from
+the build folder.
 
 Lane-16 is the lane rebuilt from its RTL in an empty build folder with the
 committed flow at 12 threads (`make -f flow/flow.mk NUM_CORES=12 lane-final
@@ -80,7 +94,13 @@ aside, against the size check's 42,000 (`signoff --only size`: PASS; 42,858
 on the RTL of commit `c1c2364`). On that RTL the function checks pass: lock,
 design, bench (14 runs, `config_pairing` among them), coverage and mutants
 (`runs/top_signoff.rst`, The tag read behind the head).
-No layout of this RTL has finished yet.
+No layout of this RTL has finished yet: run top-b24 (this RTL, top flow of
+`4d4f566`, lane-17's views) was built through the clock stage, with placed
+setup -11.8 ps on 48,470 cells (top-b23: -5.7 ps on 53,209) and the clock
+stage's setup -91.1 ps and hold -6.3 ps (top-b23: -129.0 and -13.8 ps)
+(`runs/top_back_end.rst`, Top-b24).
+Its global route stage had not ended when this was written; no layout of
+this RTL has been detail-routed, streamed or judged by the layout checks.
 
 The last finished layout of the top is run top-b23, of the RTL of commit
 `c1c2364`: the station change, the new grid and lane-16 inside (commit
@@ -147,12 +167,12 @@ gives the latest run that measured it; earlier runs are in `runs/`.
 | Block egress rate, four streams | at least 120 bytes/cycle | 126.08 | top bench, workload | met |
 | Latency, record to last byte, no contention | 36 cycles | worst 29 (top bench), 24 (lane bench) | bench assertions | met in every run |
 | Lane placed timing (func, SS) | WNS no worse than -47 ps at placement | +15.6 ps, hold -39.9 ps before the tree | lane-15 | met |
-| Top placed timing (func, SS) | WNS no worse than -47 ps at placement | -5.7 ps, TNS -6.8 ps, hold +16.9 ps | top-b23 (top-b22 the same) | met |
+| Top placed timing (func, SS) | WNS no worse than -47 ps at placement | top-b24 (RTL of `b4eca37`): -11.8 ps, TNS -37.2 ps, hold +16.2 ps; top-b23: -5.7 ps, TNS -6.8 ps, hold +16.9 ps | top-b24, top-b23 (top-b22 the same) | met |
 | Lane routed, after the ECO stage and the final stage's swaps, extracted | setup and hold met at SS, TT and FF | setup +15.4 ps, hold +0.3 ps, no slew pin over; 0 router violations | lane-16 | met |
-| Lane sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | lane-16: SIGNOFF PASS, 28 checks (setup +15.4 ps at SS, hold +0.34 ps at FF, +0.75 ps at TT, clock slew 51.3 ps at TT); lane-15: electrical FAIL (3 to 4 `SE` pins on `scan_en`, 0.341 ns at FF), slack and clocks pass (run `--only`); lane-14: SIGNOFF PASS | lane-16, lane-15, lane-14, `runs/lane_signoff.rst`, `runs/lane_back_end.rst` | met on lane-16 (commit `af013af`) |
+| Lane sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | lane-17: SIGNOFF FAIL on electrical (3 slew pins at SS, 376 ps) and record (lane-16's figures), 27 checks pass; lane-16: SIGNOFF PASS, 28 checks (setup +15.4 ps at SS, hold +0.34 ps at FF, +0.75 ps at TT, clock slew 51.3 ps at TT); lane-15: electrical FAIL (3 to 4 `SE` pins on `scan_en`, 0.341 ns at FF), slack and clocks pass (run `--only`); lane-14: SIGNOFF PASS | lane-16, lane-15, lane-14, `runs/lane_signoff.rst`, `runs/lane_back_end.rst` | met on lane-16 (commit `af013af`) |
 | Lane power (workload, TT) | no limit | 75.78 mW a lane with each SRAM at 6 mW | lane-16 sign-off | recorded |
 | Static IR drop in the lane | at most 1% | 0.56% VDD (3.9 mV), 0.49% VSS (3.44 mV), each SRAM at 6 mW | lane-16 sign-off | met |
-| Top clock tree and global route | setup and hold met, no overflow | top-b23: clock stage setup -129.0 ps, hold -13.8 ps after three hold calls; global route setup -21.2 ps (TNS -0.11 ns), hold +1.7 ps, no overflow (top-b22 the same; top-b21: -4.0 ps, -19.7 ps) | top-b23, top-b21, `runs/top_back_end.rst` | overflow and hold met, setup missed |
+| Top clock tree and global route | setup and hold met, no overflow | top-b24: clock stage setup -91.1 ps, hold -6.3 ps after three hold calls; global route not ended. top-b23: clock stage setup -129.0 ps, hold -13.8 ps after three hold calls; global route setup -21.2 ps (TNS -0.11 ns), hold +1.7 ps, no overflow (top-b22 the same; top-b21: -4.0 ps, -19.7 ps) | top-b23, top-b21, `runs/top_back_end.rst` | overflow and hold met, setup missed |
 | Top routed, after the final stage's swaps, extracted | setup and hold met at SS and FF | top-b23: setup -37.0 ps (TNS -0.38 ns), hold -37.6 ps (TNS -3.16 ns), 34 slew pins over 320 ps; 0 router violations (top-b21: -2.5 ps, -31.6 ps, 409 pins) | top-b23, `runs/top_back_end.rst` | missed |
 | Top sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | top-b23: no whole run; `--only` runs: 20 checks pass, size fails (42,858 cells; the RTL of `b4eca37` passes it with 37,620), open on their pending rows: slack (setup -37.0 ps at SS, hold -37.6 ps at SS), clocks (port skew 55.1 ps at SS, clock slew 88.6 ps at TT), electrical (32 slew pins at SS), IR (VSS 2.17%); routing, DRC and LVS as below. Top-b15 (commit `4fc6741`, before the station change): whole run, SIGNOFF FAIL on `record` alone | top-b23, top-b15, `runs/top_signoff.rst` | open |
 | Top routing, DRC and LVS at sign-off | pass | top-b23: `--only routing,drc,lvs`, third try: LVS passed, traced to pins (its log line; the report was lost with the build folder); routing and DRC had not reported when the session ended (two earlier tries were stopped by the machine running out of memory). Top-b15: routing, DRC on 890 of 4,446 windows and LVS traced to pins passed | top-b23, top-b15, `runs/top_signoff.rst` | open on top-b23 |
@@ -173,6 +193,12 @@ gives the latest run that measured it; earlier runs are in `runs/`.
 
 ### Open items
 
+- Lane-17 leaves three slew pins over 320 ps (`runs/lane_back_end.rst`,
+  Lane-17). The ECO round's slew repair left 9 misses before its reroute and
+  4 after it, and the final stage's slew pass only swaps a driver's flavor;
+  no step after the round's detailed route resizes or buffers a driver. The
+  patch stage (`FINAL_FROM=patch`, see below) is the flow's place for that
+  and was not run on lane-17.
 - The top has no repair after detailed routing. Routing moves its timing
   from the global route's estimate (top-b23: setup by 98 ps, hold by 46 ps;
   top-b21: 41 ps and 15 ps), and the final stage's threshold swaps recover
