@@ -65,4 +65,4 @@ lane-16,jtx_lane,af013af (lane RTL of fc2dffb); lane-15's route; ECO round with 
 top-b22,jtx_top,1b79b6a (global route hook of 4d4f566; RTL of c1c2364) in a second checkout; lane-16's final views before its last three final-stage runs (flavor swaps only); 12 threads,global route (detailed route not started),-21.2,-109.7,1.7,0,not routed,15139,76.9,1.6,top_back_end.rst
 top-b23,jtx_top,5d511ba (top flow of 4d4f566; RTL of c1c2364); lane-16's final views; 14 threads,final (setup and hold on the flow extraction after the final swaps; sign-off --only runs read the same; area and utilization and SLVT at global route),-37.0,-384.7,-37.6,0,0 after 17 iterations,15139,76.9,1.6,top_back_end.rst
 lane-17,jtx_lane,b4eca37 (lane RTL of fc2dffb; lane flow of af013af); lane rebuilt from an empty build folder on a new machine at 12 threads,final (extracted; cell area from sign-off without fill); whole sign-off FAIL on electrical (3 slew pins at SS) and record (lane-16's figures); 27 checks pass,17.0,0.0,3.2,0 (global route),0 after 7 iterations (ECO round: 0 after 9),10227,not noted,not noted,lane_signoff.rst
-top-b24,jtx_top,b4eca37 (top flow of 4d4f566; tag read behind the head); lane-17's final views; 10 threads,clock stage (global route not ended),-91.1,-7596.3,-6.3,not yet routed,not routed,14929,76.8,1.2,top_back_end.rst
+top-b24,jtx_top,b4eca37 (top flow of 4d4f566; tag read behind the head); lane-17's final views; 10 threads,global route (detailed route not started),-23.9,-88.7,7.6,0,not routed,15278,76.9,1.6,top_back_end.rst

@@ -95,12 +95,15 @@ on the RTL of commit `c1c2364`). On that RTL the function checks pass: lock,
 design, bench (14 runs, `config_pairing` among them), coverage and mutants
 (`runs/top_signoff.rst`, The tag read behind the head).
 No layout of this RTL has finished yet: run top-b24 (this RTL, top flow of
-`4d4f566`, lane-17's views) was built through the clock stage, with placed
-setup -11.8 ps on 48,470 cells (top-b23: -5.7 ps on 53,209) and the clock
-stage's setup -91.1 ps and hold -6.3 ps (top-b23: -129.0 and -13.8 ps)
-(`runs/top_back_end.rst`, Top-b24).
-Its global route stage had not ended when this was written; no layout of
-this RTL has been detail-routed, streamed or judged by the layout checks.
+`4d4f566`, lane-17's views) was built through global route, with placed
+setup -11.8 ps on 48,470 cells (top-b23: -5.7 ps on 53,209), the clock
+stage's setup -91.1 ps and hold -6.3 ps (top-b23: -129.0 and -13.8 ps), and
+the global route's setup -23.9 ps (TNS -88.7 ps) and hold +7.6 ps with no
+overflow (top-b23: -21.2 ps, TNS -109.7 ps, +1.7 ps)
+(`runs/top_back_end.rst`, Top-b24). Its detailed route was not started, as
+it takes over two hours at the top and could not end in the session; no
+layout of this RTL has been detail-routed, streamed or judged by the layout
+checks.
 
 The last finished layout of the top is run top-b23, of the RTL of commit
 `c1c2364`: the station change, the new grid and lane-16 inside (commit
@@ -172,7 +175,7 @@ gives the latest run that measured it; earlier runs are in `runs/`.
 | Lane sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | lane-17: SIGNOFF FAIL on electrical (3 slew pins at SS, 376 ps) and record (lane-16's figures), 27 checks pass; lane-16: SIGNOFF PASS, 28 checks (setup +15.4 ps at SS, hold +0.34 ps at FF, +0.75 ps at TT, clock slew 51.3 ps at TT); lane-15: electrical FAIL (3 to 4 `SE` pins on `scan_en`, 0.341 ns at FF), slack and clocks pass (run `--only`); lane-14: SIGNOFF PASS | lane-16, lane-15, lane-14, `runs/lane_signoff.rst`, `runs/lane_back_end.rst` | met on lane-16 (commit `af013af`) |
 | Lane power (workload, TT) | no limit | 75.78 mW a lane with each SRAM at 6 mW | lane-16 sign-off | recorded |
 | Static IR drop in the lane | at most 1% | 0.56% VDD (3.9 mV), 0.49% VSS (3.44 mV), each SRAM at 6 mW | lane-16 sign-off | met |
-| Top clock tree and global route | setup and hold met, no overflow | top-b24: clock stage setup -91.1 ps, hold -6.3 ps after three hold calls; global route not ended. top-b23: clock stage setup -129.0 ps, hold -13.8 ps after three hold calls; global route setup -21.2 ps (TNS -0.11 ns), hold +1.7 ps, no overflow (top-b22 the same; top-b21: -4.0 ps, -19.7 ps) | top-b23, top-b21, `runs/top_back_end.rst` | overflow and hold met, setup missed |
+| Top clock tree and global route | setup and hold met, no overflow | top-b24: clock stage setup -91.1 ps, hold -6.3 ps after three hold calls; global route setup -23.9 ps (TNS -88.7 ps), hold +7.6 ps, no overflow. top-b23: clock stage setup -129.0 ps, hold -13.8 ps after three hold calls; global route setup -21.2 ps (TNS -0.11 ns), hold +1.7 ps, no overflow (top-b22 the same; top-b21: -4.0 ps, -19.7 ps) | top-b24, top-b23, top-b21, `runs/top_back_end.rst` | overflow and hold met, setup missed |
 | Top routed, after the final stage's swaps, extracted | setup and hold met at SS and FF | top-b23: setup -37.0 ps (TNS -0.38 ns), hold -37.6 ps (TNS -3.16 ns), 34 slew pins over 320 ps; 0 router violations (top-b21: -2.5 ps, -31.6 ps, 409 pins) | top-b23, `runs/top_back_end.rst` | missed |
 | Top sign-off, whole run (`func`, `shift`; SS, TT, FF) | SIGNOFF PASS | top-b23: no whole run; `--only` runs: 20 checks pass, size fails (42,858 cells; the RTL of `b4eca37` passes it with 37,620), open on their pending rows: slack (setup -37.0 ps at SS, hold -37.6 ps at SS), clocks (port skew 55.1 ps at SS, clock slew 88.6 ps at TT), electrical (32 slew pins at SS), IR (VSS 2.17%); routing, DRC and LVS as below. Top-b15 (commit `4fc6741`, before the station change): whole run, SIGNOFF FAIL on `record` alone | top-b23, top-b15, `runs/top_signoff.rst` | open |
 | Top routing, DRC and LVS at sign-off | pass | top-b23: `--only routing,drc,lvs`, third try: LVS passed, traced to pins (its log line; the report was lost with the build folder); routing and DRC had not reported when the session ended (two earlier tries were stopped by the machine running out of memory). Top-b15: routing, DRC on 890 of 4,446 windows and LVS traced to pins passed | top-b23, top-b15, `runs/top_signoff.rst` | open on top-b23 |
